@@ -67,14 +67,14 @@ Candidate record
 
 A beat with ``cand_table`` low is the record of one input byte.
 
-==============  ==============================================
-bits            field
-==============  ==============================================
-7:0             literal byte
-8+24k+6:8+24k   slot k length, 0 for an empty slot (k = 0..4)
-8+24k+21:8+24k+7  slot k offset minus one (0..32767)
-8+24k+23:8+24k+22 slot k repeat hint, 0 for none, 1 to 3 for repeat offset 1 to 3
-==============  ==============================================
+==================  ==============================================
+bits                field
+==================  ==============================================
+7:0                 literal byte
+8+24k+6:8+24k       slot k length, 0 for an empty slot (k = 0..4)
+8+24k+21:8+24k+7    slot k offset minus one (0..32767)
+8+24k+23:8+24k+22   slot k repeat hint, 0 for none, 1 to 3 for repeat offset 1 to 3
+==================  ==============================================
 
 Slots ``LANES`` and above are not priced. A slot is also not priced when its
 lane is disabled in ``CONFIG``, when its length is 0, or when its length after
@@ -94,11 +94,12 @@ bits      field
 2         done: the load is complete after this entry
 15:8      index: literal byte 0..255, length code 0..18, offset code 0..15,
           repeat 1..3
-30:16     price; literal prices use all 15 bits, code prices bits 27:16
+31:16     price; literal prices use all 16 bits, code prices bits 27:16
 ========  ================================================================
 
-An entry whose index is out of range (length code over 18, repeat index 0) is
-not written, but its done bit still counts. All other bits are ignored.
+An entry whose index is out of range (length code over 18, offset code over
+15, repeat index 0 or over 3) is not written, but its done bit still counts.
+All other bits are ignored.
 
 The tables are unloaded after a core reset and when memory BIST starts. They
 become loaded when a table beat with done set has been written. A record that
@@ -145,7 +146,9 @@ with ``c`` extra bits.
 * match price, repeat hint 0: ``LEN[code(Lt)] + 16 * extra(Lt) + OFF[c] + 16 * c``
 * match price, repeat hint h > 0: ``LEN[code(Lt)] + 16 * extra(Lt) + REP[h]``
 
-The match price is at most 8,526, and fits in 14 bits.
+The match price is at most 8,526, and fits in 14 bits. Literal prices reach
+65,535, so a run of 257 or more expensive literals reaches the saturation
+limit of the costs.
 
 Costs are 24 bits. Every addition saturates at 2^24 - 1. The cost past the
 segment end is ``cost[n] = 0``, and for ``i = n - 1`` down to 0:

@@ -1,0 +1,233 @@
+Design review of the plan
+=========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Every finding
+below came with a failing case and was fixed in the plan. The fixed plan was
+reviewed again for mode changes and crossings, which gave S1 to S6. No
+requirement was eased.
+
+Each row names the bench run (``+test=NAME``, with ``seed=N`` for the random
+runs) or the check that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``seq_ready`` low for more than about 270 cycles while segment s+1 is
+       parsed. The parse of s+2 writes word 255 of s's trace store before the
+       stalled traceback has read it.
+     - serious
+     - Owner flag on each trace store. The parse starts only on a released
+       store, and back-pressure reaches ``cand_ready`` through the handover.
+     - ``+test=stall`` (``seq_ready`` low for 1,000 cycles mid-segment and in
+       random bursts)
+   * - R2
+     - Segment buffers on the ingress gate are read by the parse after
+       ``cand_last`` with the stream idle. The literal macro on the parse gate
+       is written by table beats. The trace stores needed a clock mux.
+     - serious
+     - One gate per macro, enabled by the OR of its users. No clock mux.
+     - ``+test=edges``, ``+test=cases``, ``+test=bist``, and the crossing
+       check showing no clock-mux domain
+   * - R3
+     - After a restore the gate enables reset to idle, so gated flops keep
+       their power-up state and random FIFO pointers raise ``seq_valid`` once
+       the clamps open.
+     - serious
+     - The synchronized core reset forces every gate open. The minimum reset
+       length covers the synchronizer, the gate and the deepest pipeline.
+     - ``+test=resets`` (each reset at its minimum length from a random
+       start state), and the four-state run after reset
+   * - R4
+     - A table beat after record 100 without ``cand_last`` waits for records
+       0 to 99 to be priced, which needs the segment to close, which needs
+       records behind the held beat.
+     - serious
+     - A table beat closes the filling segment without a frame end, waits
+       until every earlier segment is priced, and is then written.
+     - ``+test=cases`` (table beat at position 100), ``+test=edges``
+       (position 511)
+   * - R5
+     - Each table load drains the parser and reloads the literal macro,
+       idling it for about 800 to 1,080 cycles outside the budget.
+     - serious
+     - The plan derives the cost over a 128 KB block
+       (``table_load_cycles`` / 256 per segment, so at most 3,584 cycles).
+     - ``+test=workload`` (``segment_cycles`` and ``table_load_cycles``)
+   * - R6
+     - With ``cand_ready`` high on the free branch and the ingress gate
+       closed, a record taken at edge t is lost. A clamp value of 1 would let
+       the match finder hand records to an unpowered core.
+     - serious
+     - ``cand_ready`` is 0 while idle and clamped to 0. A free-branch flop
+       sees ``cand_valid`` and opens the gate, and ``cand_ready`` rises the
+       cycle after.
+     - ``+test=edges`` (single records with idle gaps), ``+test=resets``
+       (transfer in the first cycle after each reset)
+   * - R7
+     - ``reg_rst_n`` alone mid-traffic switched the clamps at any ``reg_clk``
+       edge and withdrew ``seq_valid`` while ``seq_ready`` was low. On
+       restore, isolation could lift before the core reset saw a ``clk``
+       edge.
+     - serious
+     - A ``clk`` part of ``u_power`` in the strip re-times the clamp enable,
+       counts the core reset and reports reset done. ``reg_rst_n`` resets the
+       whole engine.
+     - ``+test=resets`` (``reg_rst_n`` alone mid-traffic), ``+test=power``
+       (``clk`` starting late, rail-off four-state run)
+   * - R8
+     - The isolation flop sits in an always-on chain, so every switched
+       ``scan_out`` is clamped while it holds 1 during shift.
+     - serious
+     - Clamp enable is the isolation request AND NOT ``scan_mode`` in a kept
+       gate. Scan runs with the rail on.
+     - scan shift simulation through every chain, with the isolation flop
+       loaded with 1
+   * - R9
+     - A BIST start during a parse overwrote the segment buffers. A start with
+       the rail off was acknowledged and lost. A core reset during the result
+       transfer left an all-zero word that read as pass.
+     - serious
+     - Start only while on, out of reset and idle, else an error bit.
+       ``cand_ready`` low during BIST. Reset or power-off aborts. No pass code
+       is all zeros, and a capture across a reset or isolation is discarded.
+     - ``+test=bist``, and BIST on all eleven macros on the final netlist
+   * - R10
+     - After a restore the literal macro holds unknown data, and records may
+       arrive before a table load.
+     - minor
+     - ``STATUS.tables_loaded`` is cleared by the core reset, and a record
+       without tables sets ``ERROR.no_tables``.
+     - ``+test=power`` (records after a restore without a load)
+   * - R11
+     - 512 literal prices near 2^15 fill 24 bits, and a large match price
+       would wrap to a small sum that wins.
+     - minor
+     - 24-bit saturating adds and bounded price widths (16-bit literal
+       prices, 14-bit match prices). 257 literals at the largest price
+       reach the limit, so the saturation is exercised.
+     - ``+test=cases`` (maximum prices on an all-literal and an all-match
+       segment), and the model's saturation test
+   * - R12
+     - A 1,001-byte frame leaves a 489-record segment. Pairing trace entries
+       in arrival order puts every later entry one slot off.
+     - minor
+     - Entries paired by position parity, a lone entry written alone, and
+       the traceback stops at the segment length.
+     - ``+test=cases`` (frames of 1, 2, 3 and 1,001 records),
+       ``+test=random seed=1``, ``+test=random seed=2``
+   * - R13
+     - A workload with empty slots or ``seq_ready`` stalls draws less than
+       the peak, so the drop check would be too kind.
+     - minor
+     - The power workload keeps every priced slot valid with a length of 3
+       or more after truncation, and ``seq_ready`` high.
+     - ``+test=workload`` activity into the power and drop checks
+   * - R14
+     - In a 143 um core the 84 um buffers and a 14.3 um strip leave 44.7 um,
+       and a 42 um literal macro below them leaves 2.7 um for two gaps.
+     - serious
+     - The literal macro moves beside the window columns. The plan writes the
+       north-south stacks for ``LANES`` = 3, 4 and 5.
+     - floorplan check in CI at the chosen ``LANES``
+   * - R15
+     - Five 28 um regfiles in one column make 140 um, more than the switched
+       region's height.
+     - serious
+     - Two columns facing a shared channel, three rows at ``LANES`` = 5.
+     - floorplan check in CI at the chosen ``LANES``
+   * - R16
+     - With all 15 macro clock pins running, the macros draw about 45 mW
+       against about four ``VDD_SW`` bumps, for an estimated drop of 3.4% or
+       more against 2.4%.
+     - serious
+     - Each macro clocked only when accessed (37.3 mW in the workload).
+       ``VDD_AO`` takes the two bumps nearest the strip and straps only over
+       it. Each bump feeds the grid at several points.
+     - drop check on the first routed layout, IR maps of both rails
+   * - R17
+     - Stream handshake flops on the free branch and data registers behind
+       unit gates. Port registers must stay within 62.5 ps of their mean
+       arrival, and one gate adds about 34 ps at SS.
+     - serious
+     - Every port register of a stream sits behind gates of one cell at one
+       depth.
+     - clock check, port-register items after the tree is built
+   * - R18
+     - The macros ask 50 ps of hold against about 43 ps of clock-to-output at
+       FF, so about 1,300 macro inputs need hold buffers, and ten each on an
+       early macro tree.
+     - minor
+     - Macro clock pins joined to their branches after the tree is built, and
+       channels sized for the hold buffers.
+     - fast-corner hold after the tree, with the hold-buffer count in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reset input released while ``pwr_req`` was low let the sequence
+       release the core reset and lift isolation over a rail that was off or
+       still ramping.
+     - serious
+     - ``pwr_req`` is a level that asks for operation only once ``VDD_SW`` is
+       stable. Until then isolation and the core reset stay asserted,
+       including during and after either reset input.
+     - ``+test=power``, ``+test=resets`` (each reset with ``pwr_req`` low)
+   * - S2
+     - The always-on ``clk`` flops were fed through the switched clock tree,
+       so with ``VDD_SW`` off their clock stopped and a power-up could not
+       finish.
+     - serious
+     - The always-on ``clk`` flops get their own branch from the pin, with
+       every buffer in the strip on ``VDD_AO``.
+     - clock check (every cell on the branch in the strip), ``+test=power``
+   * - S3
+     - A power-off with a frame partly received dropped the open segment, or
+       let ``pwr_ack`` fall with beats unsent.
+     - serious
+     - A power-off drains every closed segment and unsent beat. A partly
+       filled segment is closed and flagged ``frame_cut``.
+     - ``+test=power``
+   * - S4
+     - After BIST the tables still read as loaded, so records were priced
+       from the march patterns left in the literal macro.
+     - serious
+     - A BIST start clears the tables' loaded state.
+     - ``+test=bist`` (records after BIST without a load)
+   * - S5
+     - The shell decided a start from a status copy a few ``reg_clk`` cycles
+       old, so a record taken in between was overwritten by the march.
+     - serious
+     - The core decides a start in the ``clk`` domain after lowering
+       ``cand_ready``.
+     - ``+test=bist`` (start with ``cand_valid`` high at random offsets)
+   * - S6
+     - A short ``rst_n`` during a status transfer reset the data under a
+       capture in progress, and the core left reset with the shell's
+       acknowledge still high.
+     - serious
+     - Status data registers carry no reset and load only while the
+       handshake is idle. The minimum length of ``rst_n`` covers the
+       handshake's return (27 of 32 ``clk`` cycles in the plan).
+     - ``+test=resets`` (``rst_n`` at its minimum length in each cycle of a
+       status transfer)

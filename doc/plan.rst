@@ -1,0 +1,650 @@
+PAVANE-BOP parser engine: design plan
+=====================================
+
+``bop_engine`` is the backward optimal parser of one compression engine. It
+takes one 128-bit match record per input byte, prices every candidate against
+tables of bit costs, and walks each segment of up to 512 positions from its
+end to find the cheapest parse. It then follows the chosen path forwards and
+sends 64-bit sequence beats. The block is built in ASAP7 for 800 MHz, with
+about 48,000 placed instances and 11 SRAM macros at the planned size
+(``LANES`` = 4). Its core sits on a rail that the board regulator switches off
+while the host idles compression.
+
+What is seen at the ports and registers is specified in the interface
+specification. This note gives the units, the memories, the budgets, the
+clocks, the power plan and the floorplan, and derives the sizes and margins.
+
+Function
+--------
+
+The match finder sends records and table beats on one valid/ready stream.
+Table beats load four price tables (literal, length code, offset code and
+repeat). Records are collected into segments, which are closed by the 512th
+record, by ``cand_last``, by a table beat or by a power-off request. For each
+closed segment the engine computes, from the last position down to position 0,
+the cheapest cost to the segment end, choosing at each position between the
+literal and up to ``LANES`` match candidates. It then walks the choices from
+position 0 and sends literal runs and matches. The pricing rules, the tie rules
+and the beat formats are those of the interface specification, sections
+Pricing and Sequence beats, and the reference model in ``model/`` follows them.
+
+Three segments are in flight in steady state: one filling, one being parsed
+backwards and one being traced forwards.
+
+Units and pipeline
+------------------
+
+=================  ===================  ======  ========  ==================================================
+instance           module               domain  clock     job
+=================  ===================  ======  ========  ==================================================
+``u_core``         ``bop_core``         PD_SW   clk       everything below
+``u_ingress``      ``bop_ingress``      PD_SW   clk       fills segment buffers, holds table beats
+``u_reader``       ``bop_reader``       PD_SW   clk       reads a closed segment backwards
+``u_parse``        ``bop_parse``        PD_SW   clk       pricing lanes, cost window, recurrence
+``u_trace``        ``bop_trace_store``  PD_SW   clk       trace stores and their owner flags
+``u_traceback``    ``bop_traceback``    PD_SW   clk       forward walk and output FIFO
+``u_bist``         ``bop_bist``         PD_SW   clk       march test of all macros
+``u_ctrl``         ``bop_core_ctl``     PD_SW   clk       core side of the register crossings
+``u_regs``         ``bop_regs``         PD_AO   reg_clk   register shell
+``u_power``        ``bop_power``        PD_AO   both      power-state handshake
+``u_iso``          ``bop_iso``          PD_AO   none      clamps
+=================  ===================  ======  ========  ==================================================
+
+Ingress writer
+~~~~~~~~~~~~~~
+
+The writer stores one record per cycle into the filling segment buffer. Each
+buffer is a pair of 256x128 macros (positions 0 to 255 and 256 to 511), and
+there are two buffers. A table beat closes the filling segment without a frame
+end, is held with ``cand_ready`` low until every earlier segment has been
+priced, and is then written into its table. ``cand_ready`` is registered and
+rises only in the cycle after ``cand_valid`` was seen, so a flop on the free
+clock branch watches ``cand_valid`` and opens the ingress gate one cycle
+ahead. A record that arrives while the tables are unloaded is taken,
+discarded and reported.
+
+Segment handover
+~~~~~~~~~~~~~~~~
+
+A closed segment passes to the reader once the reader has released the other
+buffer and a trace store is free. Each segment buffer and each trace store has
+an owner flag, and a unit starts on a buffer only after its owner flag says
+the previous user has finished. Back-pressure on ``seq_ready`` therefore stops
+the traceback, then the parse, then the ingress, and finally ``cand_ready``,
+and never overwrites a segment that is still being traced.
+
+Pricing lanes
+~~~~~~~~~~~~~
+
+Lane ``k`` takes slot ``k`` of the record just read. It truncates the length
+to the segment end, drops a slot shorter than 3 after truncation, and adds the
+length-code price and the offset-code or repeat price from flop tables, with
+16 per extra bit. The literal price is read from the 256x32 macro, addressed by
+the literal byte. This part is feed-forward and runs several cycles ahead of
+the recurrence.
+
+Cost window and bypass
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has its own 64x64 two-port macro holding the last 128 costs, two
+32-bit slots per word, written through the bit mask. Every window macro takes
+the same write each cycle and is read at the position plus its lane's
+truncated length. The eight newest costs are also held in flops and bypass the
+macros for lengths 3 to 10, so a macro is read only for lengths of 11 and
+above, at least 11 cycles after the word was written. A word is therefore never
+read at the edge that writes it. The cost at the segment end is 0 and is never
+read from a macro.
+
+Recurrence
+~~~~~~~~~~
+
+The recurrence produces one cost per cycle, from the last position down. A
+length-3 match at position ``i`` needs the cost made three cycles earlier,
+which leaves two pipeline stages outside the loop:
+
+* stage 1, the bypass or macro select and the add of the match price,
+* stage 2, the minimum over the lanes (ties to the lower lane) and the
+  threshold ``match + 1 - literal price``.
+
+The loop itself is one cycle. The literal sum ``cost[i+1] + literal price``
+and the compare ``cost[i+1] < threshold`` are computed side by side from the
+cost register, and their results select the new cost. The compare is the
+literal-wins test with the tie to the literal built in. Costs are 24 bits and
+every add saturates.
+
+Literal prices are 16 bits, so 256 literals at the largest price come to
+256 x 65,535 = 16,776,960, which is 255 below 2^24 - 1, and the 257th reaches
+the limit. Every longer run of dear literals therefore saturates. Without the
+saturating add the sum would wrap to a small value and win the minimum. Once
+two candidates both sit at the limit they tie, and the tie goes to the
+literal.
+
+Each position's choice is written to the trace store as a 32-bit entry, two
+entries per write, paired by position parity. The last entry of an
+odd-length segment is written alone.
+
+Trace store and traceback
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two 256x64 macros form a double buffer, one being written by the parse and the
+other being read by the traceback. The traceback reads its store in address
+order, two entries per cycle, follows the chosen path from position 0, stops
+at the segment length, and packs literal runs and matches into beats through a
+small output FIFO. It reads sequentially instead of chasing the path, so it
+takes at most 256 cycles a segment whatever the parse, and advances only while
+the FIFO has room.
+
+Memory BIST
+~~~~~~~~~~~
+
+``u_bist`` runs a march test on all eleven macros at once through the test
+mux in each macro wrapper, one access per cycle on every macro. The
+register shell refuses a start while the core is off or a test is pending.
+Otherwise the core decides in its own clock domain: it lowers ``cand_ready``
+first and accepts the start only if it holds no work and no transfer is
+taking place. An accepted start clears the tables' loaded state. A core reset
+or a power-off aborts the test. No result code that reads as pass is all
+zeros, and a result whose transfer to the shell overlapped a core reset or
+isolation is discarded.
+
+Register shell
+~~~~~~~~~~~~~~
+
+``u_regs`` holds the registers of the interface specification, section
+Registers, on ``reg_clk`` in the always-on domain. It never waits on the
+core, so it answers while the core is off or in reset. Configuration reaches
+the core as a quasi-static bus qualified by a synchronized stable flag. Status
+and BIST results come back by a four-phase request and acknowledge handshake.
+
+The status data registers on the core side carry no reset and load only while
+the handshake is idle (request low and synchronized acknowledge low), so a
+capture in the shell never sees them change.
+
+Power-state handshake and clamps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_power`` sequences isolation, the core reset and ``pwr_ack``. Its main part
+runs on ``reg_clk``. A small part on ``clk`` in the always-on strip re-times
+the isolation request to ``clk``, counts the core reset in ``clk`` cycles and
+reports back through a synchronizer. Isolation goes on only once both streams
+have stopped and comes off only after the core has been out of reset for 8
+``clk`` cycles.
+
+``u_iso`` holds one kept AND gate (clamp 0) or OR gate (clamp 1) for every
+output of ``u_core``, and one for the ``cand_valid`` input, which is held low
+while the core leaves reset under isolation. The clamp enable is the isolation
+request ANDed with NOT ``scan_mode`` in a kept gate, so shifting a 1 into the
+isolation flop never clamps a scan chain.
+
+Mode-change rules
+~~~~~~~~~~~~~~~~~
+
+* ``pwr_req`` is a level that asks for operation only once ``VDD_SW`` is
+  stable. Until it is high, isolation and the core reset stay asserted,
+  including during and after either reset input.
+* The always-on ``clk`` flops get their own clock branch, and every buffer on
+  it sits in the strip on ``VDD_AO``.
+* A power-off drains every closed segment and every unsent beat before the
+  clamps go on. A partly filled segment is closed and flagged ``frame_cut``.
+* A BIST start clears the tables' loaded state.
+* The core decides a BIST start in the ``clk`` domain after lowering
+  ``cand_ready``.
+* The status data registers of the crossing are not reset and load only while
+  the handshake is idle. The minimum length of ``rst_n`` covers the
+  handshake's return to idle.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that holds its clock gate and its BIST mux.
+The gate is enabled by the OR of every user of the macro, so a macro is
+clocked only in the cycles in which it is accessed.
+
+==================  ============  =============  ====  ===========================  =================================
+macro               count         size (um)      port  use                          gate enabled by
+==================  ============  =============  ====  ===========================  =================================
+fakeram_256x128     4             16.72 x 84     1RW   segment buffers A and B      fill write, parse read, BIST
+fakeram7_256x32     1             8.36 x 42      1RW   literal prices               parse read, table write, BIST
+fakeregfile_64x64   ``LANES``     8.36 x 28      1R1W  cost window, one per lane    parse write or read, BIST
+fakeram_256x64      2             16.72 x 42     1RW   trace stores A and B         parse write, trace read, BIST
+==================  ============  =============  ====  ===========================  =================================
+
+The regfile model is our own, because the kit's model has other ports than
+its LEF. All macro timing views are typical-only and carry a 10% derate, so
+every figure that rests on them is an estimate. The Liberty asks 50 ps of hold
+at every corner against about 43 ps of clock-to-output at FF, so the roughly
+1,300 macro input pins need hold buffers, and the channels are sized for them.
+Each macro charges 1.345 pJ per clock edge, which is 2.152 mW per clocked pin
+at 800 MHz. The regfile has two clock pins on one gate, so there are 15
+clocked pins in all at ``LANES`` = 4.
+
+Throughput
+----------
+
+The parse sets the rate. With the tables loaded and every priced slot valid,
+the cycles per segment are:
+
+===========================================  ======
+item                                         cycles
+===========================================  ======
+positions walked, one per cycle              512
+pipeline fill                                8
+handover of the segment and trace buffers    4
+last trace pair written and store released   2
+total                                        526
+budget                                       540
+margin                                       14
+===========================================  ======
+
+The pipeline fill counts the read address, the macro read, the record
+register, the lanes, stages 1 and 2, the loop and the first trace write. The
+handover counts the closed flag, the buffer owner swap, the trace owner check
+and the first address.
+
+The table is conservative because the pipeline fill of one segment can
+overlap the walk of the one before. The workload run measures ``segment_cycles`` with the tables
+loaded before it starts.
+
+A table load stops the candidate stream for ``table_load_cycles``, which covers
+the drain of the earlier segments and one cycle per entry (294 entries in a
+full load). A 128 KB block is 256 segments, so one load per block adds
+``table_load_cycles / 256`` cycles per segment on average. The budget then
+holds while ``table_load_cycles`` is at most (540 - 526) x 256 = 3,584. The
+expected value is about 526 + 294 = 820 cycles, or 3.2 cycles per segment.
+
+==================================  ==================================================
+figure                              value
+==================================  ==================================================
+``segment_cycles``                  to be measured (``+test=workload``)
+``table_load_cycles``               to be measured (``+test=workload``)
+cycles per segment with one load    to be derived from the two figures above
+==================================  ==================================================
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays below hold for every input and output of the group, in
+the ``func`` mode. In ``shift`` mode both clocks run at 100 MHz with the same
+clock names, and only the scan ports are timed.
+
+=======================  =========  ==============  ================
+group                    clock      input delay     output delay
+=======================  =========  ==============  ================
+candidate stream         clk        500 ps          560 ps
+sequence stream          clk        500 ps          560 ps
+register port            reg_clk    2.5 ns          2.5 ns
+power handshake          reg_clk    2.5 ns          2.5 ns
+=======================  =========  ==============  ================
+
+==============================  =========================================
+item                            value
+==============================  =========================================
+``clk``, func                   1.25 ns, setup uncertainty 38 ps, hold 10 ps
+``reg_clk``, func               5.0 ns, setup uncertainty 150 ps, hold 10 ps
+both clocks, shift              10 ns, same uncertainties
+corners                         SS (0.63 V, 100 C) for setup, FF for hold,
+                                TT for power, 5% OCV
+port-register skew              within 5% of 1.25 ns (62.5 ps) of the mean
+                                arrival of a stream's port registers
+==============================  =========================================
+
+Recurrence loop
+~~~~~~~~~~~~~~~
+
+The loop runs from the cost register back to itself. Launch and capture share
+their clock path down to the last leaf buffer, so the OCV derate acts on the
+data path alone.
+
+==================================================================  =========
+item                                                                ps
+==================================================================  =========
+clock period                                                        1,250
+setup uncertainty                                                   -38
+setup of the cost register (allowance)                              -35
+left for clock-to-output and logic, late derate 5% (1,177 / 1.05)   1,121
+==================================================================  =========
+
+=========================================================================  ===========
+loop path at SS, before derate (allowance)                                 ps
+=========================================================================  ===========
+cost register clock-to-output                                              90
+24-bit add and 24-bit compare, side by side                                450
+saturation of the sum                                                      40
+select, and fan-out to the cost register, the bypass flops and the window  170
+total                                                                      750
+margin against 1,121                                                       371
+measured loop path                                                         to be measured (first synthesis)
+=========================================================================  ===========
+
+An add, then a compare, then a select in series would put the comparator
+after the adder and use up the margin, which is why the threshold is formed in
+stage 2. The loop is also where SLVT cells go first.
+
+Stages 1 and 2 have the same 1,121 ps. Stage 1 starts from the window macro's
+read data, which arrives about 240 ps into the cycle at SS, and so that data
+is registered before the add when the lane reads from the macro.
+
+Clocks, resets and scan
+-----------------------
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+* ``clk`` enters on the south edge near the middle, inside the strip. At the
+  pin it splits into the switched tree and an always-on branch.
+* The always-on branch feeds the ``clk`` part of ``u_power`` and scan chain
+  9. Every buffer on it is placed in the strip and powered from ``VDD_AO``,
+  so the branch keeps running while ``VDD_SW`` is off.
+* In the switched tree, the clock gates sit right after the root: one each
+  for the ingress, parse, trace and BIST groups, and one in each of the
+  eleven macro wrappers. There is no clock mux anywhere.
+* Only the gate enables, the synchronizers and the ``cand_valid`` watcher run
+  on the free branch.
+* Every port register of a stream sits behind gates of one cell type at one
+  depth below the root. The port flops that must run while idle sit behind a
+  gate of the same cell whose enable is held high.
+* The macros' clock pins are joined to their branches after the tree is built,
+  not put on an early tree of their own, so that the macro hold buffers stay
+  few.
+* ``reg_clk`` stays inside the strip.
+* ``scan_mode`` holds every gate open.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+All functional flops use synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Each reset input passes its own two-flop synchronizer, kept
+out of the scan chains. The synchronized core reset forces every clock gate
+open, so every gated flop sees it. The minimum lengths are the sum of the
+steps below, counted although some of them overlap.
+
+``rst_n``, in ``clk`` cycles:
+
+=======================================================================  ======
+step                                                                     cycles
+=======================================================================  ======
+synchronizer (2) and the core reset register in ``u_power`` (1)          3
+clock gate forced open (enable latch)                                    1
+deepest pipeline, flushed behind its valid bits                          8
+request seen low in the shell, acknowledge dropped (3 ``reg_clk``)       12
+acknowledge seen low in the core through its synchronizer                3
+total                                                                    27
+minimum length                                                           32
+=======================================================================  ======
+
+``reg_rst_n`` resets the whole engine. Its ``reg_clk`` side needs the
+synchronizer (2), the shell and power state (1), the core's request falling
+after the core reset reaches it (4 ``clk``, 1 ``reg_clk``), and the shell
+seeing it through two flops and dropping its acknowledge (3), which is 7 of
+the 8 ``reg_clk`` cycles. Its ``clk`` side is the ``rst_n`` sum above within
+its 32 ``clk`` cycles. After either reset the power sequence holds the core
+reset for 32 more ``clk`` cycles before the clamps lift.
+
+Scan
+~~~~
+
+=======  ==========  ========  ===============================
+chain    domain      clock     contents
+=======  ==========  ========  ===============================
+0 to 7   PD_SW       clk       every flop of ``u_core``
+8        PD_AO       reg_clk   ``u_regs``, ``u_power`` reg part
+9        PD_AO       clk       ``u_power`` clk part
+=======  ==========  ========  ===============================
+
+Chains 0 to 7 are balanced to within one flop. No chain holds a synchronizer.
+Scan runs with the rail on, and ``scan_mode`` selects the resets from their
+inputs directly and keeps the clamps open. Chain lengths are to be measured
+after stitching.
+
+Power
+-----
+
+Domains
+~~~~~~~
+
+=======  ============================================  ===========  =============
+domain   contents                                      supply       region
+=======  ============================================  ===========  =============
+PD_AO    ``u_regs``, ``u_power``, ``u_iso``, the       VDD_AO, VSS  south strip
+         ``reg_clk`` tree, the always-on ``clk``
+         branch, output buffers
+PD_SW    ``u_core`` and its eleven macros              VDD_SW, VSS  the rest
+=======  ============================================  ===========  =============
+
+The power switch is on the board, so ``VDD_SW`` is a supply port of the block
+and there is no switch cell. Both rails run at the same voltage and need no
+level shifters. The UPF gives the domains, the supply sets, one isolation
+strategy for each crossing with its clamp value, and the power states. Because
+the kit has no isolation cell, the clamps are kept gates instantiated in
+``u_iso``, and the UPF names them as the cells that implement each strategy.
+
+Each region has its own M1 rails and M2 to M7 grid. ``VSS`` is shared and
+joined in metal. ``VDD_AO``, ``VDD_SW`` and ``VSS`` are strapped on M8 and M9.
+
+Idle power
+~~~~~~~~~~
+
+With the domain on and both streams idle, standard-cell power must stay within
+15% of its value in the workload. When idle, every group gate and every macro
+gate is closed, so the clock runs only from the pin to the gates and on the
+free branch. In the workload the tree below the gates and every gated flop
+switch each cycle and make up most of the standard-cell power, and the gates
+remove all of it while idle. What is left is shared out as follows.
+
+==========================================================  =========
+part that runs while idle                                   allowance
+==========================================================  =========
+leakage of every cell, with SLVT at most 25% of instances   6%
+``clk`` from the pin to the root gates, and the gates       4%
+free-branch flops                                           2%
+``reg_clk`` domain at 200 MHz                               2%
+margin                                                      1%
+limit                                                       15%
+measured                                                    to be measured (``+test=idle``)
+==========================================================  =========
+
+The free-branch flops are the gate enables, the synchronizers, the
+``cand_valid`` watcher and the ``clk`` part of ``u_power``.
+
+SLVT
+~~~~
+
+SLVT cells are allowed on at most 25% of the placed instances. Synthesis maps
+to RVT and LVT first, and SLVT is used only on paths that miss at SS without
+it, starting with the recurrence loop, stage 1 and stage 2. The count is taken
+from the placed design.
+
+IR drop
+~~~~~~~
+
+The static drop limit is 3% at 1.25 times the peak workload power. Drop is
+linear in current, so the limit at the workload's own power is 3% / 1.25 =
+2.4% on each rail, or 16.8 mV at 0.7 V. The block is one level, so it holds
+the whole limit. The workload that gives the power keeps every priced slot
+valid with a length of 3 or more after truncation and holds ``seq_ready``
+high, so it is the peak.
+
+Macro power is counted as the figure from the requirements plus the Liberty
+clock energy of the pins that are clocked in the workload. At 512 positions
+per 540 cycles a macro that is accessed once per position is clocked in 94.8%
+of the cycles.
+
+=======================================  ===============  ============  ==========
+macros (``LANES`` = 4)                   clocked pins     clock (mW)    fixed (mW)
+=======================================  ===============  ============  ==========
+segment buffers (one written, one read)  2 x 0.948        4.1           6.0
+literal prices                           0.948            2.0           0.6
+cost window (two pins each)              4 x 2 x 0.948    16.3          3.2
+trace stores (pairs, 256 per segment)    2 x 0.474        2.0           3.0
+total                                    11.38            24.5          12.8
+=======================================  ===============  ============  ==========
+
+The macros draw 37.3 mW in the workload, against 45.1 mW if all 15 pins ran
+every cycle. They are 32.4 mW at ``LANES`` = 3 and 42.2 mW at 5.
+
+=============================================  =================  =================
+item                                           VDD_SW             VDD_AO
+=============================================  =================  =================
+bumps                                          4                  2
+limit at the workload's power                  16.8 mV            16.8 mV
+macro current at 0.7 V                         53 mA              none
+standard-cell current                          to be measured     to be measured
+measured drop                                  to be measured     to be measured
+=============================================  =================  =================
+
+The standard-cell power comes from the workload run's activity, and the drop
+and the maps of both rails from the drop check on the first routed layout.
+Note that ``VDD_AO`` carries the output drivers of the sequence stream at the
+east end of the strip, so its straps along the strip are sized for that end.
+
+The block is placed on the chip's 50 um bump array so that a row of bumps lies
+over the strip. ``VSS`` takes alternate bumps, ``VDD_AO`` takes the two supply
+bumps nearest the strip, and ``VDD_SW`` takes the rest. ``VDD_AO`` straps run
+only over the strip, and the rest of M8 and M9 is left to ``VDD_SW`` and
+``VSS``. Each bump feeds the grid at several points across its pad.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is set at 52% utilization, macros included, as a 1.4:1 rectangle.
+The macros take 8,310 um² at ``LANES`` = 4, and an estimate of 6,570 um² of
+cells (about 0.14 um² per instance over 48,000) gives about 28,600 um². We
+plan 200.016 by 143.10 um (3,704 sites by 530 rows, 1.398:1). The first
+synthesis gives the real cell area, and the floorplan script snaps every
+origin to the row and site grid.
+
+The always-on strip spans the south edge. At 53 rows (14.31 um) it is 10.0%
+of the core, and the 12% limit would allow 63 rows (17.01 um). Its height is
+set by the sequence pins, which must lie within it, and by its own grid, not
+by its cells.
+
+Placement
+~~~~~~~~~
+
+Data flows from west to east. Coordinates are in um from the south-west
+corner of the core, for ``LANES`` = 4.
+
+=====================================  ===================  ===============  ===========
+object                                 x                    y                orientation
+=====================================  ===================  ===============  ===========
+segment buffer A, positions 0-255      1.35 to 18.07        57.75 to 141.75  MY
+channel A                              18.07 to 33.07
+segment buffer A, positions 256-511    33.07 to 49.79       57.75 to 141.75  R0
+gap, blocked                           49.79 to 51.95
+segment buffer B, positions 0-255      51.95 to 68.67       57.75 to 141.75  MY
+channel B                              68.67 to 83.67
+segment buffer B, positions 256-511    83.67 to 100.39      57.75 to 141.75  R0
+pricing lanes band                     0 to 100.39          14.31 to 56.75
+literal prices                         102.55 to 110.91     15.66 to 57.66   R0
+window, west column                    111.45 to 119.81     rows below       MY
+window channel (bypass, recurrence)    119.81 to 139.81
+window, east column                    139.81 to 148.17     rows below       R0
+trace store A                          150.23 to 166.95     99.75 to 141.75  MY
+trace channel                          166.95 to 181.95
+trace store B                          181.95 to 198.67     99.75 to 141.75  R0
+traceback                              150.23 to 198.67     15.66 to 98.75
+always-on strip                        0 to 200.016         0 to 14.31
+=====================================  ===================  ===============  ===========
+
+The macros have their pins on the west long edge, on M4, so an MY macro faces
+east. Each pair faces a 15 um channel that holds its read and write registers
+and the hold buffers of its inputs. The flow puts no tap cells in rows shorter
+than 14 um beside a macro, which sets the 15 um. Back-to-back edges carry no
+pins and their gaps are blocked. The literal macro faces west, towards the
+lanes. The window columns face a 20 um channel that holds the bypass flops,
+the recurrence and the minimum over the lanes, so the eight bypass costs reach
+every lane within a few tens of um. The traceback sits in the south-east
+corner above the east end of the strip, next to the sequence pins and their
+clamps. The clamps for ``cand_ready`` are at the west end of the strip.
+
+North-south stacks
+~~~~~~~~~~~~~~~~~~
+
+Heights in um, from the south edge. The west and east stacks are the same for
+every ``LANES``.
+
+==================  ==========================  ========
+west stack          y                           height
+==================  ==========================  ========
+strip               0 to 14.31                  14.31
+pricing lanes band  14.31 to 56.75              42.44
+macro halo          56.75 to 57.75              1.00
+segment buffers     57.75 to 141.75             84.00
+edge                141.75 to 143.10            1.35
+==================  ==========================  ========
+
+==================  ==========================  ========
+east stack          y                           height
+==================  ==========================  ========
+strip               0 to 14.31                  14.31
+gap                 14.31 to 15.66              1.35
+traceback           15.66 to 98.75              83.09
+macro halo          98.75 to 99.75              1.00
+trace stores        99.75 to 141.75             42.00
+edge                141.75 to 143.10            1.35
+==================  ==========================  ========
+
+The middle stack holds the window rows, two regfiles of 28 um side by side in
+a row, with the literal macro (15.66 to 57.66) west of them in every case.
+
+=========  ==========================  ==========================  ==========================
+``LANES``  row 1, 15.66 to 43.66       row 2, 44.20 to 72.20       row 3, 72.74 to 100.74
+=========  ==========================  ==========================  ==========================
+3          west and east               west                        none
+4          west and east               west and east               none
+5          west and east               west and east               west
+=========  ==========================  ==========================  ==========================
+
+Above the window rows, logic fills the middle up to the north edge: 70.90 um
+at ``LANES`` = 3 and 4, and 42.36 um at 5. The window rows are 0.54 um apart,
+with their short edges facing. The east column ends 2.06 um west of trace
+store A, and the two facing edges carry no pins. A strip at the 12% limit
+would be 2.70 um higher. The lanes band and the traceback area would then
+shrink by as much (the band to 39.74 um), and the window rows and the literal
+macro would move up with the strip.
+
+If the chosen ``LANES`` moves the core area, the core is rescaled at 1.4:1.
+The macro stacks keep their heights, so only the lanes band, the traceback
+area and the logic above the window change.
+
+Pins
+~~~~
+
+============================================================  =====  ======  =========================
+group                                                         side   layers  span
+============================================================  =====  ======  =========================
+``cand_valid``, ``cand_data``, ``cand_table``, ``cand_last``  west   M4, M6  within the lanes band
+``cand_ready``                                                west   M4, M6  within the strip's height
+sequence stream and ``seq_ready``                             east   M4, M6  within the strip's height
+register port, power handshake, scan, clocks and resets       south  M5, M7  ``clk`` near the middle
+============================================================  =====  ======  =========================
+
+The 68 east pins fit in the strip's 14.31 um at 0.192 um (four M4 tracks)
+each. Signals use M1 to M7 only.
+
+Size
+----
+
+``LANES`` is chosen after the first synthesis as the value whose placed design
+comes nearest 48,000 instances. ``LANES`` = 4 is planned.
+
+=============================================  ====================
+unit                                           cells (``LANES`` = 4)
+=============================================  ====================
+``u_ingress``                                  to be measured
+``u_reader``                                   to be measured
+``u_parse`` (lanes, window, recurrence)        to be measured
+``u_trace``                                    to be measured
+``u_traceback``                                to be measured
+``u_bist``                                     to be measured
+``u_ctrl``                                     to be measured
+``u_regs``, ``u_power``, ``u_iso``             to be measured
+clock tree, hold and repair buffers            to be measured
+placed instances, ``LANES`` = 3, 4 and 5       to be measured
+=============================================  ====================
