@@ -5,7 +5,8 @@ The engine is seen through five port groups: the candidate stream, the sequence
 stream, the register port, the power handshake and the scan ports. This note
 gives everything that is visible at them, in enough detail to verify the engine
 from its ports alone. The parameter ``LANES`` (candidates priced per position)
-is 4 unless stated otherwise.
+is 5, chosen from the first synthesis as the plan's Size section says. The
+engine has 7 + ``LANES`` SRAM macros, 12 at that size.
 
 Ports
 -----
@@ -102,7 +103,9 @@ An entry whose index is out of range (length code over 18, offset code over
 All other bits are ignored.
 
 The tables are unloaded after a core reset and when memory BIST starts. They
-become loaded when a table beat with done set has been written. A record that
+become loaded when a table beat with done set has been written. A load must
+write every entry that the following records use. After a core reset the code
+prices read 0 until written, and the literal prices are undefined. A record that
 arrives while the tables are unloaded is taken and discarded, and sets
 ``ERROR.no_tables``. Nothing is emitted for it, and a ``cand_last`` on it is
 lost with it.
@@ -236,7 +239,7 @@ address   name         access  fields
 0x03      ERROR        RW1C    0 no_tables, 1 bist_refused,
                                2 bist_aborted, 3 frame_cut
 0x04      BIST_CTRL    WO      0 start (write 1); reads 0
-0x05      BIST_RESULT  RO      3:0 code, 26:16 fail mask
+0x05      BIST_RESULT  RO      3:0 code, 22+LANES:16 fail mask
 ========  ===========  ======  ===========================================
 
 Only ``reg_rst_n`` resets the registers. ``rst_n`` alone leaves them as they
@@ -249,8 +252,9 @@ reads 1 and the other two read 0.
 
 ``CONFIG`` is quasi-static. A write sets ``config_pending`` until the new value
 has reached the core, within 12 ``reg_clk`` cycles. Every segment whose parse
-starts after ``config_pending`` has fallen uses the new value; a segment whose
-parse starts earlier uses the old one. A second ``CONFIG`` write while
+starts after ``config_pending`` has fallen uses the new value, and a segment
+whose parse starts before the write uses the old one. A segment whose parse
+starts in between may use either. A second ``CONFIG`` write while
 ``config_pending`` is high is acknowledged after the first update is done.
 
 ``ERROR`` bits are sticky. Writing 1 to a bit clears it; where a new event and
@@ -258,12 +262,13 @@ the clearing write meet in one cycle, the bit stays set.
 
 ``frame_cut`` is set when a power-off request closes a segment that holds
 records without ``cand_last``. ``no_tables`` and ``frame_cut`` reach
-``ERROR`` a few ``reg_clk`` cycles after the event.
+``ERROR`` within 16 ``reg_clk`` cycles of the event, and the status copies in
+``STATUS`` follow the core within the same time.
 
 Memory BIST
 ~~~~~~~~~~~
 
-Writing 1 to ``BIST_CTRL.start`` asks for a march test of all eleven macros.
+Writing 1 to ``BIST_CTRL.start`` asks for a march test of every macro.
 
 ======  ==================================================
 code    meaning of ``BIST_RESULT.code``
@@ -280,8 +285,9 @@ The register shell refuses a start at once while ``STATUS.core_on`` is low or
 the code is 0x1. Otherwise it sets the code to 0x1, clears the fail mask, and
 passes the start to the core. The core decides in its own clock domain: it
 lowers ``cand_ready``, and accepts the start only if it holds no record,
-segment, table beat or sequence beat and no transfer is taking place. A
-refused start sets the code to 0xC. Both refusals set ``ERROR.bist_refused``.
+segment, table beat or sequence beat and no transfer is taking place. A start
+that the core refuses sets the code to 0xC. A start that the shell refuses at
+once leaves the code as it was. Both refusals set ``ERROR.bist_refused``.
 
 An accepted start clears the tables' loaded state, so the tables must be loaded
 again before records. ``cand_ready`` stays low until BIST ends. The march runs
@@ -292,7 +298,8 @@ a core reset or isolation is discarded.
 
 Fail mask bits, by macro: 0 and 1 segment buffer A (positions 0 to 255 and
 256 to 511), 2 and 3 segment buffer B, 4 literal prices, 5 and 6 trace stores
-A and B, 7 to 7+LANES-1 the cost window of lanes 0 to LANES-1.
+A and B, 7 to 7+LANES-1 the cost window of lanes 0 to LANES-1. The mask
+therefore fills bits 16 to 22+LANES of ``BIST_RESULT``.
 
 Power handshake
 ---------------
@@ -307,7 +314,9 @@ Power-up, from ``pwr_ack`` low:
    raises ``pwr_req``.
 2. The engine holds the core reset for at least 32 ``clk`` cycles with the
    clamps on, releases it, and waits 8 more ``clk`` cycles.
-3. The clamps are released at a ``clk`` edge, and ``pwr_ack`` rises.
+3. ``pwr_ack`` rises, and the clamps are released at a ``clk`` edge within
+   4 ``clk`` cycles after it. ``cand_ready`` and ``seq_valid`` stay low until
+   then.
 
 Power-down, from ``pwr_ack`` high:
 
@@ -321,6 +330,10 @@ Power-down, from ``pwr_ack`` high:
 
 While ``seq_ready`` stays low, step 3 waits. A rise of ``pwr_req`` during a
 power-down does not stop it: the power-up starts once ``pwr_ack`` has fallen.
+A fall of ``pwr_req`` during a power-up before ``pwr_ack`` has risen ends the
+power-up with the clamps and the core reset kept on. An ``rst_n`` pulse during
+a power-up restarts the 32-cycle reset count, and during a power-down the
+drain completes after ``rst_n`` has ended.
 While ``pwr_req`` is low with ``pwr_ack`` low, the clamps and the core reset
 stay on whatever the resets do.
 
