@@ -1,0 +1,142 @@
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP := bop_engine
+CONFIG := signoff/$(TOP).toml
+SDC := constraints/$(TOP).sdc
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# LIBRARIES
+# Slow-corner views, unpacked under build/ for the tools that read no gzip. Synthesis
+# maps to RVT and LVT only, which keeps the SLVT share at zero until timing asks for it.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DIR := build/lib
+SYNTH_VT := RVT LVT
+cell_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIB_NAMES := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+CELL_LIBS := $(call cell_libs,$(SYNTH_VT))
+# Repair after placement may use any threshold voltage.
+LAYOUT_CELL_LIBS := $(call cell_libs,RVT LVT SLVT)
+MACRO_LIBS := $(MACRO_LIB_NAMES:%=$(LIB_DIR)/%.lib)
+
+# A stamp holds the hashes of its inputs and is rewritten only when one of them changes,
+# so a stage runs again on new content and not on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+.PHONY: all synth floorplan place equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
+all: synth
+
+$(LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	@if [ -f $(PLATFORM_LIB)/$*.lib.gz ]; then gunzip -c $(PLATFORM_LIB)/$*.lib.gz > $@.tmp; \
+	 else cp $(PLATFORM_LIB)/$*.lib $@.tmp; fi
+	@mv $@.tmp $@
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE $(CELL_LIBS) $(MACRO_LIBS)
+	$(call stamp,design.json $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(CELL_LIBS) $(MACRO_LIBS)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC) THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(RTL_FILES)" \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+
+$(SYNTH_DIR)/units.txt: $(SYNTH_NETLIST) scripts/cell_report.py
+	$(PYTHON) scripts/cell_report.py --netlist $< --libs $(CELL_LIBS) $(MACRO_LIBS) --max-slvt-pct 25 --out $@
+
+synth: $(SYNTH_DIR)/units.txt
+
+# FLOORPLAN AND PLACEMENT
+FLOORPLAN_DIR := build/floorplan
+PLACE_DIR := build/place
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP)_pdn.odb
+PLACE_DEF := $(PLACE_DIR)/$(TOP).def
+PLACE_NETLIST := $(PLACE_DIR)/$(TOP).v
+
+$(FLOORPLAN_DIR)/inputs.sha256: FORCE $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) $(SDC) $(wildcard flow/*.tcl flow/*.py),$(PNR_VERSION) $(THREADS))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256 $(SYNTH_NETLIST)
+	THREADS=$(THREADS) PYTHON=$(PYTHON) $(PNR_RUN) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
+	THREADS=$(THREADS) PYTHON=$(PYTHON) $(PNR_RUN) -log $(FLOORPLAN_DIR)/scan_swap.log flow/scan_swap.tcl
+	THREADS=$(THREADS) PYTHON=$(PYTHON) $(PNR_RUN) -log $(FLOORPLAN_DIR)/pdn.log flow/pdn.tcl
+
+floorplan: $(FLOORPLAN_DB)
+
+$(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DB)
+	$(call stamp,$(FLOORPLAN_DB) $(SDC) flow/place.tcl,$(PNR_VERSION) $(THREADS))
+
+$(PLACE_DEF): $(PLACE_DIR)/inputs.sha256 $(FLOORPLAN_DB)
+	THREADS=$(THREADS) PYTHON=$(PYTHON) $(PNR_RUN) -log $(PLACE_DIR)/place.log flow/place.tcl
+
+place: $(PLACE_DEF)
+
+# EQUIVALENCE
+EQUIV_DIR := build/equiv
+EQUIV_ARGS = --top $(TOP) --rtl $(RTL_FILES) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) \
+	--stages $(SYNTH_DIR)/stages --threads $(THREADS)
+
+$(EQUIV_DIR)/synth/pass: $(SYNTH_NETLIST) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(EQUIV_ARGS) --netlist $< --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+$(EQUIV_DIR)/place/pass: $(PLACE_DEF) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(EQUIV_ARGS) --netlist $(PLACE_NETLIST) --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+equiv-synth: $(EQUIV_DIR)/synth/pass
+equiv-place: $(EQUIV_DIR)/place/pass
+equiv: equiv-synth equiv-place
+
+# SIGN-OFF
+early: $(PLACE_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early | tee build/early.log
+	grep -q '^SIGNOFF PARTIAL' build/early.log
+
+check: $(PLACE_DEF) $(LAYOUT_CELL_LIBS) $(MACRO_LIBS)
+	$(PYTHON) scripts/cell_report.py --netlist $(PLACE_NETLIST) --libs $(LAYOUT_CELL_LIBS) $(MACRO_LIBS) \
+	    --max-slvt-pct 25 --out $(PLACE_DIR)/units.txt
+	$(PYTHON) scripts/check_floorplan.py
+
+bench:
+	@mkdir -p build
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench | tee build/bench.log
+	grep -q '^SIGNOFF PARTIAL' build/bench.log
+
+signoff: $(PLACE_DEF)
+	$(SIGNOFF) run $(CONFIG)
+
+# CONTINUOUS INTEGRATION
+# Each step runs even after one fails, and the last line counts them.
+CI_STEPS := bench synth equiv-synth floorplan place equiv-place early check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+print-tools:
+	@echo $(SYNTH) $(PNR) $(EQUIV) $(SIGNOFF)
+
+clean:
+	rm -rf build/*

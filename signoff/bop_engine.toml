@@ -1,0 +1,94 @@
+include = "signoff/bop_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bop_engine.v"
+def = "build/place/bop_engine.def"
+gds = "build/final/bop_engine.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bop_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bop_engine.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes both resets from the pins and bypasses their synchronizers, so that test patterns control them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset input reaches only its own two-flop synchronizer in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_stable*"]
+reason = "configuration valid level from the register shell into the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_lane_enable*"]
+reason = "quasi-static lane enables, loaded into the core only while the synchronized cfg_stable is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.bist_start_toggle*"]
+reason = "BIST start request, one level change per start, into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ctrl.stat_req*", "u_regs.stat_ack*"]
+gated_by = ["u_power.u_power_clk.iso*"]
+reason = "four-phase request and acknowledge that carries the status snapshot between the core and the shell; the clamp on stat_req switches only while it is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ctrl.stat_data*", "u_power.u_power_clk.iso*"]
+to = ["u_regs.held*"]
+reason = "status snapshot, held still from before stat_req rises until the synchronized acknowledge; the clamp enable on its way changes only while stat_req is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power.u_power_clk.core_up*", "u_power.u_power_clk.active*", "u_core.core_idle*"]
+gated_by = ["u_power.u_power_clk.iso*"]
+reason = "core-clock part of the power handshake and the core's idle level, reported into the register clock; the clamp on core_idle switches only while the core is idle, where the clamp value equals the level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power.commit*", "u_power.run*"]
+reason = "power-state requests from the register clock into the core-clock part of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power.u_power_clk.iso*"]
+to = ["u_regs.u_stat_req_sync.stage1*", "u_power.u_report_sync.stage1*"]
+gated_by = ["u_core.u_ctrl.stat_req*", "u_core.core_idle*"]
+reason = "the clamp enable reaches the stat_req and core_idle synchronizers through their clamps, and switches only while stat_req is low and core_idle is high, where each clamp passes its idle value"
