@@ -40,9 +40,8 @@ module bop_power (
         .q   (reg_rst_n_sync)
     );
 
-    // The raw input is timed on reg_clk, so the reset acts at the first edge that samples it
-    // low and is released only through the synchronizer.
-    assign reg_rst = !reg_rst_n || (!scan_mode && !reg_rst_n_sync);
+    // Scan mode takes the reset from its input, so test patterns control it directly.
+    assign reg_rst = scan_mode ? !reg_rst_n : !reg_rst_n_sync;
 
     // CORE CLOCK PART
     bop_power_clk u_power_clk (

@@ -57,10 +57,9 @@ module bop_power_clk (
         .q   (reg_rst_n_sync)
     );
 
-    // Scan mode takes both resets from their inputs. The raw rst_n is timed on clk,
-    // so it also asserts the core reset one edge early; release always waits for the synchronizer.
+    // Scan mode takes both resets from their inputs, so test patterns control them directly.
     assign engine_reset       = scan_mode ? !reg_rst_n : !reg_rst_n_sync;
-    assign core_reset_request = !rst_n || (!scan_mode && !rst_n_sync);
+    assign core_reset_request = scan_mode ? !rst_n : !rst_n_sync;
 
     // REQUEST SYNCHRONIZER
     bop_sync #(.WIDTH(2)) u_request_sync (
