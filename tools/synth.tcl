@@ -22,6 +22,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
+# The switched core and the clamps keep their borders, so that no logic of one domain,
+# such as the inverter behind a QN flop, is moved into the other.
+set_keep_hierarchy -in_place bop_core bop_iso
+
 # Build with 5% more late derate than sign-off, as room for what placement and the tree lose.
 set_layout_estimate -figures {derate 0.05}
 
