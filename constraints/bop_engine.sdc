@@ -113,7 +113,9 @@ set_max_delay -ignore_clock_latency -from $scan_controls -to [get_clocks reg_clk
 if {$mode ne "shift"} {
     # The scan data ports have a 2.5 ns budget, which is longer than a core cycle. They carry
     # data only while scan_en is high, in shift at 10 ns, so at the functional clock their
-    # paths are given three core cycles, with hold kept at the launch edge.
+    # paths are given three core cycles, with hold kept at the launch edge. The equivalence
+    # check of each netlist with scan_en and scan_mode held at 0 proves that no scan_in bit
+    # reaches a functional register then, and scan_out is read only in shift.
     set_multicycle_path 3 -setup -from [get_ports {scan_in[*]}]
     set_multicycle_path 2 -hold -from [get_ports {scan_in[*]}]
     set_multicycle_path 3 -setup -to [get_ports {scan_out[*]}]
@@ -127,9 +129,12 @@ if {$mode eq "flow"} {
 }
 
 # RESETS
-# rst_n and reg_rst_n are asynchronous: each asserts its domains straight from the pin and
-# is released through a two-flop synchronizer. Bound their paths to one core cycle and drop
-# the hold check, which has no edge to hold to.
+# rst_n and reg_rst_n are asynchronous and reach only their two-flop synchronizers, except
+# in shift mode, where scan_mode takes them from the pins. The input delay of 0 only makes
+# the pins startpoints, so that the bound of one core cycle applies; the hold check is
+# dropped, since it has no edge to hold to.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set reset_inputs [get_ports {rst_n reg_rst_n}]
 set_max_delay -ignore_clock_latency -from $reset_inputs 1250
 set_false_path -hold -from $reset_inputs

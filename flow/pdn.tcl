@@ -1,0 +1,165 @@
+set out build/floorplan
+read_db $out/bop_engine_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+
+# SUPPLY NETS
+foreach {name type} {VDD_SW POWER VDD_AO POWER VSS GROUND} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    $net setSpecial
+    $net setSigType $type
+}
+
+# SUPPLY PINS
+# Each cell, tap and macro is joined to its own region's supply here, because a global
+# connection rule limited to a region leaves the region's cells on the first rule's net.
+set region [$block findRegion PD_AO]
+set group [lindex [$region getGroups] 0]
+set strip [lindex [$region getBoundaries] 0]
+set count(VDD_SW) 0
+set count(VDD_AO) 0
+set count(VSS) 0
+foreach inst [$block getInsts] {
+    set supply [expr {[$inst getGroup] eq $group ? "VDD_AO" : "VDD_SW"}]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "VDD"} {
+            $iterm connect [$block findNet $supply]
+            $iterm setSpecial
+            incr count($supply)
+        } elseif {$pin eq "VSS"} {
+            $iterm connect [$block findNet VSS]
+            $iterm setSpecial
+            incr count(VSS)
+        }
+    }
+}
+set instances [llength [$block getInsts]]
+puts "SUPPLY PINS $instances instances: VDD_SW $count(VDD_SW), VDD_AO $count(VDD_AO), VSS $count(VSS)"
+if {$count(VSS) != $instances || $count(VDD_SW) + $count(VDD_AO) != $instances} {
+    error "some instances have no supply pin joined"
+}
+
+# DOMAINS
+set_voltage_domain -name CORE -power VDD_SW -ground VSS
+set_voltage_domain -name PD_AO -region PD_AO -power VDD_AO -ground VSS
+
+# GRIDS
+# Both regions get their own rails and M5 to M9 straps; VDD_AO reaches M8 and M9 only over the strip,
+# which is where its two bumps lie.
+foreach {grid domain} {switched CORE always_on PD_AO} {
+    define_pdn_grid -name $grid -voltage_domains $domain -starts_with GROUND -pins M9
+    add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+    add_pdn_stripe -grid $grid -layer M8 -width 1.6 -pitch 8.0 -offset 1.0
+    add_pdn_stripe -grid $grid -layer M9 -width 1.6 -pitch 8.0 -offset 1.0
+    add_pdn_connect -grid $grid -layers {M1 M2}
+    add_pdn_connect -grid $grid -layers {M2 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    # The default via arrays break the cut spacing above M6.
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+}
+
+# MACRO GRIDS
+# The SRAM supply pins are M4 bars across each macro; M5 straps over the macro join them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fake.*} -halo 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# GROUND JOIN
+# pdngen keeps the two regions' grids apart. Each vertical VSS strap of the strip is continued
+# across the domain gap to the strap above it, which joins the ground in metal on M5, M7 and M9.
+set ground [$block findNet VSS]
+set strip_top [$strip yMax]
+set straps {}
+foreach swire [$ground getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia]} {
+            continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M5 M7 M9}} {
+            lappend straps [list $layer [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+}
+set bridge_wire [odb::dbSWire_create $ground ROUTED]
+set bridges 0
+foreach lower $straps {
+    lassign $lower layer x1 x2 lower_bottom lower_top
+    if {$lower_top > $strip_top} {
+        continue
+    }
+    set upper_bottom ""
+    foreach upper $straps {
+        lassign $upper upper_layer upper_x1 upper_x2 bottom top
+        if {$upper_layer eq $layer && $upper_x1 == $x1 && $upper_x2 == $x2 && $bottom > $strip_top} {
+            if {$upper_bottom eq "" || $bottom < $upper_bottom} {
+                set upper_bottom $bottom
+            }
+        }
+    }
+    if {$upper_bottom ne ""} {
+        odb::dbSBox_create $bridge_wire [$tech findLayer $layer] $x1 $lower_top $x2 $upper_bottom STRIPE
+        incr bridges
+    }
+}
+puts "GROUND JOIN $bridges bridges across the domain gap"
+if {$bridges == 0} {
+    error "VSS of the strip is not joined to VSS of the switched region"
+}
+
+# CHECKS
+foreach net {VDD_SW VDD_AO VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+# BUMPS
+# Every bump must land on M9 straps of its own net, and the VDD_AO bumps must stand over the strip.
+source flow/bumps.tcl
+set die [$block getDieArea]
+set half [expr {round($bump_pad * $dbu / 2)}]
+foreach bump $bumps {
+    lassign $bump net x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    if {$x < [$die xMin] || $x > [$die xMax] || $y < [$die yMin] || $y > [$die yMax]} {
+        error "bump $bump is not over the die"
+    }
+    if {$net eq "VDD_AO" && ($y < [$strip yMin] || $y > [$strip yMax])} {
+        error "bump $bump is not over the always-on strip"
+    }
+    set landing 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"
+                && [$box xMax] > $x - $half && [$box xMin] < $x + $half
+                && [$box yMax] > $y - $half && [$box yMin] < $y + $half} {
+                incr landing
+            }
+        }
+    }
+    if {$landing == 0} {
+        error "bump $bump finds no M9 strap of its net under its pad"
+    }
+}
+puts "BUMPS [llength $bumps] land on their nets"
+
+# Wire values above M7 for the drop analysis; the platform gives M8 and M9 none.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+write_db $out/bop_engine_pdn.odb
+write_def $out/bop_engine_pdn.def

@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import sys
+
+MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64")
+HALO_UM = 1.0
+CHANNEL_UM = 14.0               # shortest row beside a macro that still gets its taps
+SYNCHRONIZER = re.compile(r"[./]stage[12]([^./]*)$")
+TOKEN = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, condition, text):
+        print(("PASS  " if condition else "FAIL  ") + text)
+        if not condition:
+            self.items.append(text)
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return sizes
+
+
+def statements(lines):
+    text = []
+    for line in lines:
+        text.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(text)
+            text = []
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "rows": [], "regions": {}, "groups": {}, "blockages": []}
+    section = None
+    body = []
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                design["dbu"] = int(words[3])
+            elif words[0] == "DIEAREA":
+                points = [tuple(map(int, point)) for point in TOKEN.findall(line)]
+                design["die"] = (points[0][0], points[0][1], points[1][0], points[1][1])
+            elif words[0] == "ROW":
+                design["rows"].append((int(words[3]), int(words[4]), int(words[7]) * int(words[11])))
+            elif words[0] in ("COMPONENTS", "PINS", "REGIONS", "GROUPS", "BLOCKAGES") and section is None:
+                section = words[0]
+                body = []
+            elif section and words[0] == "END" and words[1] == section:
+                parse_section(design, section, body)
+                section = None
+            elif section:
+                body.append(line)
+    for key in ("dbu", "die"):
+        if key not in design:
+            raise ValueError(f"{path}: no {key}")
+    if not design["components"] or not design["rows"]:
+        raise ValueError(f"{path}: no components or rows")
+    return design
+
+
+def parse_section(design, section, body):
+    for statement in statements(body):
+        words = statement.split()
+        if not words or words[0] != "-":
+            continue
+        name = words[1]
+        points = [tuple(map(int, point)) for point in TOKEN.findall(statement)]
+        if section == "COMPONENTS":
+            status = next((word for word in ("PLACED", "FIXED", "FIRM", "COVER") if f"+ {word}" in statement), None)
+            orientation = words[words.index(status) + 5] if status else None
+            design["components"][name] = {"master": words[2], "status": status,
+                                          "at": points[-1] if status else None, "orientation": orientation}
+        elif section == "PINS":
+            layer = re.search(r"\+ LAYER (\S+)", statement)
+            placed = re.search(r"\+ (PLACED|FIXED) \(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            use = re.search(r"\+ USE (\S+)", statement)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            design["pins"][name] = {"layer": layer.group(1) if layer else None,
+                                    "at": (int(placed.group(2)), int(placed.group(3))) if placed else None}
+        elif section == "REGIONS":
+            design["regions"][name] = {"box": points[0] + points[1], "type": re.search(r"TYPE (\S+)", statement)}
+        elif section == "GROUPS":
+            members = [word for word in words[2:] if word not in ("+", "REGION")]
+            region = re.search(r"\+ REGION (\S+)", statement)
+            design["groups"][name] = {"members": set(members[:-1] if region else members),
+                                      "region": region.group(1) if region else None}
+        elif section == "BLOCKAGES":
+            design["blockages"].append(statement)
+
+
+def box_of(component, sizes, dbu):
+    width, height = sizes[component["master"]]
+    if component["orientation"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["at"]
+    return (x, y, x + round(width * dbu), y + round(height * dbu))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", default="build/floorplan/bop_engine.def")
+    parser.add_argument("--placed", default="build/place/bop_engine.def")
+    parser.add_argument("--scan-plan", default="build/floorplan/scan_plan.txt")
+    parser.add_argument("--place-script", default="flow/place.tcl")
+    parser.add_argument("--utilization", type=float, default=52.0)
+    parser.add_argument("--max-placed-utilization", type=float, default=65.0)
+    parser.add_argument("--max-strip-pct", type=float, default=12.0)
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+    lefs += [os.path.join(platform, f"{macro}.lef") for macro in MACROS]
+    try:
+        sizes = lef_sizes(lefs)
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        with open(args.scan_plan) as plan_file:
+            plan = [line.split() for line in plan_file if line.strip()]
+        with open(args.place_script) as script:
+            place_script = script.read()
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL  cannot read the inputs: {error}")
+        return 1
+
+    failures = Failures()
+    dbu = placed["dbu"]
+    unknown = sorted({component["master"] for component in placed["components"].values()} - set(sizes))
+    if unknown:
+        print(f"FAIL  masters without a LEF size: {unknown[:5]}")
+        return 1
+
+    # CORE AND UTILIZATION
+    def core_of(design):
+        rows = design["rows"]
+        return (min(row[0] for row in rows), min(row[1] for row in rows),
+                max(row[0] + row[2] for row in rows),
+                max(row[1] for row in rows) + round(0.27 * design["dbu"]))
+
+    def utilization(design, core):
+        area = 0.0
+        for component in design["components"].values():
+            width, height = sizes[component["master"]]
+            area += width * height
+        core_area = (core[2] - core[0]) * (core[3] - core[1]) / design["dbu"] ** 2
+        return 100.0 * area / core_area
+
+    core = core_of(placed)
+    width = (core[2] - core[0]) / dbu
+    height = (core[3] - core[1]) / dbu
+    failures.check(core == core_of(floorplan), "placed core equals the floorplan's core")
+    failures.check(abs(width / height - 1.4) < 0.02, f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (1.4)")
+    floorplan_utilization = utilization(floorplan, core_of(floorplan))
+    failures.check(abs(floorplan_utilization - args.utilization) < 1.0,
+                   f"floorplan utilization {floorplan_utilization:.1f}% ({args.utilization:.0f}%)")
+    placed_utilization = utilization(placed, core)
+    failures.check(placed_utilization <= args.max_placed_utilization,
+                   f"placed utilization {placed_utilization:.1f}% (at most {args.max_placed_utilization:.0f}%)")
+    unplaced = [name for name, component in placed["components"].items() if component["status"] is None]
+    failures.check(not unplaced, f"every instance placed ({len(unplaced)} not)")
+
+    # ALWAYS-ON STRIP
+    region = placed["regions"].get("PD_AO")
+    group = placed["groups"].get("PD_AO")
+    if region is None or group is None:
+        failures.check(False, "region and group PD_AO present")
+        return 1
+    strip = region["box"]
+    strip_pct = 100.0 * (strip[2] - strip[0]) * (strip[3] - strip[1]) / ((core[2] - core[0]) * (core[3] - core[1]))
+    failures.check(strip_pct <= args.max_strip_pct, f"always-on strip {strip_pct:.1f}% of the core (at most {args.max_strip_pct:.0f}%)")
+    failures.check(strip[0] == core[0] and strip[2] == core[2] and strip[1] == core[1],
+                   "strip spans the south edge of the core")
+    failures.check(region["type"] is not None and region["type"].group(1) == "FENCE", "strip is an exclusive region")
+    # Cells that the placer adds carry no module name, so the rule is held on the netlist's own cells.
+    outside_core = [name for name, component in floorplan["components"].items()
+                    if not re.match(r"u_core[/.]", name) and component["master"] not in MACROS
+                    and component["status"] is None and name in placed["components"]
+                    and name not in group["members"]]
+    failures.check(not outside_core, f"every cell outside u_core is in PD_AO ({len(outside_core)} not, such as {outside_core[:3]})")
+    core_members = [name for name in group["members"] if re.match(r"u_core[/.]", name)]
+    failures.check(not core_members, f"no cell of u_core is in PD_AO ({len(core_members)})")
+    strays = []
+    for name, component in placed["components"].items():
+        if component["status"] is None:
+            continue
+        inside = overlaps(box_of(component, sizes, dbu), strip)
+        if inside != (name in group["members"]):
+            strays.append(name)
+    failures.check(not strays, f"the strip holds exactly the PD_AO cells ({len(strays)} astray, such as {strays[:3]})")
+
+    # MACROS AND KEEP-OUTS
+    macros = {name: component for name, component in placed["components"].items() if component["master"] in MACROS}
+    windows = sum(1 for component in macros.values() if component["master"] == "fakeregfile_64x64")
+    failures.check(3 <= windows <= 5 and len(macros) == 7 + windows, f"{len(macros)} macros, {windows} of them window macros")
+    boxes = {name: box_of(component, sizes, dbu) for name, component in macros.items()}
+    for name, component in sorted(macros.items()):
+        box = boxes[name]
+        facing = {"N": "west", "FN": "east"}.get(component["orientation"])
+        failures.check(component["status"] in ("FIXED", "FIRM") and facing is not None,
+                       f"{name} {component['master']} {component['orientation']} fixed, pins on a long edge")
+        failures.check(core[0] <= box[0] and box[2] <= core[2] and strip[3] <= box[1] and box[3] <= core[3],
+                       f"{name} inside the switched region")
+        if facing is None:
+            continue
+        if component["master"] == "fakeram7_256x32":
+            failures.check(facing == "west", f"{name} faces west")
+        front = (box[0] - round(CHANNEL_UM * dbu), box[1], box[0], box[3]) if facing == "west" \
+            else (box[2], box[1], box[2] + round(CHANNEL_UM * dbu), box[3])
+        blocked = [other for other in boxes if other != name and overlaps(front, boxes[other])]
+        failures.check(not blocked, f"{name} pin edge faces {CHANNEL_UM:.0f} um free of other macros"
+                                    + (f" (not {blocked[0]})" if blocked else ""))
+        for other in boxes:
+            if other < name and overlaps(box, boxes[other]):
+                failures.check(False, f"{name} overlaps {other}")
+    halo = round(HALO_UM * dbu) - 1
+    crowded = []
+    for name, component in placed["components"].items():
+        if component["master"] in MACROS or component["status"] is None:
+            continue
+        cell = box_of(component, sizes, dbu)
+        for box in boxes.values():
+            if overlaps(cell, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)):
+                crowded.append(name)
+                break
+    failures.check(not crowded, f"no cell within {HALO_UM} um of a macro ({len(crowded)}, such as {crowded[:3]})")
+    # The channel blockages guide global placement only and are gone from the placed design.
+    channels = [statement for statement in floorplan["blockages"] if "PARTIAL" in statement]
+    failures.check(len(channels) >= 4, f"{len(channels)} half-density blockages over the channels in the floorplan")
+
+    # PINS
+    die = placed["die"]
+    band_top = min((boxes[name][1] for name, component in macros.items() if component["master"] == "fakeram_256x128"),
+                   default=core[3])
+    for name, pin in sorted(placed["pins"].items()):
+        if pin["at"] is None:
+            failures.check(False, f"pin {name} placed")
+            continue
+        x, y = pin["at"]
+        port = name.split("[")[0]
+        if port == "cand_ready":
+            side, low, high = "west", die[1], strip[3]
+        elif port.startswith("cand_"):
+            side, low, high = "west", strip[3], band_top
+        elif port.startswith("seq_"):
+            side, low, high = "east", die[1], strip[3]
+        else:
+            side, low, high = "south", die[0], die[2]
+        actual = {x <= die[0] + dbu: "west", x >= die[2] - dbu: "east", y <= die[1] + dbu: "south",
+                  y >= die[3] - dbu: "north"}.get(True)
+        along = y if side in ("west", "east") else x
+        if actual != side or not low <= along <= high:
+            failures.check(False, f"pin {name} on the {side} edge between {low / dbu:.1f} and {high / dbu:.1f} um "
+                                  f"(at {x / dbu:.2f}, {y / dbu:.2f})")
+        if pin["layer"] not in ("M2", "M3", "M4", "M5", "M6", "M7"):
+            failures.check(False, f"pin {name} on {pin['layer']}, above M7")
+    failures.check(len(placed["pins"]) > 300, f"{len(placed['pins'])} pins on their sides and layers")
+
+    # SCAN
+    plain = [name for name, component in placed["components"].items()
+             if component["master"].startswith(("DFF", "DHL", "DLL")) and not SYNCHRONIZER.search(name)]
+    failures.check(not plain, f"every functional flop swapped for its scan twin ({len(plain)} not, such as {plain[:3]})")
+    scan = {name for name, component in placed["components"].items() if component["master"].startswith("SDF")}
+    planned = {words[0] for words in plan}
+    failures.check(scan and scan == planned, f"{len(scan)} scan flops, {len(planned)} in the chain plan")
+    chains = {}
+    for words in plan:
+        if len(words) != 4:
+            failures.check(False, f"chain plan line {' '.join(words)}")
+            continue
+        chains[words[3]] = chains.get(words[3], 0) + 1
+        domain_ok = (words[1] == "switched") == bool(re.match(r"u_core[/.]", words[0]))
+        if words[3] not in ("0-7", "8", "9") or not domain_ok:
+            failures.check(False, f"{words[0]} planned for chain {words[3]} in the {words[1]} domain")
+    failures.check(set(chains) <= {"0-7", "8", "9"} and "0-7" in chains,
+                   "chain plan " + ", ".join(f"{chain}: {count}" for chain, count in sorted(chains.items())))
+
+    # ROUTING LAYERS
+    layers = re.search(r"set_routing_layers\s+-signal\s+(M\d)-(M\d)", place_script)
+    failures.check(layers is not None and int(layers.group(2)[1:]) <= 7,
+                   f"signal routing {layers.group(1) + '-' + layers.group(2) if layers else 'not set'} within M1 to M7")
+
+    print(f"{len(failures.items)} failures")
+    return 1 if failures.items else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
