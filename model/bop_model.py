@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-LANES = 4
+LANES = 5
 SLOTS = 5
 SEGMENT_LENGTH = 512
 MIN_MATCH = 3

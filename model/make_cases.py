@@ -160,7 +160,7 @@ Directed cases
 ==============
 
 Each case is a pair of files written by the reference model from a fixed seed
-({SEED}) with ``LANES`` = 4. Every case starts from reset with a full table
+({SEED}) with ``LANES`` = 5. Every case starts from reset with a full table
 load.
 
 ``NAME.in.hex`` holds one candidate beat per line as 33 hex digits (132 bits):
