@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: all synth floorplan place equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
+.PHONY: all synth floorplan place cts route final equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
 all: synth
 
 $(LIB_DIR)/%.lib:
@@ -65,9 +65,10 @@ PLACE_DIR := build/place
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP)_pdn.odb
 PLACE_DEF := $(PLACE_DIR)/$(TOP).def
 PLACE_NETLIST := $(PLACE_DIR)/$(TOP).v
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.py flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl
 
 $(FLOORPLAN_DIR)/inputs.sha256: FORCE $(SYNTH_NETLIST)
-	$(call stamp,$(SYNTH_NETLIST) $(SDC) $(wildcard flow/*.tcl flow/*.py),$(PNR_VERSION) $(THREADS))
+	$(call stamp,$(SYNTH_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(PNR_VERSION) $(THREADS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 	THREADS=$(THREADS) PYTHON=$(PYTHON) $(PNR_RUN) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
@@ -77,12 +78,48 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 
 $(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DB)
-	$(call stamp,$(FLOORPLAN_DB) $(SDC) flow/place.tcl,$(PNR_VERSION) $(THREADS))
+	$(call stamp,$(FLOORPLAN_DB) $(SDC) flow/place.tcl flow/domains.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(THREADS))
 
 $(PLACE_DEF): $(PLACE_DIR)/inputs.sha256 $(FLOORPLAN_DB)
 	THREADS=$(THREADS) PYTHON=$(PYTHON) $(PNR_RUN) -log $(PLACE_DIR)/place.log flow/place.tcl
 
 place: $(PLACE_DEF)
+
+# CLOCK TREE, ROUTING AND LAYOUT
+CTS_DIR := build/cts
+ROUTE_DIR := build/route
+FINAL_DIR := build/final
+CTS_DEF := $(CTS_DIR)/$(TOP).def
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DEF)
+	$(call stamp,$(PLACE_DIR)/$(TOP).odb $(SDC) flow/cts.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(CTS_DEF): $(CTS_DIR)/inputs.sha256 $(PLACE_DEF)
+	THREADS=$(THREADS) $(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl
+
+cts: $(CTS_DEF)
+
+$(ROUTE_DIR)/inputs.sha256: FORCE $(CTS_DEF)
+	$(call stamp,$(CTS_DIR)/$(TOP).odb $(SDC) flow/route.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(FINAL_DEF): $(ROUTE_DIR)/inputs.sha256 $(CTS_DEF)
+	@mkdir -p $(FINAL_DIR)
+	THREADS=$(THREADS) $(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl
+
+route: $(FINAL_DEF)
+
+$(FINAL_DIR)/inputs.sha256: FORCE $(FINAL_DEF)
+	$(call stamp,$(FINAL_DEF) flow/gds.py flow/picture.tcl,$(LAYOUT_PYTHON))
+
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256 $(FINAL_DEF)
+	$(LAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FINAL_DIR)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+final: $(FINAL_GDS)
 
 # EQUIVALENCE
 EQUIV_DIR := build/equiv
@@ -118,7 +155,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench | tee build/bench.log
 	grep -q '^SIGNOFF PARTIAL' build/bench.log
 
-signoff: $(PLACE_DEF)
+signoff: $(FINAL_GDS)
 	$(SIGNOFF) run $(CONFIG)
 
 # CONTINUOUS INTEGRATION

@@ -9,6 +9,8 @@ STRIP_GAP = 6.0                 # rows between the always-on strip and the lowes
 BAND_MIN = 20.0                 # logic below a macro stack: pricing lanes, traceback
 SITE = 0.054
 ROW = 0.27
+PIN_PITCH = 0.048               # M4 track pitch, which the macros' pins keep from their origin
+STACK_GAP = 0.5                 # between stacked macros, whose M4 edges break the spacing rule closer
 
 
 def read_inputs(path):
@@ -162,11 +164,26 @@ def main():
     except ValueError as error:
         sys.exit(f"macros.py: {error}")
     origin_x, origin_y = core[0], core[1]
+
+    # PIN TRACKS
+    # Each macro moves down to the nearest M4 track, so that every pin lies on a track and
+    # the router can reach it. Stacks are taken from the top, and a macro moves further down
+    # where it would come within STACK_GAP of the one above it.
+    placed = []
+    for place in sorted(places, key=lambda place: -place["y"]):
+        x = origin_x + place["x"]
+        low = math.floor((origin_y + place["y"]) / PIN_PITCH + 1e-6) * PIN_PITCH
+        for other in placed:
+            if (other["x"] < x + place["width"] and x < other["x"] + other["width"]
+                    and other["y"] < low + place["height"] + STACK_GAP - 1e-6 and low < other["y"] + other["height"]):
+                low = math.floor((other["y"] - STACK_GAP - place["height"]) / PIN_PITCH + 1e-6) * PIN_PITCH
+        place["at"] = (x, low)
+        placed.append({"x": x, "y": low, "width": place["width"], "height": place["height"]})
+
     with open(sys.argv[2], "w") as out:
         out.write(f"set macro_halo {HALO}\n")
         for place in places:
-            x = origin_x + place["x"]
-            y = origin_y + place["y"]
+            x, y = place["at"]
             out.write(f"place_macro -macro_name {{{place['name']}}} -location {{{x:.3f} {y:.3f}}} "
                       f"-orientation {place['orientation']} -exact\n")
             print(f"{place['master']:18s} {place['orientation']:3s} {x:8.3f} {y:8.3f}  {place['name']}")

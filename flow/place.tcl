@@ -21,6 +21,11 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Both sign-off modes hold scan_mode by case analysis. The flow holds it at 0 as well,
+# because with the chains stitched its only live paths run through the clamps straight
+# from scan_mode to scan_out, port to port, with 2.5 ns outside at each end.
+set_case_analysis 0 [get_ports scan_mode]
+
 # Repairs may size flops within their own kind only, and use no cell that the synthesis barred.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*}
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -31,111 +36,9 @@ set kept [get_cells {*u_clamp *u_clamp_and *u_clamp_inv *u_scan_mode_inv *u_icg}
 set_dont_touch $kept
 puts "KEPT [llength $kept] cells"
 
-set netlist_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set netlist_cells [$inst getName] 1
-}
-set region [$block findRegion PD_AO]
-set group [lindex [$region getGroups] 0]
-
 # DOMAINS OF NEW CELLS
-# A cell that the placer or a repair adds joins the strip only if it is fed from the
-# always-on side or a port and drives an always-on cell or an output port. Every other
-# new cell goes to the switched region, so a switched net never feeds an always-on buffer.
-proc is_new {inst} {
-    return [expr {![dict exists $::netlist_cells [$inst getName]]}]
-}
-
-proc always_on {inst} {
-    return [expr {[$inst getGroup] eq $::group}]
-}
-
-proc fed_always_on {inst} {
-    set name [$inst getName]
-    if {[info exists ::fed($name)]} {
-        return $::fed($name)
-    }
-    set ::fed($name) 1
-    set result 1
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach driver [[$iterm getNet] getITerms] {
-            if {[$driver isOutputSignal]} {
-                set source [$driver getInst]
-                if {!([is_new $source] ? [fed_always_on $source] : [always_on $source])} {
-                    set result 0
-                }
-            }
-        }
-    }
-    set ::fed($name) $result
-    return $result
-}
-
-proc drives_always_on {inst} {
-    set name [$inst getName]
-    if {[info exists ::drives($name)]} {
-        return $::drives($name)
-    }
-    set ::drives($name) 0
-    set result 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {[llength [$net getBTerms]] > 0} {
-            set result 1
-        }
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal]} {
-                set sink [$load getInst]
-                if {[is_new $sink] ? [drives_always_on $sink] : [always_on $sink]} {
-                    set result 1
-                }
-            }
-        }
-    }
-    set ::drives($name) $result
-    return $result
-}
-
-proc place_new_cells {stage} {
-    array unset ::fed
-    array unset ::drives
-    set block [ord::get_db_block]
-    set added 0
-    set strip 0
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {![is_new $inst] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        incr added
-        set wanted [expr {[fed_always_on $inst] && [drives_always_on $inst]}]
-        if {$wanted != [always_on $inst]} {
-            incr moved
-            if {$wanted} {
-                $::group addInst $inst
-            } else {
-                $::group removeInst $inst
-            }
-        }
-        set supply [expr {$wanted ? "VDD_AO" : "VDD_SW"}]
-        incr strip $wanted
-        foreach {pin net} [list VDD $supply VSS VSS] {
-            set iterm [$inst findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne [$block findNet $net]} {
-                $iterm connect [$block findNet $net]
-                $iterm setSpecial
-            }
-        }
-    }
-    puts "NEW CELLS after $stage: $added, $strip of them in the strip, $moved moved between domains"
-    detailed_placement
-}
+source flow/domains.tcl
+remember_cells
 
 # WORST PATHS
 # One line per endpoint register: launch (clock to output, or input delay), cell and wire
@@ -198,6 +101,28 @@ foreach blockage [$block getBlockages] {
     }
 }
 place_new_cells "global placement"
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+# Every port gets a buffer of its own, also where a clamp meets it, so the clamps are
+# released while the buffers go in. scan_mode is under case analysis, which the port
+# buffering skips, so its buffer is put in by name.
+set released {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend released $inst
+        $inst setDoNotTouch 0
+    }
+}
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+foreach inst $released {
+    $inst setDoNotTouch 1
+}
+place_new_cells "port buffers"
+
 report_stage placed
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $out/paths_placed.rpt
 write_db $out/bop_engine_placed.odb
@@ -213,6 +138,8 @@ check_placement -verbose
 report_stage repaired
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $out/paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.rpt
+
+connect_supplies placement
 
 # CONGESTION
 global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt

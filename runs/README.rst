@@ -4,9 +4,10 @@ Runs
 Each row is one run of the flow on the synthesized netlist, at the slow corner with 5% OCV
 and ideal clocks unless a record says otherwise. Slacks are in ps, areas in um2. Overflow is
 the global placer's density overflow and the global router's remaining overflow after its
-extra passes. No run has reached detailed routing, so no DRC count exists yet. From run 3 on
-the netlist is built with ``LANES`` = 5. Runs 5 and 6 give the slack after repair, and
-their records give it before repair as well.
+extra passes. DRC is the detailed router's count of markers. From run 3 on the netlist is
+built with ``LANES`` = 5. Runs 5 to 8 give the slack after repair, and their records give it
+before repair as well. From run 9 on the clocks are propagated through the built tree, hold
+is taken at FF, and routed runs give the slack on extracted wires.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -17,6 +18,16 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 4    global placement           -1,375.7  -102,529.9  +26.4  0.100 / 0  n/a  21,295 core, 11,578
 5    placement repair           +137.0    0           +25.0  0.099 / 0  n/a  21,295 core, 11,615
 6    placement repair           +123.8    0           +25.0  0.099 / 0  n/a  21,295 core, 11,588
+7    placement, chains          -1,435.8  -11,485.1   +1.2   0.100 / 0  n/a  21,509 core, 11,752
+8    placement, chains          +123.5    0           +3.3   0.100 / 0  n/a  21,509 core, 11,752
+9    clock tree                 +36.8     0           +10.0  n/a        n/a  21,509 core, 11,920
+10   clock tree                 +45.3     0           +10.0  n/a        n/a  21,509 core, 11,898
+11   global route               +109.1    0           +10.2  0.100 / 0  n/a  21,509 core, 11,898
+12   detailed route             n/a       n/a         n/a    0.100 / 0  4    21,509 core, 11,905
+13   fill                       +123.3    0           +4.9   0.100 / 0  0    21,509 core, 11,905
+14   fill                       +123.4    0           +4.2   0.100 / 0  0    21,509 core, 11,905
+15   fill, GDS                  +100.7    0           +9.5   0.100 / 0  0    21,509 core, 11,900
+16   fill, GDS                  +113.6    0           +9.3   0.100 / 0  0    21,509 core, 11,904
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -27,3 +38,7 @@ Records:
   bumps of the new die.
 * ``placement_repair.rst``: runs 5 and 6, repair after placement, the domains of new cells
   and the channel blockages.
+* ``scan_chains.rst``: runs 7 and 8, how the chains are stitched and the file that the scan
+  shift simulation reads.
+* ``clock_tree_and_routing.rst``: runs 9 to 16, the clock tree with its macro and always-on
+  branches, routing, fill, the GDS and the sign-off items on the routed layout.

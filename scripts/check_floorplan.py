@@ -110,6 +110,20 @@ def parse_section(design, section, body):
             design["blockages"].append(statement)
 
 
+def read_chains(path):
+    chains = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words and words[0] == "chain":
+                current = chains.setdefault(int(words[1]), {"clock": words[2], "flops": []})
+            elif len(words) == 3:
+                current["flops"].append(words[2])
+    if not chains:
+        raise ValueError(f"{path}: no chains")
+    return chains
+
+
 def box_of(component, sizes, dbu):
     width, height = sizes[component["master"]]
     if component["orientation"] in ("E", "W", "FE", "FW"):
@@ -127,6 +141,7 @@ def main():
     parser.add_argument("--floorplan", default="build/floorplan/bop_engine.def")
     parser.add_argument("--placed", default="build/place/bop_engine.def")
     parser.add_argument("--scan-plan", default="build/floorplan/scan_plan.txt")
+    parser.add_argument("--chains", default="build/place/scan_chains.txt")
     parser.add_argument("--place-script", default="flow/place.tcl")
     parser.add_argument("--utilization", type=float, default=52.0)
     parser.add_argument("--max-placed-utilization", type=float, default=65.0)
@@ -144,6 +159,7 @@ def main():
             plan = [line.split() for line in plan_file if line.strip()]
         with open(args.place_script) as script:
             place_script = script.read()
+        stitched_chains = read_chains(args.chains)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL  cannot read the inputs: {error}")
         return 1
@@ -298,6 +314,24 @@ def main():
             failures.check(False, f"{words[0]} planned for chain {words[3]} in the {words[1]} domain")
     failures.check(set(chains) <= {"0-7", "8", "9"} and "0-7" in chains,
                    "chain plan " + ", ".join(f"{chain}: {count}" for chain, count in sorted(chains.items())))
+
+    # STITCHED CHAINS
+    # Ten chains: 0 to 7 share the switched clk flops within one flop of each other, 8 holds
+    # the always-on reg_clk flops and 9 the always-on clk flops, and every scan flop is in one.
+    domains = {words[0].replace("\\", ""): words[3] for words in plan if len(words) == 4}
+    failures.check(sorted(stitched_chains) == list(range(10)), f"{len(stitched_chains)} scan chains")
+    stitched = [name for chain in stitched_chains.values() for name in chain["flops"]]
+    failures.check(len(stitched) == len(set(stitched)) and set(stitched) == set(domains),
+                   f"{len(set(stitched))} flops stitched once each, {len(planned)} scan flops")
+    switched = [len(stitched_chains[chain]["flops"]) for chain in range(8) if chain in stitched_chains]
+    failures.check(len(switched) == 8 and max(switched) - min(switched) <= 1, f"chains 0 to 7 lengths {switched}")
+    for chain, expected, clock in [(chain, "0-7", "clk") for chain in range(8)] + [(8, "8", "reg_clk"), (9, "9", "clk")]:
+        if chain not in stitched_chains:
+            continue
+        strays = [name for name in stitched_chains[chain]["flops"] if domains.get(name) != expected or SYNCHRONIZER.search(name)]
+        failures.check(not strays and stitched_chains[chain]["clock"] == clock,
+                       f"chain {chain} on {stitched_chains[chain]['clock']}, {len(stitched_chains[chain]['flops'])} flops of its own domain"
+                       + (f" ({len(strays)} not, such as {strays[:2]})" if strays else ""))
 
     # ROUTING LAYERS
     layers = re.search(r"set_routing_layers\s+-signal\s+(M\d)-(M\d)", place_script)

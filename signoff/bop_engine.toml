@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/bop_engine.v"
-def = "build/place/bop_engine.def"
+def = "build/final/bop_engine.def"
 gds = "build/final/bop_engine.gds"
 
 # MODES
@@ -92,3 +92,91 @@ from = ["u_power.u_power_clk.iso*"]
 to = ["u_regs.u_stat_req_sync.stage1*", "u_power.u_report_sync.stage1*"]
 gated_by = ["u_core.u_ctrl.stat_req*", "u_core.core_idle*"]
 reason = "the clamp enable reaches the stat_req and core_idle synchronizers through their clamps, and switches only while stat_req is low and core_idle is high, where each clamp passes its idle value"
+
+# POWER
+# Each bump feeds the grid at three points along every M9 strap of its net under its
+# 16 um pad. The bumps are those that flow/bumps.tcl places on the current die.
+[power]
+mode = "func"
+sources.VDD_SW = [
+    ["M9", 6.080, 51.425],
+    ["M9", 6.080, 57.425],
+    ["M9", 6.080, 63.425],
+    ["M9", 14.080, 51.425],
+    ["M9", 14.080, 57.425],
+    ["M9", 14.080, 63.425],
+    ["M9", 62.080, 101.425],
+    ["M9", 62.080, 107.425],
+    ["M9", 62.080, 113.425],
+    ["M9", 70.080, 101.425],
+    ["M9", 70.080, 107.425],
+    ["M9", 70.080, 113.425],
+    ["M9", 110.080, 51.425],
+    ["M9", 110.080, 57.425],
+    ["M9", 110.080, 63.425],
+    ["M9", 118.080, 51.425],
+    ["M9", 118.080, 57.425],
+    ["M9", 118.080, 63.425],
+    ["M9", 158.080, 101.425],
+    ["M9", 158.080, 107.425],
+    ["M9", 158.080, 113.425],
+    ["M9", 166.080, 101.425],
+    ["M9", 166.080, 107.425],
+    ["M9", 166.080, 113.425],
+]
+sources.VDD_AO = [
+    ["M9", 62.080, 1.571],
+    ["M9", 62.080, 7.425],
+    ["M9", 62.080, 13.270],
+    ["M9", 70.080, 1.571],
+    ["M9", 70.080, 7.425],
+    ["M9", 70.080, 13.270],
+    ["M9", 158.080, 1.571],
+    ["M9", 158.080, 7.425],
+    ["M9", 158.080, 13.270],
+    ["M9", 166.080, 1.571],
+    ["M9", 166.080, 7.425],
+    ["M9", 166.080, 13.270],
+]
+sources.VSS = [
+    ["M9", 10.080, 1.571],
+    ["M9", 10.080, 7.425],
+    ["M9", 10.080, 13.270],
+    ["M9", 10.080, 15.270],
+    ["M9", 10.080, 101.425],
+    ["M9", 10.080, 107.425],
+    ["M9", 10.080, 113.425],
+    ["M9", 18.080, 1.571],
+    ["M9", 18.080, 7.425],
+    ["M9", 18.080, 13.270],
+    ["M9", 18.080, 15.270],
+    ["M9", 18.080, 101.425],
+    ["M9", 18.080, 107.425],
+    ["M9", 18.080, 113.425],
+    ["M9", 58.080, 51.425],
+    ["M9", 58.080, 57.425],
+    ["M9", 58.080, 63.425],
+    ["M9", 66.080, 51.425],
+    ["M9", 66.080, 57.425],
+    ["M9", 66.080, 63.425],
+    ["M9", 106.080, 1.571],
+    ["M9", 106.080, 7.425],
+    ["M9", 106.080, 13.270],
+    ["M9", 106.080, 15.270],
+    ["M9", 106.080, 101.425],
+    ["M9", 106.080, 107.425],
+    ["M9", 106.080, 113.425],
+    ["M9", 114.080, 1.571],
+    ["M9", 114.080, 7.425],
+    ["M9", 114.080, 13.270],
+    ["M9", 114.080, 15.270],
+    ["M9", 114.080, 101.425],
+    ["M9", 114.080, 107.425],
+    ["M9", 114.080, 113.425],
+    ["M9", 162.080, 51.425],
+    ["M9", 162.080, 57.425],
+    ["M9", 162.080, 63.425],
+    ["M9", 170.080, 51.425],
+    ["M9", 170.080, 57.425],
+    ["M9", 170.080, 63.425],
+]
