@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
+.PHONY: all model synth floorplan place cts route final equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
 all: synth
 
 $(LIB_DIR)/%.lib:
@@ -152,15 +152,18 @@ check: $(PLACE_DEF) $(LAYOUT_CELL_LIBS) $(MACRO_LIBS)
 
 bench:
 	@mkdir -p build
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench | tee build/bench.log
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench | tee build/bench.log
 	grep -q '^SIGNOFF PARTIAL' build/bench.log
+
+model:
+	$(PYTHON) -m pytest -q tests/model
 
 signoff: $(FINAL_GDS)
 	$(SIGNOFF) run $(CONFIG)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.
-CI_STEPS := bench synth equiv-synth floorplan place equiv-place early check
+CI_STEPS := model bench synth equiv-synth floorplan place equiv-place early check
 
 ci:
 	@passed=0; failed=0; \

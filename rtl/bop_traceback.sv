@@ -202,8 +202,12 @@ module bop_traceback (
             entry = word[32*half +: 32];
             if (on_path[half]) begin
                 if (literal[half]) begin
-                    bytes_next[8*count_next +: 8] = entry[31:24];
-                    count_next                    = count_next + 3'd1;
+                    for (int slot = 0; slot < 7; slot++) begin
+                        if (count_next == 3'(slot)) begin
+                            bytes_next[8*slot +: 8] = entry[31:24];
+                        end
+                    end
+                    count_next = count_next + 3'd1;
                     if (count_next == 3'd7) begin
                         beat_data[beat_count[0]] = {1'b0, 1'b0, 4'd0, 3'd7, bytes_next};
                         beat_count               = beat_count + 2'd1;
