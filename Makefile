@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: all model synth floorplan place cts route final equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
+.PHONY: all model synth floorplan place cts route final picture equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
 all: synth
 
 $(LIB_DIR)/%.lib:
@@ -120,6 +120,12 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256 $(FINAL_DEF)
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 final: $(FINAL_GDS)
+
+# The small picture in doc/images is committed with the README.
+picture: $(FINAL_GDS)
+	@mkdir -p doc/images
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/images/bop_engine_layout.png LAYOUT_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture_small.log 2>&1 || { tail -20 $(FINAL_DIR)/picture_small.log; exit 1; }
 
 # EQUIVALENCE
 EQUIV_DIR := build/equiv

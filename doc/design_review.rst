@@ -101,7 +101,7 @@ First review
      - Start only while on, out of reset and idle, else an error bit.
        ``cand_ready`` low during BIST. Reset or power-off aborts. No pass code
        is all zeros, and a capture across a reset or isolation is discarded.
-     - ``+test=bist``, and BIST on all eleven macros on the final netlist
+     - ``+test=bist``, and BIST on all macros on the final netlist
    * - R10
      - After a restore the literal macro holds unknown data, and records may
        arrive before a table load.
@@ -200,7 +200,10 @@ Second review
      - serious
      - The always-on ``clk`` flops get their own branch from the pin, with
        every buffer in the strip on ``VDD_AO``.
-     - clock check (every cell on the branch in the strip), ``+test=power``
+     - the always-on driver check of the clock tree and routing stages,
+       which walks back from every clock and scan-enable pin of an always-on
+       cell to its port and stops the stage at a switched cell on the way,
+       and ``+test=power``
    * - S3
      - A power-off with a frame partly received dropped the open segment, or
        let ``pwr_ack`` fall with beats unsent.

@@ -122,18 +122,18 @@ Bump assignment
 The block is placed on the chip's 50 um bump array, 4 bumps wide and 3 high,
 with the south row of bumps over the always-on strip. ``VSS`` takes alternate
 bumps. Positions are bump centres in um from the south-west corner of the
-core, for the planned core of 200 by 143 um.
+die, for the die of 175.34 by 126.90 um at ``LANES`` = 5.
 
 =========  ==========  ==========  ==========  ==========
-row        x = 25      x = 75      x = 125     x = 175
+row        x = 12.7    x = 62.7    x = 112.7   x = 162.7
 =========  ==========  ==========  ==========  ==========
-y = 107    VSS         VDD_SW      VSS         VDD_SW
-y = 57     VDD_SW      VSS         VDD_SW      VSS
-y = 7      VSS         VDD_AO      VSS         VDD_AO
+y = 107.4  VSS         VDD_SW      VSS         VDD_SW
+y = 57.4   VDD_SW      VSS         VDD_SW      VSS
+y = 7.4    VSS         VDD_AO      VSS         VDD_AO
 =========  ==========  ==========  ==========  ==========
 
 The two ``VDD_AO`` bumps are the supply bumps nearest the strip, and the one
-at x = 175 sits over the sequence outputs' drivers. If the chip's grid puts
+at x = 162.7 sits over the sequence outputs' drivers. If the chip's grid puts
 the block at another offset, the same rule holds: ``VDD_AO`` on the two supply
 bumps nearest the strip and ``VDD_SW`` on the rest.
 
@@ -188,9 +188,9 @@ Scan chains
 =======  ==========  ========  ======================
 chain    domain      clock     length
 =======  ==========  ========  ======================
-0 to 7   PD_SW       clk       to be measured
-8        PD_AO       reg_clk   to be measured
-9        PD_AO       clk       to be measured
+0 to 7   PD_SW       clk       475 or 476 flops
+8        PD_AO       reg_clk   104 flops
+9        PD_AO       clk       13 flops
 =======  ==========  ========  ======================
 
 ``scan_mode`` is held high for the whole test and ``scan_en`` high shifts. The

@@ -5,10 +5,11 @@ PAVANE-BOP parser engine: design plan
 takes one 128-bit match record per input byte, prices every candidate against
 tables of bit costs, and walks each segment of up to 512 positions from its
 end to find the cheapest parse. It then follows the chosen path forwards and
-sends 64-bit sequence beats. The block is built in ASAP7 for 800 MHz, with
-about 48,000 placed instances and 11 SRAM macros at the planned size
-(``LANES`` = 4). Its core sits on a rail that the board regulator switches off
-while the host idles compression.
+sends 64-bit sequence beats. The block is built in ASAP7 for 800 MHz. The
+requirements estimate about 48,000 placed instances. At the chosen size
+(``LANES`` = 5) it has 12 SRAM macros and about 22,500 placed cells (see
+Size). Its core sits on a rail that the board regulator switches off while the
+host idles compression.
 
 What is seen at the ports and registers is specified in the interface
 specification. This note gives the units, the memories, the budgets, the
@@ -137,7 +138,7 @@ the FIFO has room.
 Memory BIST
 ~~~~~~~~~~~
 
-``u_bist`` runs a march test on all eleven macros at once through the test
+``u_bist`` runs a march test on every macro at once through the test
 mux in each macro wrapper, one access per cycle on every macro. The
 register shell refuses a start while the core is off or a test is pending.
 Otherwise the core decides in its own clock domain: it lowers ``cand_ready``
@@ -215,8 +216,8 @@ every figure that rests on them is an estimate. The Liberty asks 50 ps of hold
 at every corner against about 43 ps of clock-to-output at FF, so the roughly
 1,300 macro input pins need hold buffers, and the channels are sized for them.
 Each macro charges 1.345 pJ per clock edge, which is 2.152 mW per clocked pin
-at 800 MHz. The regfile has two clock pins on one gate, so there are 15
-clocked pins in all at ``LANES`` = 4.
+at 800 MHz. The regfile has two clock pins on one gate, so there are 17
+clocked pins in all at ``LANES`` = 5 (15 at ``LANES`` = 4).
 
 Throughput
 ----------
@@ -253,12 +254,16 @@ holds while ``table_load_cycles`` is at most (540 - 526) x 256 = 3,584. The
 expected value is about 526 + 294 = 820 cycles, or 3.2 cycles per segment.
 
 ==================================  ==================================================
-figure                              value
+figure                              value (bench run ``+test=workload``)
 ==================================  ==================================================
-``segment_cycles``                  to be measured (``+test=workload``)
-``table_load_cycles``               to be measured (``+test=workload``)
-cycles per segment with one load    to be derived from the two figures above
+``segment_cycles``                  516
+``table_load_cycles``               818
+cycles per segment with one load    516 + 818 / 256 = 519.2, within the 540 budget
 ==================================  ==================================================
+
+The measured 516 cycles beat the table's 526, because the fill of one segment
+overlaps the walk of the one before and only the last trace pair and the
+release of the buffers stay on the path.
 
 Timing
 ------
@@ -340,7 +345,7 @@ Clock structure
   so the branch keeps running while ``VDD_SW`` is off.
 * In the switched tree, the clock gates sit right after the root: one each
   for the ingress, parse, trace and BIST groups, and one in each of the
-  eleven macro wrappers. There is no clock mux anywhere.
+  macro wrappers. There is no clock mux anywhere.
 * Only the gate enables, the synchronizers and the ``cand_valid`` watcher run
   on the free branch.
 * Every port register of a stream sits behind gates of one cell type at one
@@ -396,8 +401,8 @@ chain    domain      clock     contents
 
 Chains 0 to 7 are balanced to within one flop. No chain holds a synchronizer.
 Scan runs with the rail on, and ``scan_mode`` selects the resets from their
-inputs directly and keeps the clamps open. Chain lengths are to be measured
-after stitching.
+inputs directly and keeps the clamps open. After stitching, chains 0 to 7 hold
+475 or 476 flops each, chain 8 holds 104 and chain 9 holds 13 (run 16).
 
 Power
 -----
@@ -411,7 +416,7 @@ domain   contents                                      supply       region
 PD_AO    ``u_regs``, ``u_power``, ``u_iso``, the       VDD_AO, VSS  south strip
          ``reg_clk`` tree, the always-on ``clk``
          branch, output buffers
-PD_SW    ``u_core`` and its eleven macros              VDD_SW, VSS  the rest
+PD_SW    ``u_core`` and its 12 macros                  VDD_SW, VSS  the rest
 =======  ============================================  ===========  =============
 
 The power switch is on the board, so ``VDD_SW`` is a supply port of the block
@@ -513,105 +518,80 @@ Core size
 ~~~~~~~~~
 
 The core is set at 52% utilization, macros included, as a 1.4:1 rectangle.
-The macros take 8,310 um² at ``LANES`` = 4, and an estimate of 6,570 um² of
-cells (about 0.14 um² per instance over 48,000) gives about 28,600 um². We
-plan 200.016 by 143.10 um (3,704 sites by 530 rows, 1.398:1). The first
-synthesis gives the real cell area, and the floorplan script snaps every
-origin to the row and site grid.
+The first plan assumed about 48,000 instances and a core of about 200 by 143
+um. The synthesized netlist is far smaller (see Size), so the floorplan script
+sizes the core from the synthesized area. With ``LANES`` = 5 that gives a core
+of 173.18 by 124.74 um (460 rows) and a die of 175.34 by 126.90 um, with the
+macros at 8,544 um².
 
-The always-on strip spans the south edge. At 53 rows (14.31 um) it is 10.0%
-of the core, and the 12% limit would allow 63 rows (17.01 um). Its height is
-set by the sequence pins, which must lie within it, and by its own grid, not
-by its cells.
+The always-on strip spans the south edge. It keeps 46 rows (12.42 um), which is
+10.3% of the core with the region's extra row, against the 12% limit. Its
+height is set by the sequence pins, which must lie within it, and by its own
+grid, not by its cells.
 
 Placement
 ~~~~~~~~~
 
-Data flows from west to east. Coordinates are in um from the south-west
-corner of the core, for ``LANES`` = 4.
+Data flows from west to east. Coordinates are the lower-left corners in um
+from the south-west corner of the die, at ``LANES`` = 5.
 
-=====================================  ===================  ===============  ===========
-object                                 x                    y                orientation
-=====================================  ===================  ===============  ===========
-segment buffer A, positions 0-255      1.35 to 18.07        57.75 to 141.75  MY
-channel A                              18.07 to 33.07
-segment buffer A, positions 256-511    33.07 to 49.79       57.75 to 141.75  R0
-gap, blocked                           49.79 to 51.95
-segment buffer B, positions 0-255      51.95 to 68.67       57.75 to 141.75  MY
-channel B                              68.67 to 83.67
-segment buffer B, positions 256-511    83.67 to 100.39      57.75 to 141.75  R0
-pricing lanes band                     0 to 100.39          14.31 to 56.75
-literal prices                         102.55 to 110.91     15.66 to 57.66   R0
-window, west column                    111.45 to 119.81     rows below       MY
-window channel (bypass, recurrence)    119.81 to 139.81
-window, east column                    139.81 to 148.17     rows below       R0
-trace store A                          150.23 to 166.95     99.75 to 141.75  MY
-trace channel                          166.95 to 181.95
-trace store B                          181.95 to 198.67     99.75 to 141.75  R0
-traceback                              150.23 to 198.67     15.66 to 98.75
-always-on strip                        0 to 200.016         0 to 14.31
-=====================================  ===================  ===============  ===========
+=====================================  ========  =============================  ===========
+object                                 x         y                              orientation
+=====================================  ========  =============================  ===========
+segment buffer A, positions 0-255      1.08      41.81                          MY
+segment buffer A, positions 256-511    33.75     41.81                          R0
+segment buffer B, positions 0-255      50.47     41.81                          MY
+segment buffer B, positions 256-511    83.16     41.81                          R0
+window lanes 0, 1, 2 (west column)     101.90    18.38, 46.90, 75.41            MY
+window lanes 3, 4 (east column)        130.25    18.38, 46.90                   R0
+literal prices (top of east column)    130.25    75.41                          R0
+trace store A                          157.54    41.28                          R0
+trace store B                          157.54    83.81                          R0
+always-on strip                        0         0 to 13.50                     
+=====================================  ========  =============================  ===========
 
 The macros have their pins on the west long edge, on M4, so an MY macro faces
-east. Each pair faces a 15 um channel that holds its read and write registers
-and the hold buffers of its inputs. The flow puts no tap cells in rows shorter
-than 14 um beside a macro, which sets the 15 um. Back-to-back edges carry no
-pins and their gaps are blocked. The literal macro faces west, towards the
-lanes. The window columns face a 20 um channel that holds the bypass flops,
-the recurrence and the minimum over the lanes, so the eight bypass costs reach
-every lane within a few tens of um. The traceback sits in the south-east
-corner above the east end of the strip, next to the sequence pins and their
-clamps. The clamps for ``cand_ready`` are at the west end of the strip.
+east. Each segment-buffer pair faces a channel of about 15 um that holds its
+read and write registers and the hold buffers of its inputs, and the two pairs
+meet back to back. The pricing lanes fill the band between the segment buffers
+and the strip. The window columns face a 20 um channel that holds the bypass
+flops, the recurrence and the minimum over the lanes, so the eight bypass
+costs reach every lane within a few tens of um. The literal macro sits on the
+east window column, its pins facing the recurrence channel. The trace stores
+stand on the east edge, facing an 18 um channel behind the east column, and the
+traceback takes the south-east corner above the east end of the strip, next to
+the sequence pins and their clamps. The clamps for ``cand_ready`` are at the
+west end of the strip.
+
+The first plan put the literal macro west of the window columns and the trace
+stores as a face-to-face pair. In the smaller core the third window row of
+``LANES`` = 5 leaves no room for that, so the literal macro moved on top of the
+east column and the trace stores stack on the east edge.
+
+Every macro is moved to the nearest M4 track, because the router finds no
+access to pins that lie off the tracks, and stacked macros keep 0.5 um apart.
+Half-density blockages over the channels guide global placement only and are
+removed before legalization, which otherwise pushed about 7,000 cells out of
+the channels.
 
 North-south stacks
 ~~~~~~~~~~~~~~~~~~
 
-Heights in um, from the south edge. The west and east stacks are the same for
-every ``LANES``.
+Heights in um, from the south edge of the die, at ``LANES`` = 5.
 
-==================  ==========================  ========
-west stack          y                           height
-==================  ==========================  ========
-strip               0 to 14.31                  14.31
-pricing lanes band  14.31 to 56.75              42.44
-macro halo          56.75 to 57.75              1.00
-segment buffers     57.75 to 141.75             84.00
-edge                141.75 to 143.10            1.35
-==================  ==========================  ========
+=======================  ==========================  ==========================  ==========================
+stack                    lower macro row             middle macro row            upper macro row
+=======================  ==========================  ==========================  ==========================
+west (segment buffers)   41.81 to 125.81             none                        none
+middle, west column      18.38 to 46.38 (lane 0)     46.90 to 74.90 (lane 1)     75.41 to 103.41 (lane 2)
+middle, east column      18.38 to 46.38 (lane 3)     46.90 to 74.90 (lane 4)     75.41 to 117.41 (literal)
+east (trace stores)      41.28 to 83.28              83.81 to 125.81             none
+=======================  ==========================  ==========================  ==========================
 
-==================  ==========================  ========
-east stack          y                           height
-==================  ==========================  ========
-strip               0 to 14.31                  14.31
-gap                 14.31 to 15.66              1.35
-traceback           15.66 to 98.75              83.09
-macro halo          98.75 to 99.75              1.00
-trace stores        99.75 to 141.75             42.00
-edge                141.75 to 143.10            1.35
-==================  ==========================  ========
-
-The middle stack holds the window rows, two regfiles of 28 um side by side in
-a row, with the literal macro (15.66 to 57.66) west of them in every case.
-
-=========  ==========================  ==========================  ==========================
-``LANES``  row 1, 15.66 to 43.66       row 2, 44.20 to 72.20       row 3, 72.74 to 100.74
-=========  ==========================  ==========================  ==========================
-3          west and east               west                        none
-4          west and east               west and east               none
-5          west and east               west and east               west
-=========  ==========================  ==========================  ==========================
-
-Above the window rows, logic fills the middle up to the north edge: 70.90 um
-at ``LANES`` = 3 and 4, and 42.36 um at 5. The window rows are 0.54 um apart,
-with their short edges facing. The east column ends 2.06 um west of trace
-store A, and the two facing edges carry no pins. A strip at the 12% limit
-would be 2.70 um higher. The lanes band and the traceback area would then
-shrink by as much (the band to 39.74 um), and the window rows and the literal
-macro would move up with the strip.
-
-If the chosen ``LANES`` moves the core area, the core is rescaled at 1.4:1.
-The macro stacks keep their heights, so only the lanes band, the traceback
-area and the logic above the window change.
+The strip takes 1.08 to 13.50. The pricing lanes use the band from the strip to
+the segment buffers (about 28 um), and logic fills the middle above the window
+rows. At ``LANES`` = 3 and 4 the same planner leaves the upper west window row
+empty (3) or the lower rows only (4), with the literal macro in the same place.
 
 Pins
 ~~~~
@@ -631,20 +611,30 @@ each. Signals use M1 to M7 only.
 Size
 ----
 
-``LANES`` is chosen after the first synthesis as the value whose placed design
-comes nearest 48,000 instances. ``LANES`` = 4 is planned.
+``LANES`` is chosen after the first synthesis as the value whose design comes
+nearest 48,000 placed instances. Synthesis gives 16,156 cells at ``LANES`` = 3,
+17,810 at 4 and 19,527 at 5, so ``LANES`` = 5 is chosen, with 12 macros. Every
+size is far below the estimate of the requirements, because the design holds
+no logic beyond its function, and nothing is added to reach a size.
 
-=============================================  ====================
-unit                                           cells (``LANES`` = 4)
-=============================================  ====================
-``u_ingress``                                  to be measured
-``u_reader``                                   to be measured
-``u_parse`` (lanes, window, recurrence)        to be measured
-``u_trace``                                    to be measured
-``u_traceback``                                to be measured
-``u_bist``                                     to be measured
-``u_ctrl``                                     to be measured
-``u_regs``, ``u_power``, ``u_iso``             to be measured
-clock tree, hold and repair buffers            to be measured
-placed instances, ``LANES`` = 3, 4 and 5       to be measured
-=============================================  ====================
+=============================================  ===================
+unit                                           cells (``LANES`` = 5)
+=============================================  ===================
+``u_ingress``                                  2,455
+``u_reader``                                   695
+``u_parse`` (own logic)                        2,217
+``u_lane[0..4]``                               991 to 997 each
+``u_window``                                   1,693
+``u_select``                                   1,823
+``u_trace``                                    855
+``u_traceback``                                3,741
+``u_bist``                                     230
+``u_ctrl``                                     162
+``u_regs``, ``u_power``, ``u_iso``             354, 133, 119
+``u_core`` and top level (own logic)           48
+synthesized total                              19,499
+placed, after the tree, hold and repair        22,491 cells, 3,521 taps and end caps, 12 macros
+=============================================  ===================
+
+The unit counts come from the first synthesis at ``LANES`` = 5, and the placed
+count from the routed layout of run 16 (see the run records).

@@ -18,4 +18,5 @@ set options {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$options $image
+set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$options $image
