@@ -42,3 +42,5 @@ Records:
   shift simulation reads.
 * ``clock_tree_and_routing.rst``: runs 9 to 16, the clock tree with its macro and always-on
   branches, routing, fill, the GDS and the sign-off items on the routed layout.
+* ``size.rst``: the cell count at ``LANES`` = 3, 4 and 5, per unit at 5, and the choice.
+* ``mutants.rst``: the bench on the RTL and the synthesized netlist, and the mutant survivors.
