@@ -7,7 +7,8 @@ the global placer's density overflow and the global router's remaining overflow 
 extra passes. DRC is the detailed router's count of markers. From run 3 on the netlist is
 built with ``LANES`` = 5. Runs 5 to 8 give the slack after repair, and their records give it
 before repair as well. From run 9 on the clocks are propagated through the built tree, hold
-is taken at FF, and routed runs give the slack on extracted wires.
+is taken at FF, and routed runs give the slack on extracted wires. Run 17 gives the sign-off
+command's own figures, from its extraction, over every mode and corner, and its areas.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -28,6 +29,7 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 14   fill                       +123.4    0           +4.2   0.100 / 0  0    21,509 core, 11,905
 15   fill, GDS                  +100.7    0           +9.5   0.100 / 0  0    21,509 core, 11,900
 16   fill, GDS                  +113.6    0           +9.3   0.100 / 0  0    21,509 core, 11,904
+17   full sign-off              +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -44,3 +46,5 @@ Records:
   branches, routing, fill, the GDS and the sign-off items on the routed layout.
 * ``size.rst``: the cell count at ``LANES`` = 3, 4 and 5, per unit at 5, and the choice.
 * ``mutants.rst``: the bench on the RTL and the synthesized netlist, and the mutant survivors.
+* ``signoff_full.rst``: run 17, a clean rebuild of run 16 from commit ``fe37d40`` and the whole
+  sign-off command on it, which passes.
