@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -164,8 +165,77 @@ bench:
 model:
 	$(PYTHON) -m pytest -q tests/model
 
+# FINAL NETLIST CHECKS
+# The checks read the routed layout as it stands and never rebuild it. Each runs even
+# after one fails, and the last line counts them.
+CHECK_DIR := build/final_checks
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+SCAN_CHAINS := $(PLACE_DIR)/scan_chains.txt
+CELL_MODELS := $(CHECK_DIR)/cells.v tb/models/sram_models.sv rtl/macros/fakeregfile_64x64.v
+SIM_SITES := $(CHECK_DIR)/sites.svh
+FINAL_SIM = SIM_RUN="$(SIM_RUN)" SIM_MODELS=$(SIM_MODELS) $(PYTHON) scripts/final_sim.py \
+	--netlist $(FINAL_NETLIST) --sites $(SIM_SITES)
+IR_LIMIT_PCT := 2.4
+FINAL_CHECKS := check-scan check-reset check-railoff check-restore check-domains check-bist check-power check-ir
+
+.PHONY: check-final $(FINAL_CHECKS)
+
+$(CHECK_DIR)/cells.v: scripts/sim_cells.py
+	$(PYTHON) scripts/sim_cells.py --models $(SIM_CELL_SOURCE) --out $@
+
+$(SIM_SITES): $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/cells.v scripts/sim_sites.py scripts/layout_db.py
+	$(PYTHON) scripts/sim_sites.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
+	    --models $(CELL_MODELS) --out $@
+
+check-scan: $(SIM_SITES)
+	$(FINAL_SIM) --check scan --out $(CHECK_DIR)/scan clk_ns=10 reg_clk_ns=10 reg_phase_ns=0 limit_ns=100000
+
+check-reset: $(SIM_SITES)
+	$(FINAL_SIM) --check reset --out $(CHECK_DIR)/reset
+
+check-railoff: $(SIM_SITES)
+	$(FINAL_SIM) --check railoff --out $(CHECK_DIR)/railoff
+
+check-restore: $(SIM_SITES)
+	$(FINAL_SIM) --check restore --out $(CHECK_DIR)/restore cases=frame_1001,table_at_100
+
+check-bist: $(SIM_SITES)
+	$(FINAL_SIM) --check bist --out $(CHECK_DIR)/bist
+
+check-domains: $(CHECK_DIR)/cells.v
+	$(PYTHON) scripts/check_domains.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --upf upf/$(TOP).upf \
+	    --models $(CELL_MODELS) --out $(CHECK_DIR)/domains.txt
+
+check-power: $(SIM_SITES)
+	$(SIGNOFF) run $(CONFIG) --only power --out build/signoff/power_full | tee $(CHECK_DIR)/power_full.log
+	grep -q '^PASS  power' $(CHECK_DIR)/power_full.log
+	$(FINAL_SIM) --check idle --out $(CHECK_DIR)/idle vcd=$(CHECK_DIR)/idle/idle.vcd
+	FLOW_HOME=$(FLOW_HOME) POWER_DEF=$(FINAL_DEF) POWER_SPEF=build/signoff/power_full/parasitics/TT.spef \
+	POWER_SDC=$(SDC) POWER_SCOPE=final_tb/dut POWER_VCD=$(CHECK_DIR)/idle/idle.vcd \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/idle_power.tcl > $(CHECK_DIR)/idle/power.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/idle/power.log; exit 1; }
+	$(PYTHON) scripts/check_idle_power.py --full build/signoff/power_full/report.json \
+	    --idle $(CHECK_DIR)/idle/power.log --limit-pct 15 --out $(CHECK_DIR)/idle_power.txt
+
+check-ir:
+	$(SIGNOFF) run $(CONFIG) --only power,ir --out build/signoff/ir | tee $(CHECK_DIR)/ir.log
+	$(PYTHON) scripts/ir_maps.py --ir build/signoff/ir/ir --def $(FINAL_DEF) --limit-pct $(IR_LIMIT_PCT) \
+	    --images doc/images --out $(CHECK_DIR)/ir.txt
+
+check-final:
+	@passed=0; failed=0; \
+	for check in $(FINAL_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 signoff: $(FINAL_GDS)
-	$(SIGNOFF) run $(CONFIG)
+	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.

@@ -48,3 +48,5 @@ Records:
 * ``mutants.rst``: the bench on the RTL and the synthesized netlist, and the mutant survivors.
 * ``signoff_full.rst``: run 17, a clean rebuild of run 16 from commit ``fe37d40`` and the whole
   sign-off command on it, which passes.
+* ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
+  reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.
