@@ -159,7 +159,7 @@ check: $(PLACE_DEF) $(LAYOUT_CELL_LIBS) $(MACRO_LIBS)
 
 bench:
 	@mkdir -p build
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench | tee build/bench.log
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench | tee build/bench.log
 	grep -q '^SIGNOFF PARTIAL' build/bench.log
 
 model:

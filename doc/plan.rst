@@ -608,6 +608,15 @@ register port, power handshake, scan, clocks and resets       south  M5, M7  ``c
 The 68 east pins fit in the strip's 14.31 um at 0.192 um (four M4 tracks)
 each. Signals use M1 to M7 only.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The last
+change to the RTL before the freeze stored the traceback's literal bytes by
+constant slot, with no change of function. Every later RTL change needs a
+reason from a report, a review finding or a failing test, and CI holds the
+testbench to 90% line and branch coverage from the freeze on.
+
 Size
 ----
 
