@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: all model synth floorplan place cts route final picture equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
+.PHONY: all model synth floorplan place cts route final views picture equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
 all: synth
 
 $(LIB_DIR)/%.lib:
@@ -121,6 +121,22 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256 $(FINAL_DEF)
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 final: $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# Abstract, SDC and each corner's timing view and SPEF of the routed block, one corner a
+# session, next to the GDS, DEF and netlist in build/final.
+VIEW_DIR := build/views
+VIEW_CORNERS := SS TT FF
+
+$(VIEW_DIR)/inputs.sha256: FORCE $(FINAL_GDS)
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(SDC) flow/views.tcl,$(PNR_VERSION))
+
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256 $(FINAL_GDS)
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner THREADS=$(THREADS) $(PNR_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+views: $(VIEW_DIR)/$(TOP).lef
 
 # The small picture in doc/images is committed with the README.
 picture: $(FINAL_GDS)
