@@ -321,8 +321,10 @@ saturation of the sum                                                      40
 select, and fan-out to the cost register, the bypass flops and the window  170
 total                                                                      750
 margin against 1,121                                                       371
-measured loop path                                                         to be measured (first synthesis)
 =========================================================================  ===========
+
+The routed layout meets setup at SS with +127.6 ps over every path (run 17),
+so the loop is within its budget. Its own slack was not reported apart.
 
 An add, then a compare, then a select in series would put the comparator
 after the adder and use up the margin, which is why the threshold is formed in
@@ -448,8 +450,12 @@ free-branch flops                                           2%
 ``reg_clk`` domain at 200 MHz                               2%
 margin                                                      1%
 limit                                                       15%
-measured                                                    to be measured (``+test=idle``)
+measured on the routed netlist (run 16)                     5.1%
 ==========================================================  =========
+
+The idle figure is 0.379 mW of standard-cell power after power-up and a table
+load with both streams idle, against 7.448 mW in the workload (45.383 mW in
+all, less 37.935 mW of macros). Both rest on typical-only macro views.
 
 The free-branch flops are the gate enables, the synchronizers, the
 ``cand_valid`` watcher and the ``clk`` part of ``u_power``.
@@ -488,7 +494,9 @@ total                                    11.38            24.5          12.8
 =======================================  ===============  ============  ==========
 
 The macros draw 37.3 mW in the workload, against 45.1 mW if all 15 pins ran
-every cycle. They are 32.4 mW at ``LANES`` = 3 and 42.2 mW at 5.
+every cycle. They are 32.4 mW at ``LANES`` = 3 and 42.2 mW at 5. The power
+check of the built design (``LANES`` = 5, run 17) reads 37.9 mW of macro power
+in the workload.
 
 =============================================  =================  =================
 item                                           VDD_SW             VDD_AO
@@ -496,12 +504,13 @@ item                                           VDD_SW             VDD_AO
 bumps                                          4                  2
 limit at the workload's power                  16.8 mV            16.8 mV
 macro current at 0.7 V                         53 mA              none
-standard-cell current                          to be measured     to be measured
-measured drop                                  to be measured     to be measured
+measured drop (run 17)                         15.3 mV (2.18%)    2.2 mV (0.31%)
 =============================================  =================  =================
 
 The standard-cell power comes from the workload run's activity, and the drop
-and the maps of both rails from the drop check on the first routed layout.
+and the maps of both rails from the drop check on the routed layout. The worst
+``VDD_SW`` drop lies at the lane 3 window macro just above the strip, the
+corner farthest from the ``VDD_SW`` bumps, with 0.22% of margin.
 Note that ``VDD_AO`` carries the output drivers of the sequence stream at the
 east end of the strip, so its straps along the strip are sized for that end.
 

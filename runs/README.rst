@@ -8,7 +8,8 @@ extra passes. DRC is the detailed router's count of markers. From run 3 on the n
 built with ``LANES`` = 5. Runs 5 to 8 give the slack after repair, and their records give it
 before repair as well. From run 9 on the clocks are propagated through the built tree, hold
 is taken at FF, and routed runs give the slack on extracted wires. Run 17 gives the sign-off
-command's own figures, from its extraction, over every mode and corner, and its areas.
+command's own figures, from its extraction, over every mode and corner, and its areas, and so
+does run 18.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -30,6 +31,7 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 15   fill, GDS                  +100.7    0           +9.5   0.100 / 0  0    21,509 core, 11,900
 16   fill, GDS                  +113.6    0           +9.3   0.100 / 0  0    21,509 core, 11,904
 17   full sign-off              +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
+18   make signoff, clean        +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -47,6 +49,7 @@ Records:
 * ``size.rst``: the cell count at ``LANES`` = 3, 4 and 5, per unit at 5, and the choice.
 * ``mutants.rst``: the bench on the RTL and the synthesized netlist, and the mutant survivors.
 * ``signoff_full.rst``: run 17, a clean rebuild of run 16 from commit ``fe37d40`` and the whole
-  sign-off command on it, which passes.
+  sign-off command on it, which passes, and run 18, ``make signoff`` from a clean checkout of
+  commit ``fe983d5`` with the project's own checks.
 * ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
   reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.

@@ -59,3 +59,22 @@ Notes the command printed, and what they leave out:
 * The static drop is taken with ideal supplies at the bump points in the
   configuration.
 * The reset crossing in shift mode is listed with a reason and not verified.
+
+Run 18: make signoff from a clean checkout
+------------------------------------------
+
+After the RTL freeze, ``make signoff THREADS=8`` ran in a fresh clone of commit
+``fe983d5`` with an empty build folder. It synthesized, placed, routed and
+streamed the layout again, ran the whole sign-off command, and then the
+project's own checks of the final netlist (31 minutes in all)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ...
+    PASS check-power
+    PASS check-ir
+    8 passed, 0 failed
+
+Every figure in the table above came out the same. The own checks read 5.1% of
+idle standard-cell power (0.379 of 7.448 mW) and a worst drop of 15.27 mV
+(2.18%) on ``VDD_SW`` and 2.16 mV (0.31%) on ``VDD_AO``.
