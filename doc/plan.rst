@@ -428,8 +428,9 @@ strategy for each crossing with its clamp value, and the power states. Because
 the kit has no isolation cell, the clamps are kept gates instantiated in
 ``u_iso``, and the UPF names them as the cells that implement each strategy.
 
-Each region has its own M1 rails and M2 to M7 grid. ``VSS`` is shared and
-joined in metal. ``VDD_AO``, ``VDD_SW`` and ``VSS`` are strapped on M8 and M9.
+Each region has its own M1 and M2 rails and M5 to M9 straps. ``VSS`` is shared
+and joined in metal. ``VDD_AO``, ``VDD_SW`` and ``VSS`` are strapped on M8 and
+M9.
 
 Idle power
 ~~~~~~~~~~
@@ -504,15 +505,41 @@ item                                           VDD_SW             VDD_AO
 bumps                                          4                  2
 limit at the workload's power                  16.8 mV            16.8 mV
 macro current at 0.7 V                         53 mA              none
-measured drop (run 17)                         15.3 mV (2.18%)    2.2 mV (0.31%)
+measured drop (run 19)                         8.4 mV (1.20%)     1.9 mV (0.28%)
 =============================================  =================  =================
 
 The standard-cell power comes from the workload run's activity, and the drop
 and the maps of both rails from the drop check on the routed layout. The worst
-``VDD_SW`` drop lies at the lane 3 window macro just above the strip, the
-corner farthest from the ``VDD_SW`` bumps, with 0.22% of margin.
+``VDD_SW`` drop lies at the lane 3 window macro just above the strip, in the
+part of the core farthest from the ``VDD_SW`` bumps. The window macros draw
+about 4.1 mW each (two clocked pins and their stated power), so the five of
+them take almost half of the rail's current in the south-east quarter.
 Note that ``VDD_AO`` carries the output drivers of the sequence stream at the
 east end of the strip, so its straps along the strip are sized for that end.
+
+Both regions use the same grid:
+
+=======  ===========  ==========  ===========================================
+layer    width (um)   pitch (um)  role
+=======  ===========  ==========  ===========================================
+M1, M2   0.018        one row     cell rails
+M5       0.12         5.4         joins the rails, and the macro grid's M5
+M6       0.288        5.4         spreads across the rows
+M7       0.544        5.4         climbs from M6 to M8, at least one strap of
+                                  each net over every window macro
+M8, M9   2.0          6.0         carries the bump current across the block
+=======  ===========  ==========  ===========================================
+
+M8 and M9 carry no signals, so their straps are drawn at the layers' widest
+(2.0 um), and each net's straps repeat every 6.0 um, which leaves the wide-metal
+spacing of 1.0 um between the two nets. With 0.40 ohm per square, each layer
+then spreads a bump's current at 1.2 ohm per square, against 2.0 with the
+first grid's 1.6 um straps at 8.0 um. On that first grid the cells beside a
+``VDD_SW`` bump already saw 4.3 mV, the band above the strip in the
+south-east 10.6 mV on average, and the window macros' supply pins another 2 to
+5 mV more, because an M7 strap at 10.8 um crossed an 8.4 um macro once or not
+at all and its current ran along M6 to the next one. The record of run 19
+gives the figures before and after.
 
 The block is placed on the chip's 50 um bump array so that a row of bumps lies
 over the strip. ``VSS`` takes alternate bumps, ``VDD_AO`` takes the two supply

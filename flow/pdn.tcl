@@ -50,16 +50,19 @@ set_voltage_domain -name PD_AO -region PD_AO -power VDD_AO -ground VSS
 
 # GRIDS
 # Both regions get their own rails and M5 to M9 straps; VDD_AO reaches M8 and M9 only over the strip,
-# which is where its two bumps lie.
+# which is where its two bumps lie. M8 and M9 carry no signals, so their straps are drawn at the
+# layers' widest (2.0 um) and packed at the wide-metal spacing of 1.0 um, which brings a third of
+# each layer to every supply. M7 straps stand at 5.4 um, so that at least one strap of each net
+# crosses every 8.4 um window macro and its current climbs from M6 within a few um.
 foreach {grid domain} {switched CORE always_on PD_AO} {
     define_pdn_grid -name $grid -voltage_domains $domain -starts_with GROUND -pins M9
     add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
     add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
     add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid $grid -layer M8 -width 1.6 -pitch 8.0 -offset 1.0
-    add_pdn_stripe -grid $grid -layer M9 -width 1.6 -pitch 8.0 -offset 1.0
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch 5.4 -offset 2.0
+    add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+    add_pdn_stripe -grid $grid -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
     add_pdn_connect -grid $grid -layers {M1 M2}
     add_pdn_connect -grid $grid -layers {M2 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
@@ -128,9 +131,14 @@ foreach net {VDD_SW VDD_AO VSS} {
 
 # BUMPS
 # Every bump must land on M9 straps of its own net, and the VDD_AO bumps must stand over the strip.
+# Each bump feeds every strap of its net whose centre line lies under its pad, at the pad's centre
+# row and 6 um above and below it, kept inside the strap. The drop analysis takes these points as
+# its sources, and the floorplan check compares them with the sign-off configuration.
 source flow/bumps.tcl
 set die [$block getDieArea]
 set half [expr {round($bump_pad * $dbu / 2)}]
+set feed_offset [expr {round(6.0 * $dbu)}]
+set sources [open $out/bump_sources.txt w]
 foreach bump $bumps {
     lassign $bump net x y
     set x [expr {round($x * $dbu)}]
@@ -148,6 +156,22 @@ foreach bump $bumps {
                 && [$box xMax] > $x - $half && [$box xMin] < $x + $half
                 && [$box yMax] > $y - $half && [$box yMin] < $y + $half} {
                 incr landing
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$centre < $x - $half || $centre > $x + $half} {
+                    continue
+                }
+                set inset [expr {([$box xMax] - [$box xMin]) / 2}]
+                if {[$box yMax] - [$box yMin] < 2 * $inset} {
+                    continue
+                }
+                set feeds {}
+                foreach offset [list [expr {-$feed_offset}] 0 $feed_offset] {
+                    set feed [expr {min(max($y + $offset, [$box yMin] + $inset), [$box yMax] - $inset)}]
+                    if {$feed ni $feeds} {
+                        lappend feeds $feed
+                        puts $sources [format "%s %.3f %.3f" $net [expr {double($centre) / $dbu}] [expr {double($feed) / $dbu}]]
+                    }
+                }
             }
         }
     }
@@ -155,6 +179,7 @@ foreach bump $bumps {
         error "bump $bump finds no M9 strap of its net under its pad"
     }
 }
+close $sources
 puts "BUMPS [llength $bumps] land on their nets"
 
 # Wire values above M7 for the drop analysis; the platform gives M8 and M9 none.

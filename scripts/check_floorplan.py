@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64")
 HALO_UM = 1.0
@@ -146,6 +147,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=52.0)
     parser.add_argument("--max-placed-utilization", type=float, default=65.0)
     parser.add_argument("--max-strip-pct", type=float, default=12.0)
+    parser.add_argument("--bump-sources", default="build/floorplan/bump_sources.txt")
+    parser.add_argument("--config", default="signoff/bop_engine.toml")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -160,7 +163,12 @@ def main():
         with open(args.place_script) as script:
             place_script = script.read()
         stitched_chains = read_chains(args.chains)
-    except (OSError, ValueError, IndexError) as error:
+        with open(args.bump_sources) as sources_file:
+            bump_sources = {(words[0], round(float(words[1]), 3), round(float(words[2]), 3))
+                            for words in (line.split() for line in sources_file if line.strip())}
+        with open(args.config, "rb") as config_file:
+            power = tomllib.load(config_file)["power"]
+    except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  cannot read the inputs: {error}")
         return 1
 
@@ -332,6 +340,18 @@ def main():
         failures.check(not strays and stitched_chains[chain]["clock"] == clock,
                        f"chain {chain} on {stitched_chains[chain]['clock']}, {len(stitched_chains[chain]['flops'])} flops of its own domain"
                        + (f" ({len(strays)} not, such as {strays[:2]})" if strays else ""))
+
+    # BUMP SOURCES
+    configured = set()
+    for net, points in power.get("sources", {}).items():
+        for layer, x, y in points:
+            configured.add((net, round(float(x), 3), round(float(y), 3)) if layer == "M9" else (net, layer, x, y))
+    missing = sorted(bump_sources - configured)
+    extra = sorted(configured - bump_sources)
+    failures.check(bump_sources and not missing and not extra,
+                   f"{len(configured)} drop-analysis sources on the bumps' M9 straps"
+                   + (f" ({len(missing)} missing, such as {missing[:2]}; {len(extra)} off the grid, such as {extra[:2]})"
+                      if missing or extra else ""))
 
     # ROUTING LAYERS
     layers = re.search(r"set_routing_layers\s+-signal\s+(M\d)-(M\d)", place_script)

@@ -94,88 +94,114 @@ gated_by = ["u_core.u_ctrl.stat_req*", "u_core.core_idle*"]
 reason = "the clamp enable reaches the stat_req and core_idle synchronizers through their clamps, and switches only while stat_req is low and core_idle is high, where each clamp passes its idle value"
 
 # POWER
-# Each bump feeds the grid at three points along every M9 strap of its net under its
-# 16 um pad. The bumps are those that flow/bumps.tcl places on the current die.
+# Each bump feeds the grid at up to three points along every M9 strap of its net whose
+# centre line lies under its 16 um pad. flow/pdn.tcl writes these points for the grid
+# that it builds, and the floorplan check holds this list to them.
 [power]
 mode = "func"
 sources.VDD_SW = [
-    ["M9", 6.080, 51.425],
-    ["M9", 6.080, 57.425],
-    ["M9", 6.080, 63.425],
-    ["M9", 14.080, 51.425],
-    ["M9", 14.080, 57.425],
-    ["M9", 14.080, 63.425],
-    ["M9", 62.080, 101.425],
-    ["M9", 62.080, 107.425],
-    ["M9", 62.080, 113.425],
-    ["M9", 70.080, 101.425],
-    ["M9", 70.080, 107.425],
-    ["M9", 70.080, 113.425],
-    ["M9", 110.080, 51.425],
-    ["M9", 110.080, 57.425],
-    ["M9", 110.080, 63.425],
-    ["M9", 118.080, 51.425],
-    ["M9", 118.080, 57.425],
-    ["M9", 118.080, 63.425],
-    ["M9", 158.080, 101.425],
-    ["M9", 158.080, 107.425],
-    ["M9", 158.080, 113.425],
-    ["M9", 166.080, 101.425],
-    ["M9", 166.080, 107.425],
-    ["M9", 166.080, 113.425],
+    ["M9", 5.080, 51.425],
+    ["M9", 5.080, 57.425],
+    ["M9", 5.080, 63.425],
+    ["M9", 11.080, 51.425],
+    ["M9", 11.080, 57.425],
+    ["M9", 11.080, 63.425],
+    ["M9", 17.080, 51.425],
+    ["M9", 17.080, 57.425],
+    ["M9", 17.080, 63.425],
+    ["M9", 59.080, 101.425],
+    ["M9", 59.080, 107.425],
+    ["M9", 59.080, 113.425],
+    ["M9", 65.080, 101.425],
+    ["M9", 65.080, 107.425],
+    ["M9", 65.080, 113.425],
+    ["M9", 107.080, 51.425],
+    ["M9", 107.080, 57.425],
+    ["M9", 107.080, 63.425],
+    ["M9", 113.080, 51.425],
+    ["M9", 113.080, 57.425],
+    ["M9", 113.080, 63.425],
+    ["M9", 119.080, 51.425],
+    ["M9", 119.080, 57.425],
+    ["M9", 119.080, 63.425],
+    ["M9", 155.080, 101.425],
+    ["M9", 155.080, 107.425],
+    ["M9", 155.080, 113.425],
+    ["M9", 161.080, 101.425],
+    ["M9", 161.080, 107.425],
+    ["M9", 161.080, 113.425],
+    ["M9", 167.080, 101.425],
+    ["M9", 167.080, 107.425],
+    ["M9", 167.080, 113.425],
 ]
 sources.VDD_AO = [
-    ["M9", 62.080, 1.571],
-    ["M9", 62.080, 7.425],
-    ["M9", 62.080, 13.270],
-    ["M9", 70.080, 1.571],
-    ["M9", 70.080, 7.425],
-    ["M9", 70.080, 13.270],
-    ["M9", 158.080, 1.571],
-    ["M9", 158.080, 7.425],
-    ["M9", 158.080, 13.270],
-    ["M9", 166.080, 1.571],
-    ["M9", 166.080, 7.425],
-    ["M9", 166.080, 13.270],
+    ["M9", 59.080, 2.071],
+    ["M9", 59.080, 7.425],
+    ["M9", 59.080, 12.770],
+    ["M9", 65.080, 2.071],
+    ["M9", 65.080, 7.425],
+    ["M9", 65.080, 12.770],
+    ["M9", 155.080, 2.071],
+    ["M9", 155.080, 7.425],
+    ["M9", 155.080, 12.770],
+    ["M9", 161.080, 2.071],
+    ["M9", 161.080, 7.425],
+    ["M9", 161.080, 12.770],
+    ["M9", 167.080, 2.071],
+    ["M9", 167.080, 7.425],
+    ["M9", 167.080, 12.770],
 ]
 sources.VSS = [
-    ["M9", 10.080, 1.571],
-    ["M9", 10.080, 7.425],
-    ["M9", 10.080, 13.270],
-    ["M9", 10.080, 15.270],
-    ["M9", 10.080, 101.425],
-    ["M9", 10.080, 107.425],
-    ["M9", 10.080, 113.425],
-    ["M9", 18.080, 1.571],
-    ["M9", 18.080, 7.425],
-    ["M9", 18.080, 13.270],
-    ["M9", 18.080, 15.270],
-    ["M9", 18.080, 101.425],
-    ["M9", 18.080, 107.425],
-    ["M9", 18.080, 113.425],
-    ["M9", 58.080, 51.425],
-    ["M9", 58.080, 57.425],
-    ["M9", 58.080, 63.425],
-    ["M9", 66.080, 51.425],
-    ["M9", 66.080, 57.425],
-    ["M9", 66.080, 63.425],
-    ["M9", 106.080, 1.571],
-    ["M9", 106.080, 7.425],
-    ["M9", 106.080, 13.270],
-    ["M9", 106.080, 15.270],
-    ["M9", 106.080, 101.425],
-    ["M9", 106.080, 107.425],
-    ["M9", 106.080, 113.425],
-    ["M9", 114.080, 1.571],
-    ["M9", 114.080, 7.425],
-    ["M9", 114.080, 13.270],
-    ["M9", 114.080, 15.270],
-    ["M9", 114.080, 101.425],
-    ["M9", 114.080, 107.425],
-    ["M9", 114.080, 113.425],
-    ["M9", 162.080, 51.425],
-    ["M9", 162.080, 57.425],
-    ["M9", 162.080, 63.425],
+    ["M9", 8.080, 2.071],
+    ["M9", 8.080, 7.425],
+    ["M9", 8.080, 12.770],
+    ["M9", 8.080, 15.770],
+    ["M9", 8.080, 101.425],
+    ["M9", 8.080, 107.425],
+    ["M9", 8.080, 113.425],
+    ["M9", 14.080, 2.071],
+    ["M9", 14.080, 7.425],
+    ["M9", 14.080, 12.770],
+    ["M9", 14.080, 15.770],
+    ["M9", 14.080, 101.425],
+    ["M9", 14.080, 107.425],
+    ["M9", 14.080, 113.425],
+    ["M9", 20.080, 2.071],
+    ["M9", 20.080, 7.425],
+    ["M9", 20.080, 12.770],
+    ["M9", 20.080, 15.770],
+    ["M9", 20.080, 101.425],
+    ["M9", 20.080, 107.425],
+    ["M9", 20.080, 113.425],
+    ["M9", 56.080, 51.425],
+    ["M9", 56.080, 57.425],
+    ["M9", 56.080, 63.425],
+    ["M9", 62.080, 51.425],
+    ["M9", 62.080, 57.425],
+    ["M9", 62.080, 63.425],
+    ["M9", 68.080, 51.425],
+    ["M9", 68.080, 57.425],
+    ["M9", 68.080, 63.425],
+    ["M9", 110.080, 2.071],
+    ["M9", 110.080, 7.425],
+    ["M9", 110.080, 12.770],
+    ["M9", 110.080, 15.770],
+    ["M9", 110.080, 101.425],
+    ["M9", 110.080, 107.425],
+    ["M9", 110.080, 113.425],
+    ["M9", 116.080, 2.071],
+    ["M9", 116.080, 7.425],
+    ["M9", 116.080, 12.770],
+    ["M9", 116.080, 15.770],
+    ["M9", 116.080, 101.425],
+    ["M9", 116.080, 107.425],
+    ["M9", 116.080, 113.425],
+    ["M9", 158.080, 51.425],
+    ["M9", 158.080, 57.425],
+    ["M9", 158.080, 63.425],
+    ["M9", 164.080, 51.425],
+    ["M9", 164.080, 57.425],
+    ["M9", 164.080, 63.425],
     ["M9", 170.080, 51.425],
     ["M9", 170.080, 57.425],
     ["M9", 170.080, 63.425],
