@@ -55,20 +55,145 @@ draw    mutant                                                       why no port
 14      segment buffer 3 clock-gate enable stuck at 1                the macro is clocked in idle cycles, with ``ce_in`` low
 15      ``u_ctrl.u_toggle_sync.stage2`` inverted                     the edge detector compares the stage with its own copy
 19      traceback clock-gate enable stuck at 1                       the traceback flops are clocked in idle cycles
-23      reset value of ``u_traceback.fetch_valid`` inverted          not found; no run showed an effect, and a better test is open
+23      reset value of ``u_traceback.fetch_valid`` inverted          no run reset the core straight after a segment of one or two records
 91      ``pending_done`` inverted in ``events_pending``              the status snapshot is sent more often, with the same content
 95      ``index_in_range`` stuck at 1 in the table write enable      an out-of-range index matches no table entry, so nothing changes
 ======  ===========================================================  =====================================================
 
-Survivors 14, 15, 19, 91 and 95 change power or internal traffic only, so no
-functional test at the ports can see them. Survivor 23 has no such reason yet
-and stays open for a better test. The two groups pass their bars with 26 of 30 (86.7%)
-and 18 of 20 (90%). 92 draws in control logic were set aside by the command's
-rule (idle RAM pins, unused reads, word order or scan mode) and drawn again.
+In that first run the two groups passed their bars with 26 of 30 (86.7%) and
+18 of 20 (90%). Draw 92 in control logic was set aside by the command's rule
+(idle RAM pins, unused reads, word order or scan mode) and drawn again. The
+reason given for survivor 23 was found later, as the next section explains.
+
+Tests for the survivors
+-----------------------
+
+Of the six survivors only draw 23 changes what the ports show, and the bench
+now catches it. The other five stay, for the reasons below.
+
+Draw 23 holds ``fetch_valid`` at 1 through a core reset. The traceback's clock
+gate closes in the first cycle after the reset, so the 1 stays until the next
+segment starts. ``word_valid`` then rises for one cycle while the word register
+still holds the last word traced before the reset. The path cursor restarts at
+0, so that stale word joins the new path only when its address is 0, which is
+the case after a segment of one or two records. In the idle test the last word
+traced before its first core reset has address 4, and the survival of draw 23 in the
+first run shows that no run reset the core while that address was 0.
+
+The resets test now resets the core twice more at the minimum length: after a
+frame of one record, and after a frame of two records whose beat is still held
+by ``seq_ready`` low, which the reset must withdraw (Interface of bop_engine,
+section Resets). Each time the tables are loaded again and a frame of 20 to 60
+records must match the model. In the mutant run of this record draw 23 fails
+at the first of them. The beat carries the literal of the frame sent before
+the reset, with ``seq_last`` set, and the rest of the new segment never comes
+out::
+
+    BENCH FAIL at 38171000 ps, clk cycle 30536: sequence beat 0 of segment 25, taken at
+        cycle 30536: expected 0100000000000042 last=0 (literals count 1), got
+        0100000000000022 last=1 (literals count 1)
+
+Draws 14, 19, 91 and 95 change no port:
+
+* 14 and 19 leave a clock gate open in idle cycles. Behind the traceback's gate
+  every flop then loads the value that it already holds. The segment buffer's
+  read data turns undefined after a clock with ``ce_in`` low, but it is only
+  used in the cycle after a read.
+* 91 makes the core send its status snapshot again whenever the handshake is
+  idle. The content is the same, so the shell's copies do not change.
+* 95 lets an out-of-range table beat raise ``tbl_we``. That opens the parser's
+  clock gate for one cycle and writes nothing, because no table entry matches
+  the index.
+
+Each of them shows only inside the engine. In the flat design that the mutant
+check simulates, the instances of the kit's clock-gate and clamp cells are the
+only internal names left, so we tried checkers bound into those cells on a
+scratch build. They required that, while the bench waits in its quiet state,
+no clock gate but the candidate watch gate ticks and the core's ``stat_req``
+stays low at its clamp, and that a table load of out-of-range entries from a
+quiet engine clocks nothing behind the ingress. With the mutant design of the
+first run they passed all eleven runs with no mutant on and caught all four::
+
+    14 test=workload: BENCH FAIL at 679000 ps, clk cycle 543: clock gate
+       u_core.u_ingress.g_ram[3].u_ram.u_gate.u_icg ran while the engine holds no work
+    19 test=workload: BENCH FAIL at 679000 ps, clk cycle 543: clock gate
+       u_core.u_traceback.u_gate.u_icg ran while the engine holds no work
+    91 test=workload: BENCH FAIL at 709000 ps, clk cycle 567: status snapshot sent
+       while nothing in it has changed
+    95 test=edges: BENCH FAIL at 14689000 ps, clk cycle 11751: clock gate
+       u_core.u_parse.u_gate.u_icg ran for a table beat that writes nothing
+
+The sign-off command's design check refuses such checkers, because its rule
+is that the bench does not reach inside the design. On the scratch build it
+failed with the following (the file named there was not kept)::
+
+    fail bench/inside: 2 places where the bench reaches inside the design:
+        tb/bop_idle_watch.sv:51 bind ICGx1_ASAP7_75t_R, tb/bop_idle_watch.sv:52 bind AND2x2_ASAP7_75t_R
+
+A bench that fails that check cannot sign off, so the checkers are not part of
+the bench, and draws 14, 19, 91 and 95 remain survivors.
+
+Draw 15 inverts the second stage of the BIST-start synchronizer in
+``u_ctrl``. Its only reader is the edge detector, and the detector's copy
+``toggle_seen`` is loaded from the same inverted output in every cycle of a
+core reset. After the first reset both sides of the comparison are inverted
+together, so ``bist_request`` is unchanged. The mutant differs only before
+any core reset, where the bench judges no output. We proved this in SBY with
+abc pdr on a miter of ``bop_core_ctl`` and a copy carrying the mutant, with
+every register starting at 0 and the reset asserted in the first cycle. All
+four outputs (``stat_req``, ``stat_data``, ``lane_enable`` and
+``bist_request``) stay equal in every cycle::
+
+    SBY  3:07:29 [proof] summary: engine_0 (abc pdr) returned PASS
+
+The same miter fails without the reset in the first cycle, and with the stage
+inverted in the ``stat_ack`` synchronizer instead, so the proof can fail. No
+test can catch this draw.
+
+======  =====================================================  =============  ==========  =================================================
+draw    mutant                                                 caught before  caught now  by, or why not
+======  =====================================================  =============  ==========  =================================================
+14      segment buffer 3 clock-gate enable stuck at 1          no             no          internal only, and the bench may not reach inside
+15      ``u_ctrl.u_toggle_sync.stage2`` inverted               no             no          equal at every output after a core reset (proof)
+19      traceback clock-gate enable stuck at 1                 no             no          internal only, and the bench may not reach inside
+23      reset value of ``u_traceback.fetch_valid`` inverted    no             yes         resets run, core reset after a one-record frame
+91      ``pending_done`` inverted in ``events_pending``        no             no          internal only, and the bench may not reach inside
+95      ``index_in_range`` stuck at 1 in ``tbl_we``            no             no          internal only, and the bench may not reach inside
+======  =====================================================  =============  ==========  =================================================
+
+The draw is unchanged, since it comes from the RTL. The run was ``signoff run
+signoff/bop_engine.toml --only lock,design,bench,coverage,mutants``, and its
+mutant check reports::
+
+    PASS  mutants      2 of 2 items passed, 214 s
+            pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent); see .../mutants.csv
+            pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside); see .../mutants.csv
+            note: survivor 14 (all): rtl/bop_sram_sp.sv:54: u_core.u_ingress.g_ram[3].u_ram.ram_ce stuck at 1 in 'ram_ce | gate_open', ...
+
+=====================  ===============  =========================
+group                  first run        mutant run of this record
+=====================  ===============  =========================
+all modules (bar 85%)  26 of 30, 86.7%  27 of 30, 90%
+control (bar 70%)      18 of 20, 90%    18 of 20, 90%
+=====================  ===============  =========================
+
+In the same run lock, design, bench and coverage pass. The eleven bench runs
+take 2.6 s of simulation in all, and coverage is 98.6% of lines (825 of 837)
+and 97.5% of branches (345 of 354). The gate-level check, run afterwards on the
+synthesized and final netlists as they stood, passes all 22 items
+(``PASS  gatesim      22 of 22 items passed, 153 s``).
 
 Not checked
 -----------
 
-* Survivors 14 and 19 would show in the idle power figure, which is not
-  measured yet.
-* The reasons in the table come from reading the RTL; no proof was run on them.
+* Draws 14 and 19 would raise the idle power. The idle power check (Checks on
+  the final netlist, section Idle power) runs on the final netlist alone and
+  not on mutants.
+* The reasons for draws 14, 19, 91 and 95 come from reading the RTL and from
+  the scratch runs above. No proof was run on them.
+* The bound checkers were run on the RTL and on the first run's mutant design in
+  a scratch build only. Of the sign-off command's checks, only the design check
+  saw them.
+* Coverage was not measured before this change, so no before figure is given.
+* The miter of draw 15 and its SBY scripts were run in a scratch folder and are
+  not kept in the repository, so the proof is not repeated by any make target.
