@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/bop_engine.sdc"}]
 set corner $::env(VIEW_CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set out build/views
 file mkdir $out
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -28,7 +29,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set source [open $sdc]
 set lines [split [read $source] "\n"]
 close $source
-set copy [open $out/views_$corner.sdc w]
+set copy [open $out/views_${mode}_$corner.sdc w]
 foreach line $lines {
     if {![string match "set_driving_cell *" [string trim $line]]} {
         puts $copy $line
@@ -36,11 +37,16 @@ foreach line $lines {
 }
 close $copy
 
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $out/views_$corner.sdc
+read_sdc $out/views_${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
 
+# The shift mode's session writes its SDC alone; the timing views are of the functional mode.
+if {$mode ne "func"} {
+    write_sdc -no_timestamp $out/bop_engine_$mode.sdc
+    exit
+}
 
 # PARASITICS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -50,5 +56,5 @@ write_spef $out/bop_engine_$corner.spef
 write_timing_model -library_name bop_engine_$corner $out/bop_engine_$corner.lib
 if {$corner eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $out/bop_engine.lef
-    write_sdc -no_timestamp $out/bop_engine.sdc
+    write_sdc -no_timestamp $out/bop_engine_func.sdc
 }

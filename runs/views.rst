@@ -1,0 +1,203 @@
+Hand-off views against the routed layout
+========================================
+
+The chip team times and routes ``bop_engine`` from its hand-off views: one Liberty view for
+each of SS, TT and FF, and an abstract LEF. ``flow/views.tcl`` writes them from the routed
+database, one corner a session, from a copy of the SDC without the driving cells.
+``scripts/check_views.py`` checks them once against the layout that they were written
+from, and the ``check-views`` target runs it after ``make views``. We ran it on the layout
+of run 18 and its views. It fails on a slack difference over the tolerance, a port without
+an arc, a pin or outline that differs, a routing layer without obstruction, and a session or
+report that is missing or cannot be read.
+
+Timing views
+------------
+
+For each corner the check runs two sessions of the router's timer
+(``scripts/view_timing.tcl``), each with that corner's libraries alone:
+
+* Flat: the routed database with that corner's SPEF from the views, the SDC in ``func``
+  mode and propagated clocks.
+* View: a generated top with one instance of ``bop_engine`` read from that corner's
+  Liberty view and the abstract, every port wired straight through, and the same SDC
+  applied to the top's ports.
+
+Each side reports the worst setup and hold slack of every port bit, over all its path
+groups, and the check compares them bit by bit.
+
+Both sides read the committed SDC with its driving cells. The views were written without
+them so that the clock port's driver is not counted into every arc. The top then adds its
+own driver once, on its side of the pin, which is what the SDC's driving cells do here.
+Timed this way the comparison covers the views' slew tables and pin capacitances under the
+drive that sign-off assumes. Without the driving cells both sides agree within 0.7 ps,
+because the inputs then switch in zero time, the condition at which the views were
+characterized. That comparison hides the part of the error that the chip will see:
+
+==================================  ==================  ==================
+largest difference, view less flat  no driving cells    driving cells
+==================================  ==================  ==================
+setup, any port and corner          -0.6 ps             -3.0 ps (cand_last, FF)
+hold, any port and corner           -0.7 ps             +2.6 ps (cand_last, FF)
+==================================  ==================  ==================
+
+Two things differ between the sides by construction, and the check takes both out:
+
+* The port budgets count from the mean clock arrival at the registers
+  (``at_mean_arrival``), which sets a reference register. The top has no register, so
+  there they count from the clock port. The check reads the reference register's early
+  and late arrival from the flat session (for SS, 355.0 and 412.3 ps for ``clk``) and
+  moves the top's port delays by them, so that both sides time the same budgets. It then
+  reads the top's delays back and fails if one differs.
+* Clock reconvergence credit is off on both sides. In flat timing a port path shares
+  clock buffers only with the reference register, and that credit (up to 33 ps at SS on
+  ``scan_out``) is one that the top never gets through the view.
+
+``rst_n`` and ``reg_rst_n`` are bounded by ``set_max_delay -ignore_clock_latency``. A
+Liberty arc holds the capture clock's insertion delay, which that bound leaves out, so no
+view can carry it. The check reports the bound on both sides without judging it, and then
+times both ports as ordinary paths on both sides, which is compared.
+
+Tolerance
+---------
+
+The tolerance is 5 ps on every port, check and corner. The top will see the view's slack at
+each port, off from flat timing by the difference in the table above. The thinnest port hold
+slack at FF is 5.6 ps in flat timing (``scan_in[1]``, then ``cand_data[92]`` at 5.8 ps), so
+with every difference under 5 ps the top, timing the block's own budgets through the
+views, sees every port meet hold as flat timing does. 5 ps is also half of the
+10 ps that hold repair leaves on every path in the flow. A view written with the driving
+cells would count the clock port's driver into its arcs, which takes 5.7 to 6.9 ps at SS
+here, so it would fall outside the tolerance. We did not write such a view to try it. The
+tolerance must be checked again against the thinnest port hold slack of the release
+layout.
+
+Results
+-------
+
+All 909 port lines (303 ports at three corners) are within the tolerance, and the check
+passed in 24 s on 4 threads, 10 s of it in the six timing sessions. The 27 bits
+``reg_wdata[31:5]`` have no path on either side, since no register reads them, and
+``scan_en`` and ``scan_mode`` are held at 0 in ``func`` and have no arc and no path either.
+
+======  ============  ===============================  ===============================  ==========================
+corner  ports timed   largest setup difference         largest hold difference          thinnest hold, flat / view
+======  ============  ===============================  ===============================  ==========================
+SS      272 / 270     -2.9 ps, ``cand_last``           +2.4 ps, ``cand_last``           21.0 / 20.3 ps
+TT      272 / 270     -2.9 ps, ``cand_last``           +2.4 ps, ``cand_last``           11.6 / 11.1 ps
+FF      272 / 270     -3.0 ps, ``cand_last``           +2.6 ps, ``cand_last``           5.6 / 5.4 ps
+======  ============  ===============================  ===============================  ==========================
+
+Every other difference is within 1.5 ps. The outputs read about 1.3 ps less setup slack
+through the view at SS, the safe side. Some lines of the report (slack in ps)::
+
+    mode  corner port             dir    setup flat     view    diff  hold flat     view    diff  result
+    func  SS     cand_data[92]    input       516.5    517.0    +0.5       21.0     20.3    -0.6  ok
+    func  SS     seq_valid        output      300.0    298.7    -1.3      168.2    168.3    +0.1  ok
+    func  TT     seq_ready        input       344.3    344.6    +0.3       28.9     28.5    -0.4  ok
+    func  TT     reg_ack          output     2202.4   2201.7    -0.6       94.2     94.5    +0.2  ok
+    func  FF     cand_last        input       507.0    504.0    -3.0       25.7     28.3    +2.6  ok
+    func  FF     scan_in[1]       input      1109.4   1109.5    +0.1        5.6      5.4    -0.2  ok
+    PASS views: 909 port lines over func SS TT FF, largest difference -3.0 ps (cand_last func FF), tolerance 5 ps, 0 failures, 24 s (10 s in timing sessions)
+
+``cand_last`` has the largest difference because its pin is joined to its first buffer by
+a wire of 12.9 fF. The view holds that wire as a lumped pin capacitance, so the top's
+driver sees the whole 12.9 fF, where flat timing sees part of it shielded by the wire's
+resistance and adds the wire delay to the buffer. The view is 3.0 ps pessimistic for setup
+and 2.6 ps optimistic for hold. Every other input loads its driver with 3.3 fF or less. The
+difference cannot be closed in the view. It would shrink with the first buffer of
+``cand_last`` placed next to its pin, which is a change to the layout.
+
+Both sides apply the SDC's 5% derates, and the views depend on that. Their clock-to-output
+arcs hold no derate and take the top's: ``seq_data[5]`` reads 709.9 ps through the SS view
+with the SDC's derates and 676.1 ps without them. A cell delay derate at the top leaves
+their setup and hold arcs as they are (172.0 and 285.0 ps on ``cand_data[5]`` at SS either
+way), and these still agree with flat timing, so they hold the block's derates already. The
+top must derate the block's cell delays by the specification's 5%, as the block's SDC does,
+and add no derate on its checks.
+
+The latency-free bounds, which are not judged:
+
+===========  ======  ==================  ==================  ==================================
+port         corner  bound, flat         bound, view         as an ordinary path, flat / view
+===========  ======  ==================  ==================  ==================================
+rst_n        SS      1197.4 ps           1517.3 ps           1484.9 / 1485.1 ps
+rst_n        FF      1226.2 ps           1387.7 ps           1352.2 / 1352.4 ps
+reg_rst_n    SS      1187.8 ps           1283.5 ps           4889.0 / 4889.1 ps
+reg_rst_n    FF      1219.7 ps           1271.6 ps           4874.2 / 4874.3 ps
+===========  ======  ==================  ==================  ==================================
+
+Through the view the bound reads up to 320 ps optimistic on ``rst_n`` at SS. The top must
+bound these two resets by its own constraints, or time them flat.
+
+Shift mode
+~~~~~~~~~~
+
+The timing views are of the ``func`` mode, so the target checks that mode alone. We ran the
+check once in ``shift`` mode on the same views, and it failed with 242 findings over the
+three corners:
+
+============================  ==================================================
+ports                         difference, view less flat
+============================  ==================================================
+``scan_en``                   no arc in the views, timed in flat timing
+``scan_out``                  hold 9 to 106 ps pessimistic
+``seq_data``, ``seq_last``    setup 5 to 94 ps, hold 5 to 23 ps pessimistic
+``cand_ready``, ``seq_valid`` setup up to 23 ps, hold up to 15 ps pessimistic
+``rst_n``, ``reg_rst_n``      setup as ordinary paths 171 to 421 ps optimistic
+============================  ==================================================
+
+``scan_mode`` holds the clock gates open and takes the resets from the pins in that mode,
+which moves the clock arrivals and the reset paths that the views were written from. The
+chip cannot time scan shift at the block's ports from these views.
+
+Abstract
+--------
+
+The abstract has the DEF's die as its outline (SIZE 175.338 BY 126.9, ORIGIN 0 0, against
+DIEAREA ( 0 0 ) ( 175338 126900 )), and all 306 pins of the DEF's PINS section with the same
+layer, boxes, direction and use. These are 114 pins on M4, 64 on M5, 85 on M6, 40 on M7 and
+the three supplies on M9 (22 straps each for ``VDD_AO`` and ``VDD_SW``, 44 for ``VSS``).
+
+The obstructions cover the whole die on M1 to M9 and on the threshold-voltage layers. Every
+wire, special wire, via landing and macro footprint of the DEF lies inside them::
+
+    layer  M1      macros 12, signal 81702, supply 3106 shapes; obstruction 100.0% of the die, 0.0 um2 open  ok
+    layer  M7      signal 3888, supply 1315 shapes; obstruction 100.0% of the die, 0.0 um2 open  ok
+    layer  M8      supply 1170 shapes; obstruction 100.0% of the die, 0.0 um2 open  ok
+    layer  M9      supply 770 shapes; obstruction 100.0% of the die, 0.0 um2 open  ok
+
+The abstract leaves nothing open. The top cannot route over the block on any layer, and
+reaches the signal pins from outside the die edge and the supplies through the M9 pins.
+The cut layers V1 to V8 carry no obstruction, which the check reports without judging,
+because both metals of every via are blocked.
+
+Failing run
+-----------
+
+We altered a copy of the views in two places: the FF hold table of ``cand_data[92]`` scaled
+by 0.95, and the ``cand_data[0]`` pin moved up by 0.048 um. The check then failed with exit
+code 1::
+
+    pin  cand_data[0]  M6 (0 40.752 0.069 40.784)  FAIL shapes differ: DEF M6 (0 40.704 0.069 40.736) LEF M6 (0 40.752 0.069 40.784)
+    func  FF     cand_data[92]    input       606.3    606.6    +0.3        5.8     14.4    +8.5  FAIL hold off by +8.5 ps
+    FAIL views: 909 port lines over func SS TT FF, largest difference +8.5 ps (cand_data[92] func FF), tolerance 5 ps, 2 failures, 27 s (11 s in timing sessions)
+
+A second copy, with the M5 obstruction taken out, the M7 obstruction cut to the lower half,
+the ``seq_valid`` pin taken out and the TT view missing, failed on each of those, and on
+``seq_valid`` having no path through the view.
+
+Not checked
+-----------
+
+* Timing views in ``shift`` mode, which the flow does not write (see above).
+* Clock arcs: the views' clock tree latency and pulse width against the layout. The check
+  only requires an arc on each clock port.
+* Combinational arcs from port to port. The block has none, and neither side reports one.
+* The Liberty's bus groups name bus types that the library does not define. The router's
+  timer reads them, other Liberty readers may not.
+* The SPEF of the views is used as it stands and is not compared with a new extraction.
+  Drivers without parasitics fail the check unless their net has no load. 23 drivers
+  have none, and all drive nets without load.
+* Antenna data, which the abstract does not carry, and the abstract's supply pins against
+  the bump plan in the integration notes (Bumps).
+* The GDS, netlist and UPF of the hand-off.
