@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: all model synth floorplan place cts route final views picture equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
+.PHONY: all model synth floorplan place cts route eco final views picture equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
 all: synth
 
 $(LIB_DIR)/%.lib:
@@ -91,8 +91,11 @@ CTS_DIR := build/cts
 ROUTE_DIR := build/route
 FINAL_DIR := build/final
 CTS_DEF := $(CTS_DIR)/$(TOP).def
+ROUTE_DB := $(ROUTE_DIR)/$(TOP)_filled.odb
+ECO_DIR := build/eco
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 $(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DEF)
@@ -106,11 +109,19 @@ cts: $(CTS_DEF)
 $(ROUTE_DIR)/inputs.sha256: FORCE $(CTS_DEF)
 	$(call stamp,$(CTS_DIR)/$(TOP).odb $(SDC) flow/route.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
 
-$(FINAL_DEF): $(ROUTE_DIR)/inputs.sha256 $(CTS_DEF)
-	@mkdir -p $(FINAL_DIR)
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256 $(CTS_DEF)
 	THREADS=$(THREADS) $(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl
 
-route: $(FINAL_DEF)
+# The hold ECO on the routed database writes the final layout, also when it has nothing to mend.
+$(ECO_DIR)/inputs.sha256: FORCE $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DB) $(SDC) flow/eco.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(FINAL_DEF): $(ECO_DIR)/inputs.sha256 $(ROUTE_DB)
+	@mkdir -p $(FINAL_DIR)
+	THREADS=$(THREADS) $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl
+
+route: $(ROUTE_DB)
+eco: $(FINAL_DEF)
 
 $(FINAL_DIR)/inputs.sha256: FORCE $(FINAL_DEF)
 	$(call stamp,$(FINAL_DEF) flow/gds.py flow/picture.tcl,$(LAYOUT_PYTHON))
@@ -123,24 +134,50 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256 $(FINAL_DEF)
 final: $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# Abstract, SDC and each corner's timing view and SPEF of the routed block, one corner a
-# session, next to the GDS, DEF and netlist in build/final.
+# Everything that the chip team takes, in build/views: the GDS, the final netlist, the UPF,
+# the abstract, each corner's timing view and SPEF (one corner a session), the SDC of both
+# modes, and the static drop of both rails at the workload's power, as maps and as each
+# pin's voltage.
 VIEW_DIR := build/views
 VIEW_CORNERS := SS TT FF
+VIEW_DROP := $(VIEW_DIR)/drop
 
 $(VIEW_DIR)/inputs.sha256: FORCE $(FINAL_GDS)
-	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(SDC) flow/views.tcl,$(PNR_VERSION))
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(FINAL_GDS) $(FINAL_NETLIST) upf/$(TOP).upf $(SDC) flow/views.tcl \
+	    scripts/ir_maps.py $(CONFIG),$(PNR_VERSION))
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256 $(FINAL_GDS)
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner THREADS=$(THREADS) $(PNR_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	VIEW_CORNER=TT VIEW_MODE=shift THREADS=$(THREADS) $(PNR_RUN) -log $(VIEW_DIR)/views_shift.log flow/views.tcl
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) upf/$(TOP).upf $(VIEW_DIR)/
+	$(SIGNOFF) run $(CONFIG) --only power,ir --out $(VIEW_DIR)/drop_run > $(VIEW_DIR)/drop_run.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/drop_run.log; exit 1; }
+	grep -q '^PASS  ir' $(VIEW_DIR)/drop_run.log
+	mkdir -p $(VIEW_DROP)
+	cp $(VIEW_DIR)/drop_run/ir/VDD_SW.voltage.csv $(VIEW_DIR)/drop_run/ir/VDD_AO.voltage.csv $(VIEW_DROP)/
+	$(PYTHON) scripts/ir_maps.py --ir $(VIEW_DROP) --def $(FINAL_DEF) --limit-pct $(IR_LIMIT_PCT) \
+	    --images $(VIEW_DROP) --out $(VIEW_DROP)/drop.txt
 
 views: $(VIEW_DIR)/$(TOP).lef
 
-# The small picture in doc/images is committed with the README.
+# VIEW CHECKS
+# The hand-off views against flat timing and the DEF of the layout that they were written from.
+VIEW_CHECK_DIR := build/view_checks
+VIEW_TOLERANCE_PS := 5
+
+.PHONY: check-views
+check-views: $(VIEW_DIR)/$(TOP).lef
+	$(PYTHON) scripts/check_views.py --layout $(FINAL_DIR) --views $(VIEW_DIR) --sdc $(SDC) \
+	    --platform $(FLOW_HOME)/platforms/asap7 --pnr-command "$(PNR_RUN)" --corners $(VIEW_CORNERS) \
+	    --tolerance-ps $(VIEW_TOLERANCE_PS) --out $(VIEW_CHECK_DIR)
+
+# The small pictures in doc/images are committed with the README: the layout as drawn, and the
+# placed cells coloured by unit.
 picture: $(FINAL_GDS)
 	@mkdir -p doc/images
+	$(PYTHON) scripts/unit_picture.py --def $(FINAL_DEF) --out doc/images/bop_engine_units.png
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/images/bop_engine_layout.png LAYOUT_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture_small.log 2>&1 || { tail -20 $(FINAL_DIR)/picture_small.log; exit 1; }
 
@@ -185,7 +222,6 @@ model:
 # The checks read the routed layout as it stands and never rebuild it. Each runs even
 # after one fails, and the last line counts them.
 CHECK_DIR := build/final_checks
-FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 SCAN_CHAINS := $(PLACE_DIR)/scan_chains.txt
 CELL_MODELS := $(CHECK_DIR)/cells.v tb/models/sram_models.sv rtl/macros/fakeregfile_64x64.v
 SIM_SITES := $(CHECK_DIR)/sites.svh

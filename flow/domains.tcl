@@ -207,3 +207,27 @@ proc check_always_on_drivers {pins} {
         error "switched cells drive always-on pins: [lrange $faults 0 4]"
     }
 }
+
+# FILL
+# Every row is filled, and each filler in the strip joins the always-on region so that
+# its rails take VDD_AO.
+proc fill_rows {} {
+    set block [ord::get_db_block]
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    set strip [lindex [[$block findRegion PD_AO] getBoundaries] 0]
+    set strip_fill 0
+    set fill 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            continue
+        }
+        incr fill
+        set box [$inst getBBox]
+        if {[$box yMin] >= [$strip yMin] && [$box yMax] <= [$strip yMax]} {
+            $::group addInst $inst
+            incr strip_fill
+        }
+    }
+    puts "FILL $fill cells, $strip_fill of them in the strip"
+}

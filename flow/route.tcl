@@ -1,8 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/bop_engine.sdc"}]
 set out build/route
-set final build/final
-file mkdir $out $final
+file mkdir $out
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 # LIBRARIES
@@ -69,7 +68,7 @@ estimate_parasitics -global_routing
 report_stage "global route repair"
 
 # Detailed routing starts only on a clean global route that nearly meets timing.
-set setup_slack [sta::worst_slack_cmd max]
+set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
 if {$setup_slack < -0.05 * 1250} {
     error "setup slack [format %.1f $setup_slack] ps on global routes, too far for detailed routing"
 }
@@ -90,40 +89,9 @@ write_db $out/bop_engine.odb
 write_def $out/bop_engine.def
 
 # FILL
-# Every row is filled, and each filler in the strip joins the always-on region so that
-# its rails take VDD_AO.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set strip [lindex [[$block findRegion PD_AO] getBoundaries] 0]
-set strip_fill 0
-set fill 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-        continue
-    }
-    incr fill
-    set box [$inst getBBox]
-    if {[$box yMin] >= [$strip yMin] && [$box yMax] <= [$strip yMax]} {
-        $::group addInst $inst
-        incr strip_fill
-    }
-}
-puts "FILL $fill cells, $strip_fill of them in the strip"
+fill_rows
 connect_supplies "fill"
 check_always_on_drivers {CLK SE}
 check_placement -verbose
 
-write_db $final/bop_engine.odb
-write_def $final/bop_engine.def
-write_verilog $final/bop_engine.v
-
-# REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage "detailed route"
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -fields {slew capacitance fanout} \
-    -digits 1 > $final/setup.rpt
-report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -digits 1 > $final/hold.rpt
-report_clock_skew -digits 1
-report_design_area
-source flow/clock_report.tcl
-report_clock_tree $final/clock_tree.txt
+write_db $out/bop_engine_filled.odb
