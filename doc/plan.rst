@@ -273,7 +273,7 @@ Port budgets
 
 The external delays below hold for every input and output of the group, in
 the ``func`` mode. In ``shift`` mode both clocks run at 100 MHz with the same
-clock names, and only the scan ports are timed.
+clock names, and every port keeps the budget of its group.
 
 =======================  =========  ==============  ================
 group                    clock      input delay     output delay
@@ -641,8 +641,8 @@ sequence stream and ``seq_ready``                             east   M4, M6  wit
 register port, power handshake, scan, clocks and resets       south  M5, M7  ``clk`` near the middle
 ============================================================  =====  ======  =========================
 
-The 68 east pins fit in the strip's 14.31 um at 0.192 um (four M4 tracks)
-each. Signals use M1 to M7 only.
+The 67 east pins alternate between M4 and M6, so they fit between y = 9.36 and
+12.97 um, inside the strip. Signals use M1 to M7 only.
 
 RTL freeze
 ----------
