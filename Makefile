@@ -150,7 +150,10 @@ $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256 $(FINAL_GDS)
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner THREADS=$(THREADS) $(PNR_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
-	VIEW_CORNER=TT VIEW_MODE=shift THREADS=$(THREADS) $(PNR_RUN) -log $(VIEW_DIR)/views_shift.log flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=shift THREADS=$(THREADS) $(PNR_RUN) -log $(VIEW_DIR)/views_shift_$$corner.log \
+	        flow/views.tcl || exit 1; \
+	done
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) upf/$(TOP).upf $(VIEW_DIR)/
 	$(SIGNOFF) run $(CONFIG) --only power,ir --out $(VIEW_DIR)/drop_run > $(VIEW_DIR)/drop_run.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/drop_run.log; exit 1; }
@@ -170,7 +173,7 @@ VIEW_TOLERANCE_PS := 5
 .PHONY: check-views
 check-views: $(VIEW_DIR)/$(TOP).lef
 	$(PYTHON) scripts/check_views.py --layout $(FINAL_DIR) --views $(VIEW_DIR) --sdc $(SDC) \
-	    --platform $(FLOW_HOME)/platforms/asap7 --pnr-command "$(PNR_RUN)" --corners $(VIEW_CORNERS) \
+	    --platform $(FLOW_HOME)/platforms/asap7 --pnr-command "$(PNR_RUN)" --corners $(VIEW_CORNERS) --modes func shift \
 	    --tolerance-ps $(VIEW_TOLERANCE_PS) --out $(VIEW_CHECK_DIR)
 
 # The small pictures in doc/images are committed with the README: the layout as drawn, and the
@@ -228,7 +231,7 @@ SIM_SITES := $(CHECK_DIR)/sites.svh
 FINAL_SIM = SIM_RUN="$(SIM_RUN)" SIM_MODELS=$(SIM_MODELS) $(PYTHON) scripts/final_sim.py \
 	--netlist $(FINAL_NETLIST) --sites $(SIM_SITES)
 IR_LIMIT_PCT := 2.4
-FINAL_CHECKS := check-scan check-reset check-railoff check-restore check-domains check-bist check-power check-ir
+FINAL_CHECKS := check-scan check-reset check-railoff check-restore check-domains check-bist check-power check-ir check-vt
 
 .PHONY: check-final $(FINAL_CHECKS)
 
@@ -273,6 +276,10 @@ check-ir:
 	$(SIGNOFF) run $(CONFIG) --only power,ir --out build/signoff/ir | tee $(CHECK_DIR)/ir.log
 	$(PYTHON) scripts/ir_maps.py --ir build/signoff/ir/ir --def $(FINAL_DEF) --limit-pct $(IR_LIMIT_PCT) \
 	    --images doc/images --out $(CHECK_DIR)/ir.txt
+
+check-vt:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/check_vt.py $(FINAL_DEF) --max-slvt-pct 25 | tee $(CHECK_DIR)/vt.txt
 
 check-final:
 	@passed=0; failed=0; \

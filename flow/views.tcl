@@ -42,9 +42,14 @@ set ::clock_tree_built 1
 read_sdc $out/views_${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
 
-# The shift mode's session writes its SDC alone; the timing views are of the functional mode.
+# A shift session reads the SPEF that its corner's functional session wrote, and writes the
+# shift mode's timing view, and at TT its SDC.
 if {$mode ne "func"} {
-    write_sdc -no_timestamp $out/bop_engine_$mode.sdc
+    read_spef $out/bop_engine_$corner.spef
+    write_timing_model -library_name bop_engine_${mode}_$corner $out/bop_engine_${mode}_$corner.lib
+    if {$corner eq "TT"} {
+        write_sdc -no_timestamp $out/bop_engine_$mode.sdc
+    }
     exit
 }
 

@@ -631,7 +631,7 @@ def check_timing(args, report, failures, bits, totals):
                   f"{'hold flat':>10} {'view':>8} {'diff':>7}  result")
     for mode in args.modes:
         for corner in args.corners:
-            liberty = args.views / f"{TOP}_{corner}.lib"
+            liberty = args.views / (f"{TOP}_{corner}.lib" if mode == "func" else f"{TOP}_{mode}_{corner}.lib")
             arcs = liberty_arcs(liberty)
             for pin in sorted(set(arcs) - set(bits)):
                 failures.append(f"{corner} Liberty: pin {pin} is no port of the netlist")
