@@ -9,7 +9,7 @@ built with ``LANES`` = 5. Runs 5 to 8 give the slack after repair, and their rec
 before repair as well. From run 9 on the clocks are propagated through the built tree, hold
 is taken at FF, and routed runs give the slack on extracted wires. Run 17 gives the sign-off
 command's own figures, from its extraction, over every mode and corner, and its areas, and so
-does run 18.
+do runs 18 to 20.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -32,6 +32,8 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 16   fill, GDS                  +113.6    0           +9.3   0.100 / 0  0    21,509 core, 11,904
 17   full sign-off              +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
 18   make signoff, clean        +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
+19   fill, GDS, stronger grid   +83.8     0           -9.1   0.100 / 0  0    21,602 core
+20   hold ECO, full sign-off    +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -51,5 +53,8 @@ Records:
 * ``signoff_full.rst``: run 17, a clean rebuild of run 16 from commit ``fe37d40`` and the whole
   sign-off command on it, which passes, and run 18, ``make signoff`` from a clean checkout of
   commit ``fe983d5`` with the project's own checks.
+* ``power_grid.rst``: runs 19 and 20, the stronger supply grid, the hold miss that followed
+  and the hold ECO stage, and the whole sign-off command on run 20.
+* ``views.rst``: the hand-off views checked against flat timing and the routed DEF.
 * ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
   reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.
