@@ -1,199 +1,389 @@
 Integration notes for bop_engine
 ================================
 
-``bop_engine`` is one parser of the compressor and is placed once per
-compression engine, eight times on the chip. It is a hard macro with two
-supplies, two clocks and two resets. Its core rail ``VDD_SW`` is switched on
-the board, while ``VDD_AO`` must stay on whenever the chip is powered. These
-notes give what chip integration needs beyond the interface specification,
-which defines every port's behaviour.
+``bop_engine`` is the backward optimal parser of one compression engine. The
+chip has eight engines and places one instance of the block in each. It is a
+flat hard block in ASAP7 with two clocks, two resets and two supplies. The core
+(``u_core`` and its 12 SRAM macros) runs on ``VDD_SW``, which the board
+switches off while the host idles compression. The register shell, the power
+handshake and the clamps run on ``VDD_AO`` in a strip along the south edge,
+which must stay powered whenever the chip is.
 
-Ports and sides
----------------
+Release 1.0 is the layout of run 22, a ``make signoff`` from a clean checkout
+of the release commit that the README names, followed by ``make views``,
+``make check-views`` and the sign-off command's release run. Runs are named by their number in the run table. Port
+behaviour is defined in the interface specification and is not repeated here.
 
-=====================  ======  =====================================================
-group                  side    placement
-=====================  ======  =====================================================
-candidate stream       west    inputs within the lanes band, ``cand_ready`` within
-                               the always-on strip's height
-sequence stream        east    within the always-on strip's height (south end)
-register port          south
-power handshake        south
-scan                   south
-clocks and resets      south   ``clk`` near the middle of the edge
-=====================  ======  =====================================================
+Outline and placement
+---------------------
 
-The exact pin spans and layers are in the plan, section Floorplan. Pins are on
-M4 and M6 on the east and west edges and on M5 and M7 on the south edge. The
-block uses M1 to M7 for signals and M8 and M9 for its supply straps.
+========================  ==================================================
+item                      value (run 22)
+========================  ==================================================
+die (outline)             175.338 x 126.900 um, 22,250 um²
+core                      173.178 x 124.740 um, lower-left at (1.08, 1.08)
+always-on strip           full core width, y = 1.08 to 13.77 um
+signal routing            M1 to M7 (the router used M2 to M7)
+supply                    straps on M8 and M9, supply pins on M9
+signal pins               M4 and M6 on the west and east edges, M5 and M7
+                          on the south edge, none on the north edge
+========================  ==================================================
 
-Every output is driven by a cell on ``VDD_AO`` in the south strip, so the
-outputs keep defined values while ``VDD_SW`` is off. The inputs of the two
-streams go into the switched domain. They can be driven while ``VDD_SW`` is
-off, but the engine ignores them.
+The abstract obstructs M1 to M9 over the whole outline, so chip wires go round
+the block and meet its pins at the die edge. No pin lies within 2 um of a
+corner. The block's position is set by the bump array (see Bumps).
 
-Clocks
-------
-
-===========  ==========  ====================================================
-clock        func        relation
-===========  ==========  ====================================================
-``clk``      800 MHz     none to ``reg_clk``, every crossing is synchronized
-``reg_clk``  200 MHz     none to ``clk``
-===========  ==========  ====================================================
-
-In the ``shift`` mode both clocks run at 100 MHz. ``clk`` must run through
-every power-up, power-down and reset, because the handshake counts in ``clk``
-cycles and the synchronous resets need edges. It may start after ``reg_clk``,
-and the handshake then waits. ``reg_clk`` must run whenever the register port
-or the power handshake is used.
-
-The block's clock pins have no latency target of their own. The chip should
-balance ``clk`` at the engine's pin with the match finder and the sequence
-sink, because the stream budgets below assume a common edge at the pins.
-
-Resets and their order
-----------------------
-
-``reg_rst_n`` resets the whole engine and ``rst_n`` resets the core alone.
-Their minimum lengths are in the interface specification, section Resets, and
-both must be applied with both clocks running. The order between them is
-free. At chip power-on we suggest:
-
-1. Bring up ``VDD_AO``, start ``reg_clk`` and ``clk``, and hold both resets low
-   for their minimum lengths.
-2. Release ``reg_rst_n`` and ``rst_n``. The engine stays isolated with its core
-   in reset, because ``pwr_req`` is still low.
-3. Switch ``VDD_SW`` on and raise ``pwr_req`` once the rail is stable.
-
-A reset never lifts isolation on its own. While ``pwr_req`` is low and
-``pwr_ack`` is low, the clamps and the core reset stay on whatever the reset
-inputs do.
-
-Power handshake
----------------
-
-The power controller drives ``pwr_req`` and owns the regulator's switch for
-``VDD_SW``. ``pwr_req`` high means that the rail is on and stable and that
-the engine should operate. The sequences are given in the interface
-specification, section Power handshake. For the controller they reduce to
-two rules:
-
-* switch ``VDD_SW`` on, wait until it is stable, then raise ``pwr_req`` and
-  wait for ``pwr_ack`` high before sending work,
-* lower ``pwr_req``, wait for ``pwr_ack`` low, and only then switch
-  ``VDD_SW`` off.
-
-The power-down waits for every closed segment to be sent, so the sequence sink
-must keep taking beats until ``pwr_ack`` falls. A frame cut short by the
-power-down is closed, sent and flagged in ``ERROR.frame_cut``. The host can
-read ``pwr_idle`` first to power down an engine that holds no work.
-
-Clamp values
-------------
-
-While isolation is on (rail off, power-up or power-down in progress, or
-``reg_rst_n`` asserted), the block's outputs show these values.
-
-=====================  =========  ===============================================
-output                 value      note
-=====================  =========  ===============================================
-``cand_ready``         0          the match finder holds its record
-``seq_valid``          0
-``seq_data``           0
-``seq_last``           0
-``scan_out[7:0]``      0          switched-domain chains
-``scan_out[9:8]``      live       always-on chains
-``pwr_ack``            0          from the handshake, not a clamp
-``pwr_idle``           1          from the handshake, not a clamp
-``reg_ack``            live       the register port keeps answering
-``reg_rdata``          live
-=====================  =========  ===============================================
-
-The clamps are kept AND and OR cells in the always-on strip, listed in the
-UPF as the cells that implement each isolation strategy. Internal crossings
-from the core to the always-on logic are clamped the same way: ``drained`` to
-0, ``core_idle`` to 1, ``stat_req`` and ``stat_data`` to 0. The core's
-``cand_valid`` input is also held at 0 under isolation.
-
-Bump assignment
----------------
-
-The block is placed on the chip's 50 um bump array, 4 bumps wide and 3 high,
-with the south row of bumps over the always-on strip. ``VSS`` takes alternate
-bumps. Positions are bump centres in um from the south-west corner of the
-die, for the die of 175.34 by 126.90 um at ``LANES`` = 5.
-
-=========  ==========  ==========  ==========  ==========
-row        x = 12.7    x = 62.7    x = 112.7   x = 162.7
-=========  ==========  ==========  ==========  ==========
-y = 107.4  VSS         VDD_SW      VSS         VDD_SW
-y = 57.4   VDD_SW      VSS         VDD_SW      VSS
-y = 7.4    VSS         VDD_AO      VSS         VDD_AO
-=========  ==========  ==========  ==========  ==========
-
-The two ``VDD_AO`` bumps are the supply bumps nearest the strip, and the one
-at x = 162.7 sits over the sequence outputs' drivers. If the chip's grid puts
-the block at another offset, the same rule holds: ``VDD_AO`` on the two supply
-bumps nearest the strip and ``VDD_SW`` on the rest.
-
-Timing at the ports
--------------------
-
-The block is closed against the external delays in the plan, section Timing.
-For the chip this leaves the following windows, measured at the block's pins
-from the ``clk`` or ``reg_clk`` edge.
-
-=======================  =============================================  =============================================
-group                    chip drives inputs                             chip samples outputs
-=======================  =============================================  =============================================
-candidate stream         stable by 500 ps after the edge                valid 690 ps after the edge, 560 ps left
-sequence stream          stable by 500 ps after the edge                valid 690 ps after the edge, 560 ps left
-register port            stable by 2.5 ns after the ``reg_clk`` edge    valid 2.5 ns after the edge, 2.5 ns left
-power handshake          stable by 2.5 ns after the ``reg_clk`` edge    valid 2.5 ns after the edge, 2.5 ns left
-=======================  =============================================  =============================================
-
-The handshake inputs are synchronized inside the block, so their timing
-matters only for the signoff of each path, not for function. Hold is checked
-with 10 ps of uncertainty at FF on every port.
+Every instance is placed in R0, the only orientation that was built, timed and
+analysed for drop. Turning by 90 or 270 degrees is ruled out by the kit's
+preferred layer directions. MY swaps the stream sides and the ``VDD_AO`` bump
+columns, and MX and R180 put the strip on the north edge. None of them has
+been checked.
 
 Hand-off views
 --------------
 
-=========  =============================================================
-view       contents
-=========  =============================================================
-GDS        the routed block, with the macros merged
-LEF        abstract with pins, obstructions and the M8 and M9 straps of
-           ``VDD_AO``, ``VDD_SW`` and ``VSS``
-Liberty    one per corner (SS, FF, TT), with the stream and register
-           port timing (estimates, because the macros have typical-only
-           views)
-netlist    the final netlist, with the clamps and the stitched scan
-           chains
-SPEF       one per corner, from the routed block
-SDC        one per mode (``func`` and ``shift``)
-UPF        both domains, the supply sets, the isolation strategies and
-           the power states
-IR maps    static drop of ``VDD_SW`` and ``VDD_AO`` at the workload's
-           power
-=========  =============================================================
+=========  ===============================================  ==================
+view       file in ``build/views``                          corner and mode
+=========  ===============================================  ==================
+GDS        ``bop_engine.gds``                               all
+netlist    ``bop_engine.v``                                 all
+DEF        ``bop_engine.def``                               all
+UPF        ``bop_engine.upf``                               all
+abstract   ``bop_engine.lef``                               all
+Liberty    ``bop_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``  one per corner,
+                                                            func
+Liberty    ``bop_engine_shift_SS.lib``, ``_TT.lib``,        one per corner,
+           ``_FF.lib``                                      shift
+SPEF       ``bop_engine_SS.spef``, ``_TT.spef``,            one per corner
+           ``_FF.spef``
+SDC        ``bop_engine_func.sdc``                          func
+SDC        ``bop_engine_shift.sdc``                         shift
+drop maps  ``drop/ir_vdd_sw.png``, ``drop/ir_vdd_ao.png``,  func, workload
+           each pin's voltage in ``drop/*.voltage.csv``     power at TT
+=========  ===============================================  ==================
 
-Every view is built by ``make`` from a clean checkout with the installed
-tools, as the README describes.
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+``make signoff`` rebuilds the layout, runs the sign-off command and then the
+final-netlist checks. ``make views`` then writes every view above into
+``build/views`` from the routed database, the timing views one corner a
+session, and the drop maps from the sign-off command's drop analysis of that
+layout. ``make check-views`` compares the Liberty views with flat timing of
+the routed block and the abstract with the routed DEF (record
+``runs/views.rst``). None of the views is committed.
 
-Scan chains
+* The GDS holds the four macro masters as empty cells, because the kit ships
+  no layout for its fake memories. The chip's GDS merge must supply them.
+* The netlist is flat, with the hierarchy kept in escaped instance names
+  (``u_core.u_parse...``), and it has no supply ports.
+* The kit has one set of wire RC, so the three SPEF files from the flow's
+  extraction hold the same parasitics, up to rounding.
+* Each mode has its own Liberty views, because ``scan_mode`` opens the clock
+  gates and takes the resets from the pins, which moves the clock arrivals
+  and the reset paths. The views leave out exceptions
+  given with ``-to`` (the ``scan_out`` multicycles and the crossing bounds),
+  so they can be tighter than the block there. Their area (11,625 um²)
+  counts cells and macros, not the outline.
+* Both SDC files are written by the timer from the source constraints, so
+  they hold plain commands and need none of the project's scripts. The source
+  file sets the port budgets with a helper of the sign-off command.
+
+Power intent
+------------
+
+=======  ============================================  ==============  =================
+domain   contents                                      supply set      region
+=======  ============================================  ==============  =================
+PD_AO    ``u_regs``, ``u_power``, ``u_iso``, the       SS_AO (VDD_AO,  south strip
+         ``reg_clk`` tree, the always-on ``clk``       VSS)
+         branch, the port buffers
+PD_SW    ``u_core`` and its 12 macros                  SS_SW (VDD_SW,  rest of the core
+                                                       VSS)
+=======  ============================================  ==============  =================
+
+Both rails run at 0.7 V, so there are no level shifters. ``VDD_SW`` is
+switched on the board, and the block holds no power switch. The UPF allows
+``PD_SW`` to be off only while the isolation request of ``u_power`` is set.
+``VSS`` is common to both domains and is joined in metal inside the block.
+
+ASAP7 has no isolation cell, so every signal that leaves ``u_core`` passes a
+kept AND2 (clamp 0) or OR2 (clamp 1) on ``VDD_AO`` in ``u_iso``. The UPF names
+these cells in its isolation strategies, and nothing is inserted. The clamp
+enable is the isolation request of ``u_power`` ANDed with NOT ``scan_mode``.
+The final-netlist check found 111 clamps, all as the UPF states (run 22).
+
+=================================================================  =====  ==========================
+signals                                                            clamp  crossing
+=================================================================  =====  ==========================
+``cand_ready``, ``seq_valid``, ``seq_data``, ``seq_last``,         0      core to output port
+``scan_out[7:0]``
+``drained``, ``stat_req``, ``stat_data``                           0      core to always-on logic
+``core_idle``                                                      1      core to always-on logic
+``cand_valid``                                                     0      input port to core
+=================================================================  =====  ==========================
+
+``reg_ack``, ``reg_rdata``, ``pwr_ack``, ``pwr_idle`` and ``scan_out[9:8]``
+come from always-on logic and stay live with the rail off. Every output is
+driven from ``VDD_AO``. The inputs ``cand_data``, ``cand_table``,
+``cand_last``, ``seq_ready`` and ``scan_in[7:0]`` are received by cells on
+``VDD_SW`` and may stay driven while the rail is off. All other inputs are
+received on ``VDD_AO``. ``reg_wdata[31:5]`` are not connected inside the
+block and can be tied off at the top.
+
+Bumps
+-----
+
+The block is placed so that the chip's 50 um array of 16 um bumps is centred
+east-west on its die, with the lowest row along the middle of the strip. ``VSS`` takes alternate bumps,
+``VDD_AO`` the two supply bumps over the strip, and ``VDD_SW`` the other four.
+Bump centres are in um from the south-west corner of the die.
+
+===========  ===========  ===========  ===========  ===========
+row          x = 12.669   x = 62.669   x = 112.669  x = 162.669
+===========  ===========  ===========  ===========  ===========
+y = 107.425  VSS          VDD_SW       VSS          VDD_SW
+y = 57.425   VDD_SW       VSS          VDD_SW       VSS
+y = 7.425    VSS          VDD_AO       VSS          VDD_AO
+===========  ===========  ===========  ===========  ===========
+
+Each instance must be placed with a ``VSS`` bump centre at (12.669, 7.425) um
+from its origin. Each pad covers two or three M9 straps of its own net, and the drop
+analysis feeds each strap at three points under the pad from an ideal supply.
+At another offset those points move, and the drop must be taken again.
+
+Supply grid
 -----------
 
-=======  ==========  ========  ======================
-chain    domain      clock     length
-=======  ==========  ========  ======================
-0 to 7   PD_SW       clk       475 or 476 flops
-8        PD_AO       reg_clk   104 flops
-9        PD_AO       clk       13 flops
-=======  ==========  ========  ======================
+Each region has its own grid of the same pattern. Two empty rows above the
+strip keep the grids apart, and ``VSS`` is bridged across them on M5, M7 and
+M9. Pitches below are per net.
 
-``scan_mode`` is held high for the whole test and ``scan_en`` high shifts. The
-chains shift at 100 MHz on both clocks. Scan runs with ``VDD_SW`` on, and
-``scan_mode`` keeps the clamps open. The chains of each domain can be joined
-at chip level with other chains of the same clock and supply.
+=======  ===========  ==========  ===========  ========================
+layer    direction    width (um)  pitch (um)   use
+=======  ===========  ==========  ===========  ========================
+M1, M2   east-west    0.018       every row    rails along the rows
+M5       north-south  0.12        5.4          straps
+M6       east-west    0.288       5.4          straps
+M7       north-south  0.544       5.4          straps
+M8       east-west    2.0         6.0          straps
+M9       north-south  2.0         6.0          straps and supply pins
+=======  ===========  ==========  ===========  ========================
+
+Over every macro, more M5 straps at 2.0 um join the macro's M4 supply bars.
+``VDD_AO`` reaches M8 and M9 only over the strip (y = 1.071 to 13.77 um), and
+the rest of M8 and M9 carries ``VDD_SW`` and ``VSS``.
+
+Power and static drop
+---------------------
+
+The drop limit is 3% at 1.25 times the peak workload power, which is 2.4%
+(16.8 mV at 0.7 V) at the workload's own power. The block takes the whole
+limit from ideal supplies at its bumps, so any drop in the package and the
+bumps adds to the figures below.
+
+=======================================  ==================================  ===
+figure                                   value                               run
+=======================================  ==================================  ===
+workload power at TT                     45.39 mW, of which macros 37.94 mW  22
+idle power, rail on, both streams idle   1.93 mW, of which macros 1.55 mW    22
+``VDD_SW`` worst static drop             8.40 mV (1.20%)                     22
+``VDD_AO`` worst static drop             1.94 mV (0.28%)                     22
+=======================================  ==================================  ===
+
+The worst ``VDD_SW`` drop lies at the lane 3 window macro just above the strip,
+at (134.4, 32.3) um, the part of the core farthest from the ``VDD_SW`` bumps.
+The worst ``VDD_AO`` drop lies in the strip at (111.8, 13.2) um, between its
+two bumps. The maps in ``build/views/drop`` and the committed ones in
+``doc/images`` were drawn on run 22.
+
+Power-up and power-down
+-----------------------
+
+The power controller switches ``VDD_SW`` and drives ``pwr_req``. The full
+rules are in the interface specification, section Power handshake.
+
+Power-up, from ``pwr_ack`` low:
+
+1. Switch ``VDD_SW`` on and wait until it is stable.
+2. Raise ``pwr_req``. The engine holds its core in reset for at least 32
+   ``clk`` cycles with the clamps on, releases it and waits 8 more cycles.
+3. Wait for ``pwr_ack`` high. The clamps lift within 4 ``clk`` cycles of it.
+4. Load the price tables before sending records, because a core reset leaves
+   them unloaded.
+
+Power-down, from ``pwr_ack`` high:
+
+1. Lower ``pwr_req``. ``cand_ready`` falls, and the engine closes its open
+   segment and sends every beat that it holds, so the sequence sink must keep
+   taking beats.
+2. Wait for ``pwr_ack`` low. The clamps are then on and the core is in reset.
+3. Switch ``VDD_SW`` off.
+
+``clk`` must run through both sequences. Where several engines share one
+switched rail, the rail may go off only once every engine on it shows
+``pwr_ack`` low. At chip power-on ``VDD_AO`` should come up first, with both
+clocks running and both resets held for their minimum lengths. The engine then
+stays isolated, with its core in reset, until ``pwr_req`` rises.
+
+Clocks and resets
+-----------------
+
+===========  ==========  ========  ========  =======================
+clock        pin         func      shift     uncertainty setup, hold
+===========  ==========  ========  ========  =======================
+``clk``      south, M5   800 MHz   100 MHz   38 ps, 10 ps
+``reg_clk``  south, M5   200 MHz   100 MHz   150 ps, 10 ps
+===========  ==========  ========  ========  =======================
+
+The two clocks are asynchronous in ``func`` mode, and every crossing is
+synchronized inside the block. Both resets are active low, pass their own
+two-flop synchronizers and may be released in any order. Their minimum lengths
+are those of the interface specification, section Resets:
+
+* ``rst_n`` resets the core alone and must stay low for 32 ``clk`` cycles.
+* ``reg_rst_n`` resets the whole engine and must stay low for 8 ``reg_clk``
+  cycles and 32 ``clk`` cycles, with both clocks running.
+
+The port delays count from the clock at the block's port registers, not at the
+clock pin. The chip's tree must therefore treat each clock pin as a sink with
+the insertion delay below, so that the match finder and the sequence sink are
+clocked together with the block's port registers. The Liberty views carry this
+delay as clock-tree path arcs on both clock pins.
+
+=====================================================  ==============  ========  ==============  ===
+figure (ps)                                            SS              TT        FF              run
+=====================================================  ==============  ========  ==============  ===
+``clk`` mean arrival at the registers, sign-off        385             275       213             22
+``clk`` arrival, earliest to latest, flow              354.2 to 397.9            177.6 to 218.6  22
+``reg_clk`` arrival, earliest to latest, flow          108.1 to 109.2            57.9 to 58.9    22
+``clk`` clock-tree path in the Liberty, min and max    305, 392        214, 281  161, 217        22
+``reg_clk`` clock-tree path, Liberty, min and max      93, 98          67, 70    51, 54          22
+=====================================================  ==============  ========  ==============  ===
+
+The Liberty arcs are read at zero input slew. In run 22 the sign-off clock
+check measured 46.7 ps of skew at the registers, and every stream port register
+within 34.7 ps of the mean arrival, against a limit of 62.5 ps.
+
+Port timing
+-----------
+
+The external delays below count from the clock at the block's port registers.
+They hold in ``func`` mode (``clk`` at 1.25 ns, ``reg_clk`` at 5 ns) and in
+``shift`` mode (both at 10 ns). Every minimum delay is 0.
+
+==================================  =========  ===========  ============
+group                               clock      input delay  output delay
+==================================  =========  ===========  ============
+candidate stream                    clk        500 ps       560 ps
+sequence stream                     clk        500 ps       560 ps
+register port                       reg_clk    2.5 ns       2.5 ns
+power handshake                     reg_clk    2.5 ns       2.5 ns
+``scan_in[8]``, ``scan_out[8]``     reg_clk    2.5 ns       2.5 ns
+other scan ports                    clk        2.5 ns       2.5 ns
+==================================  =========  ===========  ============
+
+* The block was timed with a BUFx4 driving every input and 5 fF on every
+  output.
+* In ``func`` mode ``scan_mode`` and ``scan_en`` are held at 0, and the scan
+  data ports get three ``clk`` cycles for setup. In ``shift`` mode
+  ``scan_mode`` is held at 1.
+* ``rst_n`` and ``reg_rst_n`` reach only their synchronizers, within 1.25 ns
+  and with no hold check.
+* Over both modes and all corners, setup is met with +83.8 ps (at SS) and
+  hold with +8.6 ps (at FF), with 5% OCV on cells and wires and 10% on the
+  macros (run 22).
+
+Pin positions
+-------------
+
+Positions are pin centres in um from the south-west corner of the die, as y on
+the west and east edges and as x on the south edge (run 22).
+
+===================================================  =====  ======  ======================
+pins                                                 side   layers  position (um)
+===================================================  =====  ======  ======================
+``cand_ready``                                       west   M4      y = 12.972
+``cand_valid``                                       west   M4      y = 14.508
+``cand_table``, ``cand_last``, ``cand_data``         west   M4, M6  y = 33.680 to 40.720
+sequence stream, ``seq_ready`` included              east   M4, M6  y = 9.360 to 12.972
+``reg_wdata[23:10]``, not connected                  south  M5, M7  x = 2.028 to 2.704
+``clk``                                              south  M5      x = 87.660
+``scan_out[9:8]``                                    south  M5, M7  x = 88.332 to 88.336
+register port, ``reg_clk``, ``scan_mode``            south  M5, M7  x = 114.444 to 121.488
+``scan_out[7:0]``, among the register port pins      south  M5, M7  x = 118.860 to 119.568
+``pwr_req``, ``pwr_ack``, ``pwr_idle``               south  M5, M7  x = 121.932 to 122.028
+``reg_rst_n``, ``rst_n``                             south  M7, M5  x = 122.640, 123.564
+``reg_wdata[31:24]`` and ``[9:5]``, not connected    south  M5, M7  x = 171.372 to 172.044
+``scan_en``, ``scan_in``                             south  M5, M7  x = 172.048 to 173.292
+===================================================  =====  ======  ======================
+
+Scan
+----
+
+The 3,923 scan flops are all SDFH cells. The 24 synchronizer flops are plain
+flops and lie on no chain.
+
+=======  ======  ===========  ==================  =========================
+chain    domain  clock        flops               end to end
+=======  ======  ===========  ==================  =========================
+0 to 7   PD_SW   ``clk``      475 (0, 4) or 476   inverts on chains 0 and 4
+8        PD_AO   ``reg_clk``  104                 does not invert
+9        PD_AO   ``clk``      13                  inverts
+=======  ======  ===========  ==================  =========================
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has only a QN
+output, so every link inverts, and a chain of odd length hands out the
+complement of what went in. The figures come from the chain file of run 22.
+
+* ``scan_mode`` is held high for the whole test and low in operation. It holds
+  every clock gate open, takes both resets straight from their pins and keeps
+  the clamps open.
+* ``scan_en`` high shifts and low captures. Both controls are timed on
+  ``clk`` and reach chain 8 as a static crossing.
+* During shift both clocks run at 100 MHz in phase. The shift simulation
+  passed that way on all ten chains (run 22). An earlier run with ``reg_clk``
+  left at 200 MHz failed on chain 8.
+* Scan runs with ``VDD_SW`` on. Chains of one clock and one supply can be
+  joined with chains of the chip.
+
+Estimates and open points
+-------------------------
+
+The macros have typical-only timing views, which carry a 10% derate at every
+corner. Their power for the drop analysis is taken from the requirements (1.5
+mW per 256x128 and 256x64, 0.8 mW per 64x64 and 0.6 mW for the 256x32), on
+top of the clock energy that their Liberty charges. Every figure that rests on them is an estimate:
+paths through the macros, the workload and idle power, the drop figures and
+the maps.
+
+The chip team should also note the following:
+
+* Hold inside the block is +8.6 ps at FF (run 22). The sign-off command's
+  notes on closing report that, on another ASAP7 design, hold inside a block
+  read 4 to 6 ps worse in flat chip-level timing than in the block alone, so
+  hold inside this block must be checked in the chip's flat timing at FF.
+* The views have been compared with flat timing of the block alone
+  (``runs/views.rst``), not in a chip-level run. The latency-free bounds on
+  ``rst_n`` and ``reg_rst_n`` cannot be carried by a view and read up to
+  320 ps optimistic through it, so the top must bound those two resets itself.
+* The views' clock-to-output arcs carry no derate. The top must derate the
+  block's cell delays by 5%, as the block's SDC does, and add no derate on its
+  setup and hold checks.
+* ``cand_last`` reaches its first buffer through a wire of 12.9 fF, which the
+  view holds as pin capacitance, so its view timing differs from flat timing
+  by about 3 ps.
+* No metal fill is inserted. The DRC deck that the sign-off command runs has
+  its density rules off, and only filler cells fill the rows. That deck ran on
+  47 of the die's 234 windows of 10 um (run 22).
+* The ``VDD_SW`` drop leaves 1.2% of margin on the macros' estimated power,
+  and the chip's own package and bump drop adds to it.
+* The UPF is written against the RTL hierarchy (``u_core``, ``u_iso/...``),
+  so it does not apply to the flat netlist unchanged. The supply of every cell
+  is given by the routed DEF, in which the fence ``PD_AO`` holds the always-on
+  cells.
+* The Liberty views give no related supply for the signal pins.
+* The final-netlist simulations run without delays, so glitches are not
+  covered, and scan capture is not simulated.
+* Five mutants of the RTL survive. Four show only inside the engine, and one
+  is equal at every output after a core reset (``runs/mutants.rst``).
+* The block has 22,501 placed cells, far below the requirements' first
+  estimate of 48,000, so chip budgets drawn from that estimate are too high.
