@@ -234,3 +234,50 @@ Second review
        handshake's return (27 of 32 ``clk`` cycles in the plan).
      - ``+test=resets`` (``rst_n`` at its minimum length in each cycle of a
        status transfer)
+
+Findings from the layout and hand-off
+-------------------------------------
+
+These came from reading the signed-off layout and its reports after run 18,
+and from the check of the hand-off views. Each was fixed in the flow, not in
+the RTL, and the run record gives the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The workload drew 15.27 mV (2.18%) on ``VDD_SW`` at the lane 3 window
+       macro, against 2.4%, and the margin rested on estimated macro power.
+       The M8 and M9 mesh and an M7 strap at 10.8 um over 8.4 um macros
+       carried the drop.
+     - serious
+     - M8 and M9 straps at 2.0 um every 6.0 um, M7 at 5.4 um. The bump
+       pattern is unchanged.
+     - sign-off drop check, runs 19 and 20 (1.20%)
+   * - L2
+     - The flow read hold after routing from one extraction loaded into a
+       session of two corners, and passed a port path that missed by 9.1 ps
+       at SS in sign-off.
+     - serious
+     - Hold ECO stage on the routed database with the extraction read into
+       each corner.
+     - sign-off slack check, run 20 (+8.6 ps)
+   * - L3
+     - With the reset value of the traceback's fetch flag inverted (mutant
+       23), a core reset right after a segment of one or two records brings
+       back a stale word. No bench run reset the core in that state.
+     - minor
+     - Bench case only. The RTL clears the flag, and the case now shows it.
+     - ``+test=resets``, mutant check (27 of 30)
+   * - L4
+     - Scan shift timed at the top through the functional timing views was
+       off from flat timing by up to 421 ps.
+     - serious
+     - Timing views of the shift mode for each corner.
+     - ``make check-views`` (both modes within 5 ps)

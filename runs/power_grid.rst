@@ -59,19 +59,17 @@ drop check gave::
     VDD_SW   252276      8.40      1.200       2.40  (134.4, 32.3)
     VDD_AO    71154      1.93      0.276       2.40  (111.8, 13.2)
 
-================================================  ==========  ==========
-``VDD_SW`` drop at the cells' supply pins (mV)    run 18      run 19
-================================================  ==========  ==========
-beside the bump at (112.7, 57.4) um, mean         4.31        1.26
-band above the strip east of x = 100 um, mean     10.63       5.22
-band above the strip east of x = 100 um, worst    13.86       7.67
-window macros, lanes 0 to 4                       12.9, 8.4,  7.2, 4.6,
-                                                  11.3, 15.3,  6.4, 8.4,
-                                                  12.3        7.1
-literal macro                                     7.61        3.67
-worst, ``VDD_SW``                                 15.27       8.40
-worst, ``VDD_AO``                                 2.16        1.93
-================================================  ==========  ==========
+==============================================  =============  ============
+``VDD_SW`` drop at the cells' supply pins (mV)  run 18         run 19
+==============================================  =============  ============
+beside the bump at (112.7, 57.4) um, mean       4.31           1.26
+band above the strip east of x = 100 um, mean   10.63          5.22
+band above the strip east of x = 100 um, worst  13.86          7.67
+window macros, least to most                    8.42 to 15.27  4.60 to 8.40
+literal macro                                   7.61           3.67
+worst, ``VDD_SW``                               15.27          8.40
+worst, ``VDD_AO``                               2.16           1.93
+==============================================  =============  ============
 
 Global routing had no overflow after three extra passes (the first routes
 overflowed on 1,952 gcell edges, against 1,949 in run 18), and the tightest
