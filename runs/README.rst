@@ -9,7 +9,7 @@ built with ``LANES`` = 5. Runs 5 to 8 give the slack after repair, and their rec
 before repair as well. From run 9 on the clocks are propagated through the built tree, hold
 is taken at FF, and routed runs give the slack on extracted wires. Run 17 gives the sign-off
 command's own figures, from its extraction, over every mode and corner, and its areas, and so
-do runs 18 to 20.
+do runs 18 to 22.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -34,6 +34,8 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 18   make signoff, clean        +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
 19   fill, GDS, stronger grid   +83.8     0           -9.1   0.100 / 0  0    21,602 core
 20   hold ECO, full sign-off    +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
+21   release sequence, trial    +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
+22   release 1.0                +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -56,5 +58,7 @@ Records:
 * ``power_grid.rst``: runs 19 and 20, the stronger supply grid, the hold miss that followed
   and the hold ECO stage, and the whole sign-off command on run 20.
 * ``views.rst``: the hand-off views checked against flat timing and the routed DEF.
+* ``release.rst``: runs 21 and 22, the release sequence, and release 1.0 at commit
+  ``9511035``.
 * ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
   reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.

@@ -3,8 +3,10 @@ Checks on the final netlist
 
 These checks cover what the sign-off command does not: scan shift, unknown outputs after
 reset, the rail-off and restore behaviour, memory BIST, the clamps against the UPF, idle
-power and the IR maps of both rails. They run on the routed netlist
-``build/final/bop_engine.v`` and DEF of run 16, with the chain file of run 8. ``make
+power, the IR maps of both rails and the SLVT share. They run on the routed netlist
+``build/final/bop_engine.v`` and DEF, with the chain file of the placement stage. The
+figures below are from run 22, the release run (runs 20 and 21 built the same layout and
+gave the same figures); the first version of this record was taken on run 16. ``make
 check-final`` runs them all and counts the failures, and ``make signoff`` runs it after the
 sign-off command. Every check fails when a file is missing, the simulator exits non-zero,
 times out or prints no ``FINAL PASS`` line, or a report line cannot be read.
@@ -13,7 +15,7 @@ The simulations use one testbench, ``tests/final/final_tb.sv``, which selects it
 with ``+check=NAME``. It is a zero-delay, four-state simulation that starts with every flop
 and memory word unknown. ``scripts/sim_sites.py`` writes an include for it from the netlist,
 the DEF and the chain file: the chain lengths and parities, the isolation flop, and a force
-and a release of every output of every cell on ``VDD_SW`` (22,008 outputs, the 12 macros
+and a release of every output of every cell on ``VDD_SW`` (22,018 outputs, the 12 macros
 included).
 
 Results
@@ -30,6 +32,7 @@ check-domains  clamps as the UPF states, supplies by region           pass
 check-bist     BIST on all 12 macros through the register port        pass
 check-power    idle standard-cell power against the workload's        pass
 check-ir       worst static drop per rail, and the IR maps            pass
+check-vt       SLVT share of the routed cells, fill and taps apart    pass
 =============  =====================================================  ======
 
 Scan shift
@@ -103,14 +106,14 @@ region      kind    supply    count
 ==========  ======  ========  ========
 strip       cells   VDD_AO    812
 strip       taps    VDD_AO    236
-strip       fill    VDD_AO    70,105
-core        cells   VDD_SW    21,679
+strip       fill    VDD_AO    70,106
+core        cells   VDD_SW    21,689
 core        taps    VDD_SW    3,285
-core        fill    VDD_SW    227,243
+core        fill    VDD_SW    227,288
 core        macros  VDD_SW    12
 ==========  ======  ========  ========
 
-No cell has the other region's supply. The totals (71,153 and 252,219) equal the routing
+No cell has the other region's supply. The totals (71,154 and 252,274) equal the hold ECO
 stage's own count after fill.
 
 Idle power
@@ -120,18 +123,18 @@ The workload figure is the sign-off command's power check on the final netlist. 
 idle figure the testbench powers up, loads the tables from the table beats of
 ``frame_1001`` and dumps 4 us of activity with both streams idle. ``scripts/idle_power.tcl``
 reads that dump with the TT views and the TT parasitics of the sign-off extraction, and
-sums the power of every instance that is not a macro. All 94,544 pins have activity from
+sums the power of every instance that is not a macro. All 94,563 pins have activity from
 the dump.
 
 =========  ========  ========  ==============
 run        total     macros    standard cells
 =========  ========  ========  ==============
-workload   45.38 mW  37.93 mW  7.45 mW
+workload   45.39 mW  37.94 mW  7.46 mW
 idle       1.93 mW   1.55 mW   0.38 mW
 =========  ========  ========  ==============
 
 Idle standard-cell power is 5.1% of the workload's, against the limit of 15%. In idle the
-clock tree draws 0.26 mW and the free-branch flops 0.11 mW, with no combinational
+clock tree drew 0.26 mW and the free-branch flops 0.11 mW in run 16, with no combinational
 switching. These figures rest on typical-only macro views, so they are estimates.
 
 IR drop
@@ -140,7 +143,7 @@ IR drop
 The IR check of the sign-off command writes each pin's voltage, and
 ``scripts/ir_maps.py`` takes the worst drop of each rail from the 0.7 V supply and draws
 the maps ``ir_vdd_sw.png`` and ``ir_vdd_ao.png`` in doc/images. Each runs from blue for no
-drop to red at the rail's own worst drop (15.3 mV and 2.2 mV). The limit at the workload's
+drop to red at the rail's own worst drop (8.4 mV and 1.9 mV). The limit at the workload's
 own power is 2.4%, from 3% at 1.25 times that power. The sign-off command judges the drop
 against it; the script only reads the figures and draws the maps, and fails when a
 voltage file is missing or holds no pin.
@@ -148,14 +151,15 @@ voltage file is missing or holds no pin.
 =======  =======  ========  =======  ======================
 rail     pins     drop      share    worst at (um)
 =======  =======  ========  =======  ======================
-VDD_SW   252,219  15.27 mV  2.18%    (134.4, 32.3)
-VDD_AO    71,153   2.16 mV  0.31%    (111.8, 13.2)
+VDD_SW   252,274   8.40 mV  1.20%    (134.4, 32.3)
+VDD_AO    71,154   1.93 mV  0.28%    (111.8, 13.2)
 =======  =======  ========  =======  ======================
 
 The worst ``VDD_SW`` drop is at the supply pin of the lane 3 window macro, in the lowest row
 of the east window column just above the strip. The nearest ``VDD_SW`` bumps feed the grid
 at y = 51 um and above, so that corner of the core is the farthest from them. It leaves
-0.22% of margin, and it rests on the macros' estimated power. The worst ``VDD_AO`` drop is
+1.2% of margin, and it rests on the macros' estimated power. Run 18, before the grid was
+strengthened, read 15.27 mV (2.18%) there (``power_grid.rst``). The worst ``VDD_AO`` drop is
 at a clock leaf buffer in the middle of the strip, between its two bumps.
 
 Each check seen to fail
@@ -178,6 +182,7 @@ check-domains  netlist with the ``seq_last`` port buffer fed from  output2082/A 
 check-bist     SRAM models with read bit 3 stuck at 0              BIST_RESULT 007f0005, exit 1
 check-power    idle log with 1.38 mW of standard cells             18.5% over 15%, exit 1
 check-ir       voltage files with ``VDD_AO`` missing                ``VDD_AO.voltage.csv`` is missing, exit 1
+check-vt       the routed DEF with a limit of 1%                   1.94% over 1%, exit 1
 =============  ==================================================  =========================================
 
 An early scan run with ``reg_clk`` left at 5 ns also failed, on chain 8 alone (442 of 880
@@ -191,4 +196,4 @@ Not checked
 * Scan capture and the scan of a chain with the rail off. The shift runs with the rail on,
   as the specification asks.
 * ``rst_n`` alone from an unknown state. The reset check starts both resets together.
-* Drop on ``VSS``, which the sign-off figure of 2.18% covers.
+* Drop on ``VSS``, which the sign-off drop check covers (1.10% in run 20).

@@ -13,13 +13,13 @@ The scan swap after the floorplan writes every scan flop with its domain and clo
 flops and no chain can end on a first stage. The stitch reads that plan and builds ten
 chains:
 
-=======  ===========  ========  ======  ===================================================
-chain    domain       clock     flops   ends
-=======  ===========  ========  ======  ===================================================
-0 to 7   PD_SW        clk       475-476 ``scan_in[k]`` to the input of the ``scan_out[k]`` clamp
-8        PD_AO        reg_clk   104     ``scan_in[8]`` to the ``scan_out[8]`` port buffer
-9        PD_AO        clk       13      ``scan_in[9]`` to the ``scan_out[9]`` port buffer
-=======  ===========  ========  ======  ===================================================
+=======  ===========  ========  ==========  =======================================================
+chain    domain       clock     flops       ends
+=======  ===========  ========  ==========  =======================================================
+0 to 7   PD_SW        clk       475 or 476  ``scan_in[k]`` to the input of the ``scan_out[k]`` clamp
+8        PD_AO        reg_clk   104         ``scan_in[8]`` to the ``scan_out[8]`` port buffer
+9        PD_AO        clk       13          ``scan_in[9]`` to the ``scan_out[9]`` port buffer
+=======  ===========  ========  ==========  =======================================================
 
 * Flops are ordered in bands 20 rows high, west to east and east to west in turn, so each
   link runs to a neighbour. The switched flops form one such order, which is cut into

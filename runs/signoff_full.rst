@@ -28,9 +28,9 @@ run wrote ``runs/signoff.csv`` and ended::
     PASS  ir           3 of 3 items passed
     SIGNOFF PASS bop_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-=================================  ==============================
-figure                             value
-=================================  ==============================
+==================================  ==============================
+figure                              value
+==================================  ==============================
 setup slack, worst mode and corner  +127.6 ps (func, SS)
 hold slack, worst mode and corner   +5.2 ps (FF)
 clock skew at registers             51.4 ps
@@ -44,7 +44,7 @@ mutants caught                      86.7% and 90.0%
 synthesized cells                   19,515
 placed cells                        22,491
 core area                           21,602 um2
-=================================  ==============================
+==================================  ==============================
 
 The run took 9 minutes on the whole machine.
 

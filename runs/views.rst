@@ -4,9 +4,10 @@ Hand-off views against the routed layout
 The chip team times and routes ``bop_engine`` from its hand-off views: one Liberty view for
 each of SS, TT and FF, and an abstract LEF. ``flow/views.tcl`` writes them from the routed
 database, one corner a session, from a copy of the SDC without the driving cells.
-``scripts/check_views.py`` checks them once against the layout that they were written
-from, and the ``check-views`` target runs it after ``make views``. We ran it on the layout
-of run 18 and its views. It fails on a slack difference over the tolerance, a port without
+``scripts/check_views.py`` checks them against the layout that they were written from,
+and the ``check-views`` target runs it after ``make views``. It was first run on the layout
+of run 18 with views of the ``func`` mode alone. The release run (run 22) writes views of
+both modes and checks them all, and its figures are given below. It fails on a slack difference over the tolerance, a port without
 an arc, a pin or outline that differs, a routing layer without obstruction, and a session or
 report that is missing or cannot be read.
 
@@ -31,7 +32,8 @@ own driver once, on its side of the pin, which is what the SDC's driving cells d
 Timed this way the comparison covers the views' slew tables and pin capacitances under the
 drive that sign-off assumes. Without the driving cells both sides agree within 0.7 ps,
 because the inputs then switch in zero time, the condition at which the views were
-characterized. That comparison hides the part of the error that the chip will see:
+characterized. That comparison hides the part of the error that the chip will see (layout
+of run 18, ``func`` mode):
 
 ==================================  ==================  ==================
 largest difference, view less flat  no driving cells    driving cells
@@ -62,9 +64,10 @@ Tolerance
 
 The tolerance is 5 ps on every port, check and corner. The top will see the view's slack at
 each port, off from flat timing by the difference in the table above. The thinnest port hold
-slack at FF is 5.6 ps in flat timing (``scan_in[1]``, then ``cand_data[92]`` at 5.8 ps), so
-with every difference under 5 ps the top, timing the block's own budgets through the
-views, sees every port meet hold as flat timing does. 5 ps is also half of the
+slack at FF is 7.0 ps in flat timing on the release layout (``cand_data[92]``; 5.6 ps on
+``scan_in[1]`` on the layout of run 18), so with every difference under
+5 ps the top, timing the block's own budgets through the views, sees every port meet hold as
+flat timing does. 5 ps is also half of the
 10 ps that hold repair leaves on every path in the flow. A view written with the driving
 cells would count the clock port's driver into its arcs, which takes 5.7 to 6.9 ps at SS
 here, so it would fall outside the tolerance. We did not write such a view to try it. The
@@ -74,30 +77,36 @@ layout.
 Results
 -------
 
-All 909 port lines (303 ports at three corners) are within the tolerance, and the check
-passed in 24 s on 4 threads, 10 s of it in the six timing sessions. The 27 bits
-``reg_wdata[31:5]`` have no path on either side, since no register reads them, and
-``scan_en`` and ``scan_mode`` are held at 0 in ``func`` and have no arc and no path either.
+In run 22 all 1,818 port lines (303 ports at three corners in two modes) are within the
+tolerance, and the check passed in about 50 s on 8 threads. The 27 bits ``reg_wdata[31:5]``
+have no path on either side, since no register reads them. ``scan_en`` and ``scan_mode``
+are held at 0 in ``func`` and have no arc and no path either, and ``scan_mode`` is held at 1
+in ``shift``.
 
-======  ============  ===============================  ===============================  ==========================
-corner  ports timed   largest setup difference         largest hold difference          thinnest hold, flat / view
-======  ============  ===============================  ===============================  ==========================
-SS      272 / 270     -2.9 ps, ``cand_last``           +2.4 ps, ``cand_last``           21.0 / 20.3 ps
-TT      272 / 270     -2.9 ps, ``cand_last``           +2.4 ps, ``cand_last``           11.6 / 11.1 ps
-FF      272 / 270     -3.0 ps, ``cand_last``           +2.6 ps, ``cand_last``           5.6 / 5.4 ps
-======  ============  ===============================  ===============================  ==========================
+=====  ======  ============  ==========================  ==========================  ==========================
+mode   corner  ports timed   largest setup difference    largest hold difference     thinnest hold, flat / view
+=====  ======  ============  ==========================  ==========================  ==========================
+func   SS      272           -2.8 ps, ``cand_last``      +2.3 ps, ``cand_last``      23.9 / 23.3 ps
+func   TT      272           -3.2 ps, ``cand_last``      +2.7 ps, ``cand_last``      14.0 / 13.4 ps
+func   FF      272           -2.9 ps, ``cand_last``      +2.5 ps, ``cand_last``      7.0 / 6.5 ps
+shift  SS      273           -2.8 ps, ``cand_last``      +2.3 ps, ``cand_last``      23.9 / 23.3 ps
+shift  TT      273           -3.2 ps, ``cand_last``      +2.7 ps, ``cand_last``      14.0 / 13.4 ps
+shift  FF      273           -2.9 ps, ``cand_last``      +2.5 ps, ``cand_last``      7.0 / 6.5 ps
+=====  ======  ============  ==========================  ==========================  ==========================
 
-Every other difference is within 1.5 ps. The outputs read about 1.3 ps less setup slack
+Every other difference is within 1.5 ps. The outputs read about 1 ps less setup slack
 through the view at SS, the safe side. Some lines of the report (slack in ps)::
 
     mode  corner port             dir    setup flat     view    diff  hold flat     view    diff  result
-    func  SS     cand_data[92]    input       516.5    517.0    +0.5       21.0     20.3    -0.6  ok
-    func  SS     seq_valid        output      300.0    298.7    -1.3      168.2    168.3    +0.1  ok
-    func  TT     seq_ready        input       344.3    344.6    +0.3       28.9     28.5    -0.4  ok
-    func  TT     reg_ack          output     2202.4   2201.7    -0.6       94.2     94.5    +0.2  ok
-    func  FF     cand_last        input       507.0    504.0    -3.0       25.7     28.3    +2.6  ok
-    func  FF     scan_in[1]       input      1109.4   1109.5    +0.1        5.6      5.4    -0.2  ok
-    PASS views: 909 port lines over func SS TT FF, largest difference -3.0 ps (cand_last func FF), tolerance 5 ps, 0 failures, 24 s (10 s in timing sessions)
+    func  SS     cand_data[92]    input       515.3    515.8    +0.5       23.9     23.3    -0.6  ok
+    func  SS     seq_valid        output      294.4    293.1    -1.3      172.8    172.9    +0.1  ok
+    func  TT     seq_ready        input       317.8    318.1    +0.3       32.5     32.1    -0.4  ok
+    func  TT     reg_ack          output     2203.1   2202.5    -0.7       93.8     94.1    +0.3  ok
+    func  FF     cand_last        input       493.8    490.8    -2.9       35.8     38.3    +2.5  ok
+    func  FF     cand_data[92]    input       605.6    605.9    +0.3        7.0      6.5    -0.4  ok
+    shift SS     scan_en          input      6929.4   6929.6    +0.2       27.5     27.2    -0.3  ok  (setup bound flat 1685.3 view 1781.3 not judged)
+    shift SS     scan_out[0]      output     7151.7   7150.4    -1.2      152.5    152.6    +0.1  ok
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.2 ps (cand_last shift TT), tolerance 5 ps, 0 failures, 47 s (29 s in timing sessions)
 
 ``cand_last`` has the largest difference because its pin is joined to its first buffer by
 a wire of 12.9 fF. The view holds that wire as a lumped pin capacitance, so the top's
@@ -132,23 +141,25 @@ bound these two resets by its own constraints, or time them flat.
 Shift mode
 ~~~~~~~~~~
 
-The timing views are of the ``func`` mode, so the target checks that mode alone. We ran the
-check once in ``shift`` mode on the same views, and it failed with 242 findings over the
-three corners:
+The first views were of the ``func`` mode alone. Checked against flat timing in ``shift``
+mode on the layout of run 18, they failed with 242 findings over the three corners:
 
-============================  ==================================================
-ports                         difference, view less flat
-============================  ==================================================
-``scan_en``                   no arc in the views, timed in flat timing
-``scan_out``                  hold 9 to 106 ps pessimistic
-``seq_data``, ``seq_last``    setup 5 to 94 ps, hold 5 to 23 ps pessimistic
-``cand_ready``, ``seq_valid`` setup up to 23 ps, hold up to 15 ps pessimistic
-``rst_n``, ``reg_rst_n``      setup as ordinary paths 171 to 421 ps optimistic
-============================  ==================================================
+=============================  ==================================================
+ports                          difference, view less flat
+=============================  ==================================================
+``scan_en``                    no arc in the views, timed in flat timing
+``scan_out``                   hold 9 to 106 ps pessimistic
+``seq_data``, ``seq_last``     setup 5 to 94 ps, hold 5 to 23 ps pessimistic
+``cand_ready``, ``seq_valid``  setup up to 23 ps, hold up to 15 ps pessimistic
+``rst_n``, ``reg_rst_n``       setup as ordinary paths 171 to 421 ps optimistic
+=============================  ==================================================
 
 ``scan_mode`` holds the clock gates open and takes the resets from the pins in that mode,
 which moves the clock arrivals and the reset paths that the views were written from. The
-chip cannot time scan shift at the block's ports from these views.
+flow now writes a view of each mode for each corner (``bop_engine_shift_CORNER.lib``), each
+in a session of its own that reads its corner's SPEF, and the check compares both modes.
+The shift views agree with flat timing as closely as the functional ones, ``scan_en``
+included (hold 27.5 ps flat and 27.2 ps through the view at SS).
 
 Abstract
 --------
@@ -189,7 +200,6 @@ the ``seq_valid`` pin taken out and the TT view missing, failed on each of those
 Not checked
 -----------
 
-* Timing views in ``shift`` mode, which the flow does not write (see above).
 * Clock arcs: the views' clock tree latency and pulse width against the layout. The check
   only requires an arc on each clock port.
 * Combinational arcs from port to port. The block has none, and neither side reports one.

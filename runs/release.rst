@@ -1,0 +1,88 @@
+Release 1.0
+===========
+
+Release 1.0 of ``bop_engine`` is commit ``9511035``. The release run (run 22)
+started from a clean checkout of that commit with an empty build folder and ran, in
+order::
+
+    make signoff THREADS=8
+    make views THREADS=8
+    make check-views THREADS=8
+    signoff run signoff/bop_engine.toml --release --out build/signoff/release
+
+Run 21 was the same sequence on commit ``10a67ef``, before the shift-mode views and the
+SLVT check were added. Its ``make signoff`` passed (``SIGNOFF PASS``, 28 checks passed, and
+8 of 8 final-netlist checks), and its release run of the sign-off command passed too. Its
+views step was stopped, because the views were then extended, and the lock check had
+nothing to compare in that checkout's folder, so run 21 is not the release. Both runs built
+a final DEF identical to that of run 20, byte for byte.
+
+Results
+-------
+
+The sign-off command passed at the level in both of its runs, and every own check passed::
+
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.2 ps
+        (cand_last shift TT), tolerance 5 ps, 0 failures, 47 s (29 s in timing sessions)
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The second verdict is the run with ``--release``. Its record check found all 20 figures of
+``runs/signoff.csv`` (written by run 20) within 2%, and they are equal.
+
+=========================================  ===========================================
+figure                                     run 22
+=========================================  ===========================================
+setup WNS (func, SS), TNS                  +83.8 ps, 0
+hold WNS (FF)                              +8.6 ps
+shift mode, setup at SS                    +771.6 ps
+clock skew, port registers, clock slew     46.7 ps, 34.7 ps from the mean, 25.3 ps (TT)
+workload power                             45.39 mW (macros 37.94 mW)
+idle standard-cell power                   0.383 of 7.457 mW, 5.1%
+static drop                                ``VDD_SW`` 1.20%, ``VDD_AO`` 0.28%
+DRC                                        0 judged, 71,969 in rules that stock blocks
+                                           break, 47 of 234 windows
+LVS, router markers, antenna               pass, 0, not applicable to the kit
+cells                                      19,515 synthesized, 22,501 placed
+die, core, utilization                     22,250 um², 21,602 um², 55.1% routed
+coverage, mutants                          98.6% and 97.5%, 27 of 30 and 18 of 20
+throughput                                 516 cycles a segment, table load 818
+SLVT                                       436 of 22,513 cells, 1.94%
+=========================================  ===========================================
+
+``make views`` wrote into ``build/views`` the GDS, final netlist, DEF and UPF, the abstract
+LEF, six Liberty views (SS, TT and FF in ``func`` and ``shift``), the SPEF of each corner,
+the SDC of both modes, and the drop maps and pin voltages of both rails. None of them is
+committed.
+
+Each stage
+----------
+
+======================  ==========  ========================================================
+step                    time        notes
+======================  ==========  ========================================================
+``make signoff``        31 min      synthesis to GDS in under 2 minutes, the sign-off
+                                    command in 10, the final-netlist checks in 20
+``make views``          10 min      six timing sessions and the drop analysis of both rails 
+``make check-views``    50 s        both modes at three corners, and the abstract
+``--release``           11 min      the whole sign-off command again
+======================  ==========  ========================================================
+
+``make check`` (the floorplan, pin, scan and layer check, and the SLVT count of the placed
+netlist, which CI runs) was run afterwards in the same build folder and passed with no
+failure. The layout stages ran with ``THREADS=8``. The clock tree stage added 858 hold buffers, global
+routing 75 more, and the hold ECO one, on the ``scan_in[0]`` path (``power_grid.rst``).
+Global routing ended with no overflow, and detailed routing and the ECO's routing with no
+marker. The committed pictures and drop maps in ``doc/images`` equal those that run 22 drew,
+byte for byte.
+
+Not checked
+-----------
+
+* The hand-off views were checked against the block's own flat timing and DEF, not in a
+  chip-level run.
+* The DRC deck ran on 47 of the die's 234 windows of 10 um, as the sign-off command draws
+  them, and its markers in rules that stock blocks break too are not judged.
+* Every figure that rests on the macros' typical-only timing views or on their stated
+  power is an estimate: macro paths, power, idle power and the static drop.
