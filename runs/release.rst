@@ -77,12 +77,29 @@ Global routing ended with no overflow, and detailed routing and the ECO's routin
 marker. The committed pictures and drop maps in ``doc/images`` equal those that run 22 drew,
 byte for byte.
 
+DRC on other windows
+--------------------
+
+The DRC deck runs on 47 of the die's 234 windows of 10 um, drawn by the sign-off command.
+After the release run we ran it twice more on the same layout with other draws
+(``signoff run signoff/bop_engine.toml --only drc --seed 2``, and ``--seed 3``), 9 minutes
+each. Both passed with no judged marker::
+
+    PASS  drc          3 of 3 items passed, 554 s
+            note: the deck ran on 47 of the die's 234 windows; --seed draws others
+            note: 73474 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Read from the extent of the shapes in each window's GDS, the three draws cover about 83
+distinct windows, a little over a third of the die. The rest of the die has not been
+through the deck.
+
 Not checked
 -----------
 
 * The hand-off views were checked against the block's own flat timing and DEF, not in a
   chip-level run.
-* The DRC deck ran on 47 of the die's 234 windows of 10 um, as the sign-off command draws
-  them, and its markers in rules that stock blocks break too are not judged.
+* The DRC deck ran on 47 of the die's 234 windows of 10 um in the release run, and on
+  about 83 over three draws. Its markers in rules that stock blocks break too are not
+  judged.
 * Every figure that rests on the macros' typical-only timing views or on their stated
   power is an estimate: macro paths, power, idle power and the static drop.
