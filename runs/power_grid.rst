@@ -139,8 +139,10 @@ DRC, judged markers            0             n/a           0
 
 The DRC deck's markers in rules that stock blocks break too, which sign-off
 does not judge, rose from 34,272 to 71,969. Almost all of the rise is in
-V7.M8.AUX.2 (13,808 to 46,962), one marker per V7 cut, which grows with the
-number of M7 to M8 vias. The deck ran on 47 of the die's 234 windows of 10 um.
+V7.M8.AUX.2 (13,808 to 46,962), about as much as the number of M7 to M8 via
+cuts grew (twice the M7 straps, and more and wider M8 straps). We did not map
+the markers to the cuts one by one. The deck ran on 47 of the die's 234
+windows of 10 um.
 
 Not checked
 -----------

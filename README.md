@@ -76,7 +76,8 @@ touches a macro, the workload and idle power, and both drop figures.
   command draws them. Two more draws on the release layout also passed, which
   brings the coverage to about 83 windows, a little over a third of the die.
   Its markers in 15 rules that stock blocks break too (71,969 in the release
-  run, most of them V7.M8.AUX.2, one per M7 to M8 via cut) are not judged.
+  run, most of them V7.M8.AUX.2, whose count rises with the number of M7 to M8 via
+  cuts) are not judged.
 - No metal fill is inserted. The deck that the sign-off command runs has its
   density rules off, and only filler cells fill the rows.
 - The macros' timing views are typical-only, with a 10% derate, and their
