@@ -100,7 +100,8 @@ bits      field
 
 An entry whose index is out of range (length code over 18, offset code over
 15, repeat index 0 or over 3) is not written, but its done bit still counts.
-All other bits are ignored.
+From release 1.1 such an entry also sets ``ERROR.bad_index``. All other bits
+are ignored.
 
 The tables are unloaded after a core reset and when memory BIST starts. They
 become loaded when a table beat with done set has been written. A load must
@@ -237,7 +238,8 @@ address   name         access  fields
 0x02      STATUS       RO      0 core_on, 1 idle, 2 tables_loaded,
                                3 bist_running, 4 config_pending
 0x03      ERROR        RW1C    0 no_tables, 1 bist_refused,
-                               2 bist_aborted, 3 frame_cut
+                               2 bist_aborted, 3 frame_cut,
+                               4 bad_index (from release 1.1)
 0x04      BIST_CTRL    WO      0 start (write 1); reads 0
 0x05      BIST_RESULT  RO      3:0 code, 22+LANES:16 fail mask
 ========  ===========  ======  ===========================================
@@ -261,9 +263,21 @@ starts in between may use either. A second ``CONFIG`` write while
 the clearing write meet in one cycle, the bit stays set.
 
 ``frame_cut`` is set when a power-off request closes a segment that holds
-records without ``cand_last``. ``no_tables`` and ``frame_cut`` reach
-``ERROR`` within 16 ``reg_clk`` cycles of the event, and the status copies in
-``STATUS`` follow the core within the same time.
+records without ``cand_last``. ``bad_index`` is set when the engine takes a
+table beat whose index is out of range (see Table beat). ``no_tables``,
+``frame_cut`` and ``bad_index`` reach ``ERROR`` within 16 ``reg_clk`` cycles of
+the event, and the status copies in ``STATUS`` follow the core within the same
+time. Events of one kind that follow each other before the first has reached
+``ERROR`` set the bit once.
+
+The core reports these events, and the outcome of a BIST start, to the
+register shell. From release 1.1 a power-down waits until every event that the
+core has seen has reached ``ERROR`` before it sets the clamps (see Power handshake), so an event just
+before a power-off request is never lost. A core reset (``rst_n``) drops every
+event that has not yet reached ``ERROR``, as it drops the rest of the core's
+work. An event whose report is under way when ``rst_n`` falls may reach
+``ERROR`` or be lost, and nothing else in ``ERROR`` changes because of it.
+``reg_rst_n`` clears ``ERROR`` and drops every event.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -324,7 +338,8 @@ Power-down, from ``pwr_ack`` high:
 2. ``cand_ready`` falls and stays low. A segment that holds records is closed
    (setting ``ERROR.frame_cut`` if it has no ``cand_last``). Every closed
    segment is parsed and its beats are sent. Memory BIST is aborted.
-3. Once the core holds no record, segment, table beat or sequence beat, the
+3. Once the core holds no record, segment, table beat or sequence beat, and
+   (from release 1.1) every event that it has seen has reached ``ERROR``, the
    clamps are set at a ``clk`` edge and the core reset is asserted.
 4. ``pwr_ack`` falls. The controller may now switch the rail off.
 

@@ -236,6 +236,7 @@ class Engine:
         self.segments: list[Segment] = []
         self.no_tables = 0
         self.frame_cut = 0
+        self.bad_index = 0
         self.reset()
 
     def reset(self) -> None:
@@ -248,7 +249,9 @@ class Engine:
             if self.filling:
                 self.close(frame_end=False)
             entry = decode_table_beat(data)
-            self.tables.write(entry)
+            # An entry out of range is not written, but its done bit counts (release 1.1 reports it).
+            if not self.tables.write(entry):
+                self.bad_index += 1
             if entry.done:
                 self.tables_loaded = True
             return

@@ -121,6 +121,46 @@ def test_stream_segments_and_missing_tables():
     assert engine.segments[-1].beats == [(0x0300000000555555, False)]
 
 
+def test_index_range_at_each_end():
+    edges = [(model.LENGTH_TABLE, 18, True), (model.LENGTH_TABLE, 19, False),
+             (model.OFFSET_TABLE, 15, True), (model.OFFSET_TABLE, 16, False),
+             (model.REPEAT_TABLE, 0, False), (model.REPEAT_TABLE, 1, True),
+             (model.REPEAT_TABLE, 3, True), (model.REPEAT_TABLE, 4, False),
+             (model.LITERAL_TABLE, 0, True), (model.LITERAL_TABLE, 255, True)]
+    for table, index, in_range in edges:
+        engine = model.Engine()
+        engine.take(model.encode_table_beat(model.TableEntry(table, index, 7)), table=True)
+        assert engine.bad_index == (0 if in_range else 1), (table, index)
+        assert engine.tables_loaded is False
+
+
+def test_bad_entry_with_done_loads_the_tables():
+    engine = model.Engine()
+    engine.take(model.encode_table_beat(model.TableEntry(model.LITERAL_TABLE, 0x55, 16)), table=True)
+    engine.take(model.encode_table_beat(model.TableEntry(model.LENGTH_TABLE, 200, 9, done=True)), table=True)
+    assert engine.bad_index == 1
+    assert engine.tables_loaded is True
+    assert engine.tables.length == [0] * model.LENGTH_CODES
+
+    engine.take(model.encode_record(model.Record(0x55)), last=True)
+    assert engine.no_tables == 0
+    assert engine.output() == [(0x0100000000000055, True)]
+
+
+def test_bad_entry_in_a_load_leaves_the_prices():
+    good = model.Engine()
+    bad = model.Engine()
+    entries = [model.TableEntry(model.LENGTH_TABLE, index, 3 * index + 1) for index in range(model.LENGTH_CODES)]
+    for engine, extra in ((good, []), (bad, [model.TableEntry(model.OFFSET_TABLE, 16, 0xFFF)])):
+        beats = entries[:9] + extra + entries[9:]
+        beats.append(model.TableEntry(model.REPEAT_TABLE, 2, 5, done=True))
+        for entry in beats:
+            engine.take(model.encode_table_beat(entry), table=True)
+    assert bad.bad_index == 1
+    assert good.bad_index == 0
+    assert bad.tables == good.tables
+
+
 def test_cases_match_the_model(tmp_path):
     subprocess.run([sys.executable, str(ROOT / "model" / "make_cases.py"), "--out", str(tmp_path)], check=True)
     generated = sorted(path.name for path in tmp_path.iterdir())
