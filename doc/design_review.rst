@@ -281,3 +281,70 @@ the RTL, and the run record gives the figures before and after.
      - serious
      - Timing views of the shift mode for each corner.
      - ``make check-views`` (both modes within 5 ps)
+
+Review of the bad_index change
+------------------------------
+
+Release 1.1 adds ``ERROR.bad_index`` as an ECO. Before its RTL was written,
+the change as first proposed (event at the table write, a drain that waits for
+pending events and an idle status handshake) was reviewed against the
+requirements, the plan and the interface specification. The proposal was
+applied to a copy of the 1.0 RTL and the cases below were run in simulation,
+with one beat swept over every ``clk`` cycle around the fall of ``pwr_req``.
+Every fix is in the ECO patch. B2 is a fault of release 1.0 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A bad table beat taken one or two cycles before the drain request
+       reaches the core. Its event pulse reaches the pending flag at the same
+       edge as ``drained`` rises, so the clamps go on before a snapshot
+       carries it and ``ERROR`` reads 0. A discarded record loses
+       ``no_tables`` the same way, and a start refused in the drain ends as
+       0x3 instead of 0xC.
+     - serious
+     - The drain also waits for the event pulses, the BIST refusal and done
+       pulses, and an open BIST request.
+     - ``+test=bad_index`` (bad beat just before a power-off request),
+       ``+test=power``
+   * - B2
+     - A beat taken in the first cycle of the drain, while ``cand_ready`` is
+       still high from before the request, is reset away with the core. A
+       record with ``cand_last`` then gives no sequence beat and no
+       ``frame_cut``.
+     - serious
+     - The drain also waits until ``capture_open``, the copy of
+       ``cand_ready``, is low, so the port flop keeps its single load.
+     - ``+test=bad_index``, ``+test=power``
+   * - B3
+     - The event raised at the table write misses the 16 ``reg_clk`` bound
+       from the transfer: after a segment of 512 records the bit set 137
+       cycles later, and with ``seq_ready`` held low it never set.
+     - serious
+     - A new flop marks the first cycle of a captured beat, and the event is
+       raised there. The entry is still written, or not, at the commit.
+     - ``+test=bad_index`` (bound measured from the transfer)
+   * - B4
+     - The first text of the change could not be verified at the ports. Its
+       two ``rst_n`` sentences disagreed, "under way" and "seen" named
+       internal states, and "nothing else changes" ignored ``bist_aborted``.
+     - minor
+     - The interface specification states each rule at the ports: the
+       16-cycle window before ``rst_n`` and before a clearing write's
+       ``reg_ack``, and the two outcomes of a start during a power-down.
+     - ``+test=bad_index``, ``+test=regs``, ``+test=resets``
+   * - B5
+     - The change adds flops that the proposal neither placed nor scanned:
+       two in the switched core, two in the shell, and the new capture flop.
+     - note
+     - The ECO stitches each new flop into the chain of a register of its
+       module on the same clock and places shell cells in the strip.
+     - ``make eco-check-final`` (scan shift through all chains), sign-off
+       crossings and equivalence of the ECO layout

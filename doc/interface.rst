@@ -260,24 +260,32 @@ starts in between may use either. A second ``CONFIG`` write while
 ``config_pending`` is high is acknowledged after the first update is done.
 
 ``ERROR`` bits are sticky. Writing 1 to a bit clears it; where a new event and
-the clearing write meet in one cycle, the bit stays set.
+the clearing write meet in one cycle, the bit stays set. Seen at the port, a
+clearing write clears every event more than 16 ``reg_clk`` cycles before its
+``reg_ack``. An event after that point may be cleared or may leave the bit set,
+and an event after ``reg_ack`` sets the bit again. A read returns ``ERROR`` as it
+was at the edge that starts the access.
 
 ``frame_cut`` is set when a power-off request closes a segment that holds
-records without ``cand_last``. ``bad_index`` is set when the engine takes a
-table beat whose index is out of range (see Table beat). ``no_tables``,
-``frame_cut`` and ``bad_index`` reach ``ERROR`` within 16 ``reg_clk`` cycles of
-the event, and the status copies in ``STATUS`` follow the core within the same
-time. Events of one kind that follow each other before the first has reached
-``ERROR`` set the bit once.
+records without ``cand_last``. ``bad_index`` (from release 1.1) is set when the
+engine takes a table beat whose index is out of range (see Table beat). It is
+raised at the beat's transfer, not when the entry would be written, which can
+wait for earlier segments. ``no_tables``, ``frame_cut`` and ``bad_index`` reach
+``ERROR`` within 16 ``reg_clk`` cycles of the event (for ``no_tables`` and
+``bad_index``, the transfer of the beat), and the status copies in ``STATUS``
+follow the core within the same time.
 
-The core reports these events, and the outcome of a BIST start, to the
-register shell. From release 1.1 a power-down waits until every event that the
-core has seen has reached ``ERROR`` before it sets the clamps (see Power handshake), so an event just
-before a power-off request is never lost. A core reset (``rst_n``) drops every
-event that has not yet reached ``ERROR``, as it drops the rest of the core's
-work. An event whose report is under way when ``rst_n`` falls may reach
-``ERROR`` or be lost, and nothing else in ``ERROR`` changes because of it.
-``reg_rst_n`` clears ``ERROR`` and drops every event.
+An event more than 16 ``reg_clk`` cycles before ``rst_n`` falls is in
+``ERROR``. A later event may reach ``ERROR`` or be lost with the rest of the
+core's work. Apart from ``bist_aborted`` (see Memory BIST), a core reset sets no
+``ERROR`` bit. ``reg_rst_n`` clears ``ERROR`` and drops every event.
+
+From release 1.1 a power-down loses no event. When ``pwr_ack`` falls,
+``ERROR`` holds ``no_tables`` and ``bad_index`` for every beat taken before it,
+and ``frame_cut`` if the drain closed a segment without ``cand_last``. A
+``BIST_CTRL.start`` written during a power-down ends either as code 0xC with
+``bist_refused``, or, where the core was already in reset when the start
+reached it, as 0x3 with ``bist_aborted``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -339,7 +347,7 @@ Power-down, from ``pwr_ack`` high:
    (setting ``ERROR.frame_cut`` if it has no ``cand_last``). Every closed
    segment is parsed and its beats are sent. Memory BIST is aborted.
 3. Once the core holds no record, segment, table beat or sequence beat, and
-   (from release 1.1) every event that it has seen has reached ``ERROR``, the
+   (from release 1.1) every event has reached ``ERROR`` (see Registers), the
    clamps are set at a ``clk`` edge and the core reset is asserted.
 4. ``pwr_ack`` falls. The controller may now switch the rail off.
 
