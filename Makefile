@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: all model synth floorplan place cts route eco final views picture equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
+.PHONY: all model formal synth floorplan place cts route eco final views picture equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
 all: synth
 
 $(LIB_DIR)/%.lib:
@@ -221,6 +221,29 @@ bench:
 model:
 	$(PYTHON) -m pytest -q tests/model
 
+# FORMAL
+# The proof of mutant draw 15 must pass. The runs without the reset and with stage1
+# inverted must each end with a counterexample, which shows that the miter can fail.
+FORMAL_DIR := build/formal/mutant_toggle_sync
+FORMAL_SBY := formal/mutant_toggle_sync/toggle_sync.sby
+formal_run = sby -f -j 1 -d $(FORMAL_DIR)/$(1) $(FORMAL_SBY) $(1) > $(FORMAL_DIR)/$(1).log 2>&1
+
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	$(PYTHON) formal/mutant_toggle_sync/make_mutant.py --stage stage2 --out $(FORMAL_DIR)/stage2.sv
+	$(PYTHON) formal/mutant_toggle_sync/make_mutant.py --stage stage1 --out $(FORMAL_DIR)/stage1.sv
+	$(call formal_run,proof) || { tail -20 $(FORMAL_DIR)/proof.log; exit 1; }
+	grep -q '^PASS' $(FORMAL_DIR)/proof/status
+	grep 'DONE' $(FORMAL_DIR)/proof.log
+	for task in no_reset stage1; do \
+	    status=0; $(call formal_run,$$task) || status=$$?; \
+	    if [ $$status -ne 2 ] || ! grep -q '^FAIL' $(FORMAL_DIR)/$$task/status \
+	        || [ ! -f $(FORMAL_DIR)/$$task/engine_0/trace.vcd ]; then \
+	        tail -20 $(FORMAL_DIR)/$$task.log; echo "$$task: no counterexample (sby returned $$status)"; exit 1; \
+	    fi; \
+	    grep 'failed assertion' $(FORMAL_DIR)/$$task.log; \
+	done
+
 # FINAL NETLIST CHECKS
 # The checks read the routed layout as it stands and never rebuild it. Each runs even
 # after one fails, and the last line counts them.
@@ -228,8 +251,11 @@ CHECK_DIR := build/final_checks
 SCAN_CHAINS := $(PLACE_DIR)/scan_chains.txt
 CELL_MODELS := $(CHECK_DIR)/cells.v tb/models/sram_models.sv rtl/macros/fakeregfile_64x64.v
 SIM_SITES := $(CHECK_DIR)/sites.svh
+FINAL_BENCH := tests/final/final_tb.sv
+SIGNOFF_OUT := build/signoff
+IR_IMAGES := doc/images
 FINAL_SIM = SIM_RUN="$(SIM_RUN)" SIM_MODELS=$(SIM_MODELS) $(PYTHON) scripts/final_sim.py \
-	--netlist $(FINAL_NETLIST) --sites $(SIM_SITES)
+	--netlist $(FINAL_NETLIST) --sites $(SIM_SITES) --bench $(FINAL_BENCH)
 IR_LIMIT_PCT := 2.4
 FINAL_CHECKS := check-scan check-reset check-railoff check-restore check-domains check-bist check-power check-ir check-vt
 
@@ -262,20 +288,20 @@ check-domains: $(CHECK_DIR)/cells.v
 	    --models $(CELL_MODELS) --out $(CHECK_DIR)/domains.txt
 
 check-power: $(SIM_SITES)
-	$(SIGNOFF) run $(CONFIG) --only power --out build/signoff/power_full | tee $(CHECK_DIR)/power_full.log
+	$(SIGNOFF) run $(CONFIG) --only power --out $(SIGNOFF_OUT)/power_full | tee $(CHECK_DIR)/power_full.log
 	grep -q '^PASS  power' $(CHECK_DIR)/power_full.log
 	$(FINAL_SIM) --check idle --out $(CHECK_DIR)/idle vcd=$(CHECK_DIR)/idle/idle.vcd
-	FLOW_HOME=$(FLOW_HOME) POWER_DEF=$(FINAL_DEF) POWER_SPEF=build/signoff/power_full/parasitics/TT.spef \
+	FLOW_HOME=$(FLOW_HOME) POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(SIGNOFF_OUT)/power_full/parasitics/TT.spef \
 	POWER_SDC=$(SDC) POWER_SCOPE=final_tb/dut POWER_VCD=$(CHECK_DIR)/idle/idle.vcd \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/idle_power.tcl > $(CHECK_DIR)/idle/power.log 2>&1 \
 	    || { tail -20 $(CHECK_DIR)/idle/power.log; exit 1; }
-	$(PYTHON) scripts/check_idle_power.py --full build/signoff/power_full/report.json \
+	$(PYTHON) scripts/check_idle_power.py --full $(SIGNOFF_OUT)/power_full/report.json \
 	    --idle $(CHECK_DIR)/idle/power.log --limit-pct 15 --out $(CHECK_DIR)/idle_power.txt
 
 check-ir:
-	$(SIGNOFF) run $(CONFIG) --only power,ir --out build/signoff/ir | tee $(CHECK_DIR)/ir.log
-	$(PYTHON) scripts/ir_maps.py --ir build/signoff/ir/ir --def $(FINAL_DEF) --limit-pct $(IR_LIMIT_PCT) \
-	    --images doc/images --out $(CHECK_DIR)/ir.txt
+	$(SIGNOFF) run $(CONFIG) --only power,ir --out $(SIGNOFF_OUT)/ir | tee $(CHECK_DIR)/ir.log
+	$(PYTHON) scripts/ir_maps.py --ir $(SIGNOFF_OUT)/ir/ir --def $(FINAL_DEF) --limit-pct $(IR_LIMIT_PCT) \
+	    --images $(IR_IMAGES) --out $(CHECK_DIR)/ir.txt
 
 check-vt:
 	@mkdir -p $(CHECK_DIR)
@@ -295,6 +321,85 @@ signoff: $(FINAL_GDS)
 	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	exit $$status
+
+# RELEASE 1.1: THE BAD_INDEX ECO
+# The 1.0 sources and scripts stay as they are. The change is a patch that is applied to a
+# copy of the sources under build/bad_index/src, whose design description names the copy.
+# The copy is synthesized as 1.0 was, and the ECO stage brings the changed registers' cones
+# into the routed 1.0 layout.
+ECO_BUILD := build/bad_index
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/bad_index.patch
+ECO_CONFIG := signoff/$(TOP)_bad_index.toml
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_SOURCES := design.json $(shell git ls-files rtl tb tests 2>/dev/null)
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_PLAN_DIR := $(ECO_BUILD)/plan
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/$(TOP).def
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
+
+$(ECO_BUILD)/src.sha256: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py,)
+
+$(ECO_DESIGN): $(ECO_BUILD)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --root $(ECO_SRC) --out $@
+
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE $(ECO_DESIGN) $(CELL_LIBS) $(MACRO_LIBS)
+	$(call stamp,$(ECO_DESIGN) $(ECO_RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC) THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(ECO_RTL_FILES)" \
+	$(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+# The plan compares both syntheses cone by cone and writes the edits and the new chains.
+$(ECO_PLAN_DIR)/edits.tcl: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FINAL_DEF) flow/eco_cones.py scripts/layout_db.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco_cones.py --new $(ECO_SYNTH_NETLIST) --old $(SYNTH_NETLIST) --layout $(FINAL_NETLIST) \
+	    --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --libs $(LAYOUT_CELL_LIBS) $(MACRO_LIBS) \
+	    --tcl $@.tmp --chains-out $(@D)/scan_chains.txt --report $(@D)/plan.txt > $(@D)/plan.log
+	mv $@.tmp $@
+
+$(ECO_BUILD)/layout.sha256: FORCE $(ECO_PLAN_DIR)/edits.tcl
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(ECO_PLAN_DIR)/edits.tcl $(SDC) flow/functional_eco.tcl flow/domains.tcl \
+	    flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(ECO_FINAL_DEF): $(ECO_BUILD)/layout.sha256
+	@mkdir -p $(ECO_FINAL_DIR)
+	ECO_START=$(FINAL_DIR)/$(TOP).odb ECO_EDITS=$(ECO_PLAN_DIR)/edits.tcl ECO_OUT=$(ECO_FINAL_DIR) \
+	THREADS=$(THREADS) $(PNR_RUN) -log $(ECO_BUILD)/eco.log flow/functional_eco.tcl
+	cp $(ECO_PLAN_DIR)/scan_chains.txt $(ECO_FINAL_DIR)/
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds.py flow/picture.tcl
+	$(LAYOUT_PYTHON) flow/gds.py --def $(ECO_FINAL_DEF) --out $@ > $(ECO_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
+	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=$(ECO_FINAL_DIR)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
+
+.PHONY: eco-src eco-synth eco-final eco-bench eco-check-final
+eco-src: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST)
+eco-final: $(ECO_FINAL_GDS)
+
+eco-bench: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out $(ECO_BUILD)/signoff_bench | tee $(ECO_BUILD)/bench.log
+	grep -q '^SIGNOFF PARTIAL' $(ECO_BUILD)/bench.log
+
+# The final-netlist checks of 1.0, on the ECO layout with the patched bench.
+eco-check-final: $(ECO_FINAL_GDS) $(CHECK_DIR)/cells.v
+	$(MAKE) --no-print-directory check-final FINAL_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v FINAL_DEF=$(ECO_FINAL_DEF) \
+	    SCAN_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt SIM_SITES=$(ECO_BUILD)/final_checks/sites.svh \
+	    CHECK_DIR=$(ECO_BUILD)/final_checks CELL_MODELS="$(CELL_MODELS)" CONFIG=$(ECO_CONFIG) \
+	    FINAL_BENCH=$(ECO_SRC)/tests/final/final_tb.sv SIGNOFF_OUT=$(ECO_BUILD)/signoff IR_IMAGES=$(ECO_BUILD)/images
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.
