@@ -391,7 +391,8 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 eco-final: $(ECO_FINAL_GDS)
 
 eco-bench: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out $(ECO_BUILD)/signoff_bench | tee $(ECO_BUILD)/bench.log
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench \
+	    | tee $(ECO_BUILD)/bench.log
 	grep -q '^SIGNOFF PARTIAL' $(ECO_BUILD)/bench.log
 
 # The final-netlist checks of 1.0, on the ECO layout with the patched bench.
@@ -403,7 +404,7 @@ eco-check-final: $(ECO_FINAL_GDS) $(CHECK_DIR)/cells.v
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.
-CI_STEPS := model bench synth equiv-synth floorplan place equiv-place early check
+CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place early check
 
 ci:
 	@passed=0; failed=0; \
