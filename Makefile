@@ -317,10 +317,6 @@ check-final:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: $(FINAL_GDS)
-	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
-	$(MAKE) --no-print-directory check-final || status=1; \
-	exit $$status
 
 # RELEASE 1.1: THE BAD_INDEX ECO
 # The 1.0 sources and scripts stay as they are. The change is a patch that is applied to a
@@ -401,6 +397,14 @@ eco-check-final: $(ECO_FINAL_GDS) $(CHECK_DIR)/cells.v
 	    SCAN_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt SIM_SITES=$(ECO_BUILD)/final_checks/sites.svh \
 	    CHECK_DIR=$(ECO_BUILD)/final_checks CELL_MODELS="$(CELL_MODELS)" CONFIG=$(ECO_CONFIG) \
 	    FINAL_BENCH=$(ECO_SRC)/tests/final/final_tb.sv SIGNOFF_OUT=$(ECO_BUILD)/signoff IR_IMAGES=$(ECO_BUILD)/images
+
+# Release 1.0 and the bad_index ECO on it, each with the sign-off command and the final checks.
+signoff: $(FINAL_GDS) $(ECO_FINAL_GDS)
+	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco-check-final || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.

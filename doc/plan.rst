@@ -161,6 +161,14 @@ The status data registers on the core side carry no reset and load only while
 the handshake is idle (request low and synchronized acknowledge low), so a
 capture in the shell never sees them change.
 
+Release 1.1 adds ``ERROR.bad_index`` as an ECO. The ingress raises the event
+in the first cycle of a captured table beat whose index is out of range, the
+core's control part keeps it pending until a snapshot carrying it (bit 7, the
+spare bit, through its existing clamp) is acknowledged, and the shell sets the
+bit when it applies that snapshot. The change adds five flops: ``in_new`` and
+``event_bad_index`` in the ingress, ``pending_bad_index`` in the control part,
+and ``held[7]`` and ``error[4]`` in the shell.
+
 Power-state handshake and clamps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -187,6 +195,9 @@ Mode-change rules
   it sits in the strip on ``VDD_AO``.
 * A power-off drains every closed segment and every unsent beat before the
   clamps go on. A partly filled segment is closed and flagged ``frame_cut``.
+  From release 1.1 the drain also waits until ``cand_ready`` is low, every
+  event has reached the shell and no BIST request is open, so that neither a
+  beat taken in the drain's first cycle nor an event is lost.
 * A BIST start clears the tables' loaded state.
 * The core decides a BIST start in the ``clk`` domain after lowering
   ``cand_ready``.
@@ -404,7 +415,10 @@ chain    domain      clock     contents
 Chains 0 to 7 are balanced to within one flop. No chain holds a synchronizer.
 Scan runs with the rail on, and ``scan_mode`` selects the resets from their
 inputs directly and keeps the clamps open. After stitching, chains 0 to 7 hold
-475 or 476 flops each, chain 8 holds 104 and chain 9 holds 13 (run 16).
+475 or 476 flops each, chain 8 holds 104 and chain 9 holds 13 (run 16). The
+release 1.1 ECO stitches each new flop into the chain of a register of its own
+module on the same clock, which gives chains 0 to 7 of 475 to 477 flops and
+chain 8 of 106.
 
 Power
 -----

@@ -360,7 +360,9 @@ def main():
         clock = connections["CLK"]
         siblings = [other for other, (_, pins) in new.instances.items()
                     if other != name and pins.get("CLK") == clock and other in layout.instances
-                    and other in chain_of and new.instances[other][0] in sequential]
+                    and other in chain_of and new.instances[other][0] in sequential
+                    and other not in {pair[1] for pair in flops}
+                    and chain_of[other]["head"][3] == ("switched" if name.startswith("u_core.") else "always_on")]
         if not siblings:
             raise SystemExit(f"no register on the clock of {name}")
         siblings.sort(key=lambda other: (module(other) != module(name), -len(os.path.commonprefix([other, name])), other))
