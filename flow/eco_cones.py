@@ -244,7 +244,7 @@ def main():
     # Buffers and repairs of the layout have names of their own, so there only the frozen
     # netlist's leaves count as leaves.
     layout = Design(args.layout, library, kept, named_leaves=False)
-    components, _, _ = read_def(args.def_path)
+    components, _, region = read_def(args.def_path)
     patterns = Patterns(args.patterns)
 
     def endpoints(design):
@@ -284,43 +284,68 @@ def main():
 
     # Every net of the layout by its value. Constant values are left out, because a rare
     # function can read constant under the patterns.
-    known = {}
+    known = defaultdict(list)
     for net in list(layout.driver) + [port for port, d in layout.ports.items() if d == "input"]:
         value = patterns.value(layout, net)
         if value in (0, patterns.mask):
             continue
-        known.setdefault(value, net)
+        known[value].append(net)
+
+    # DOMAINS
+    # A net of equal value may come from the other domain, such as a copy of a shell signal
+    # inside the core. An always-on cell takes only nets that the strip or a port drives, or
+    # it would lose its input with the rail.
+    x_low, y_low, x_high, y_high = region
+
+    def domain_of_cell(name):
+        return "switched" if name.startswith("u_core.") else "always_on"
+
+    def domain_of_net(net):
+        if net not in layout.driver:
+            return "port"
+        master, x, y = components[layout.driver[net][0]]
+        return "always_on" if x_low <= x < x_high and y_low <= y < y_high else "switched"
+
+    def usable(net, domain):
+        return domain == "switched" or domain_of_net(net) in ("always_on", "port")
 
     created = {}      # new instance -> (cell, {pin: layout net})
     resolved = {}
 
-    def resolve(net):
-        if net in resolved:
-            return resolved[net]
+    def resolve(net, domain):
+        if (net, domain) in resolved:
+            return resolved[(net, domain)]
         value = patterns.value(new, net)
         result = None
         if net in CONSTANT:
             raise SystemExit(f"constant {net} in a changed cone: not handled")
-        if value in known and not (net in new.driver and new.driver[net][0] in new_leaves):
-            result = known[value]
+        if not (net in new.driver and new.driver[net][0] in new_leaves):
+            for candidate in known.get(value, []):
+                if usable(candidate, domain):
+                    result = candidate
+                    break
         if result is None:
             if net not in new.driver:
                 raise SystemExit(f"no layout net for {net}")
             name, pin = new.driver[net]
             if name in layout.instances and new.is_leaf(name):
                 result = layout.instances[name][1][pin]
+                if not usable(result, domain):
+                    raise SystemExit(f"{name} feeds the always-on domain from the switched one")
             elif function_of(new.instances[name][0]) in TRANSPARENT and not new.is_leaf(name):
-                result = resolve(new.inputs(name)[0][1])
+                result = resolve(new.inputs(name)[0][1], domain)
             else:
                 result = f"eco_{net}"
-                resolved[net] = result
+                resolved[(net, domain)] = result
                 if name not in created:
                     created[name] = (new.instances[name][0], {})
                 created[name][1][pin] = result
+                if domain_of_cell(name) != domain and domain == "always_on":
+                    raise SystemExit(f"{name} of the switched domain would feed the always-on domain")
                 if not new.is_leaf(name):
                     for input_pin, input_net in new.inputs(name):
-                        created[name][1][input_pin] = resolve(input_net)
-        resolved[net] = result
+                        created[name][1][input_pin] = resolve(input_net, domain_of_cell(name))
+        resolved[(net, domain)] = result
         return result
 
     reconnect = []    # (instance, pin, layout net)
@@ -330,7 +355,7 @@ def main():
             raise SystemExit(f"output port {pin} changed: not handled")
         if name in new_leaves:
             continue
-        reconnect.append((name, pin, resolve(new_ends[end])))
+        reconnect.append((name, pin, resolve(new_ends[end], domain_of_cell(name))))
 
     # NEW REGISTERS AND KEPT CELLS
     # A new flop takes the clock net and scan enable of a register of its module on the
@@ -362,7 +387,7 @@ def main():
                     if other != name and pins.get("CLK") == clock and other in layout.instances
                     and other in chain_of and new.instances[other][0] in sequential
                     and other not in {pair[1] for pair in flops}
-                    and chain_of[other]["head"][3] == ("switched" if name.startswith("u_core.") else "always_on")]
+                    and chain_of[other]["head"][3] == domain_of_cell(name)]
         if not siblings:
             raise SystemExit(f"no register on the clock of {name}")
         siblings.sort(key=lambda other: (module(other) != module(name), -len(os.path.commonprefix([other, name])), other))
@@ -370,10 +395,8 @@ def main():
         pins = {"CLK": layout.instances[sibling][1]["CLK"],
                 "SE": layout.instances[sibling][1]["SE"],
                 "SI": layout.instances[sibling][1]["SI"],
-                "QN": resolved.get(connections["QN"], f"eco_{connections['QN']}")}
-        if connections["QN"] not in resolved:
-            resolved[connections["QN"]] = pins["QN"]
-        pins["D"] = resolve(connections["D"])
+                "QN": f"eco_{connections['QN']}"}
+        pins["D"] = resolve(connections["D"], domain_of_cell(name))
         twin = re.match(r"^DFF([HL])QNx(\d)_ASAP7_75t_([A-Z]+)$", cell)
         if not twin:
             raise SystemExit(f"new flop {name} is a {cell}, which has no scan twin here")
@@ -480,6 +503,7 @@ def main():
         lines.append(f"$inst setLocation {places[name][0]} {places[name][1]}")
         lines.append("$inst setPlacementStatus PLACED")
         lines.append(f"lappend ::eco_cells {tcl(name)}")
+        lines.append(f"dict set ::eco_domains {tcl(name)} {domain_of_cell(name)}")
     for name, (cell, pins) in sorted(created.items()):
         for pin, net in sorted(pins.items()):
             if net in CONSTANT:

@@ -56,19 +56,47 @@ proc annotate_corners {name} {
 }
 
 # Every cell of the start is locked while new ones are legalized, and gets its status back.
-proc place_locked {stage} {
+proc lock_old_cells {} {
     set block [ord::get_db_block]
-    set status [dict create]
+    set ::locked {}
     foreach inst [$block getInsts] {
         if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-            dict set status [$inst getName] PLACED
+            lappend ::locked $inst
             $inst setPlacementStatus LOCKED
         }
     }
-    place_new_cells $stage
-    foreach name [dict keys $status] {
-        [$block findInst $name] setPlacementStatus PLACED
+}
+
+proc unlock_old_cells {} {
+    foreach inst $::locked {
+        $inst setPlacementStatus PLACED
     }
+}
+
+# DOMAINS OF THE ECO'S CELLS
+# Each copied cell keeps the domain of the unit that it comes from, as the plan gives it.
+# The rule of the flow's own repairs, which judges a new cell by its neighbours, can't
+# settle the loops through a new flop and its gates.
+proc place_eco_cells {} {
+    set block [ord::get_db_block]
+    set strip 0
+    foreach name $::eco_cells {
+        set inst [$block findInst $name]
+        set always_on [expr {[dict get $::eco_domains $name] eq "always_on"}]
+        if {$always_on} {
+            $::group addInst $inst
+            incr strip
+        }
+        foreach {pin net} [list VDD [expr {$always_on ? "VDD_AO" : "VDD_SW"}] VSS VSS] {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                $iterm connect [$block findNet $net]
+                $iterm setSpecial
+            }
+        }
+    }
+    puts "ECO CELLS [llength $::eco_cells], $strip of them in the strip"
+    detailed_placement
 }
 
 proc reroute {nets} {
@@ -93,13 +121,16 @@ proc reroute {nets} {
 # the changed pins and removes the gates left without loads. Only those cells are placed,
 # and only their nets are routed again.
 set ::eco_cells {}
+set ::eco_domains [dict create]
 set ::eco_pins {}
 set ::eco_nets {}
 remove_fillers
 global_route -start_incremental
 source $edits
 puts "FUNCTIONAL ECO [llength $::eco_cells] cells added, [llength $::eco_pins] pins reconnected"
-place_locked "functional ECO"
+lock_old_cells
+place_eco_cells
+unlock_old_cells
 puts "FUNCTIONAL ECO [reroute $::eco_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
@@ -137,7 +168,9 @@ if {$hold_slack < $hold_margin} {
             }
         }
     }
-    place_locked "hold ECO"
+    lock_old_cells
+    place_new_cells "hold ECO"
+    unlock_old_cells
     puts "HOLD ECO [reroute $nets] nets routed again"
     global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt
     detailed_route -output_drc $out/drc_hold.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
