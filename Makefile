@@ -134,47 +134,61 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256 $(FINAL_DEF)
 final: $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# Everything that the chip team takes, in build/views: the GDS, the final netlist, the UPF,
-# the abstract, each corner's timing view and SPEF (one corner a session), the SDC of both
-# modes, and the static drop of both rails at the workload's power, as maps and as each
-# pin's voltage.
+# Everything that the chip team takes, in VIEW_DIR: the GDS, the final netlist and its power and
+# ground twin, the UPF of that netlist and the RTL's, the abstract, each corner's timing view and
+# SPEF (one corner a session), the SDC of both modes, and the static drop of both rails at the
+# workload's power, as maps and as each pin's voltage. The defaults write release 1.0 from the
+# flow's own layout. An ECO layout is given by its folder, view folder and sign-off configuration.
+VIEW_LAYOUT := $(FINAL_DIR)
 VIEW_DIR := build/views
+VIEW_CONFIG := $(CONFIG)
 VIEW_CORNERS := SS TT FF
 VIEW_DROP := $(VIEW_DIR)/drop
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_shift_$(corner).lib)
+VIEW_ENV = VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS)
 
-$(VIEW_DIR)/inputs.sha256: FORCE $(FINAL_GDS)
-	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(FINAL_GDS) $(FINAL_NETLIST) upf/$(TOP).upf $(SDC) flow/views.tcl \
-	    scripts/ir_maps.py $(CONFIG),$(PNR_VERSION))
+$(VIEW_DIR)/inputs.sha256: FORCE $(VIEW_LAYOUT)/$(TOP).gds
+	$(call stamp,$(VIEW_LAYOUT)/$(TOP).odb $(VIEW_LAYOUT)/$(TOP).gds $(VIEW_LAYOUT)/$(TOP).v $(VIEW_LAYOUT)/$(TOP).def \
+	    upf/$(TOP).upf $(SDC) flow/views.tcl scripts/supply_views.py scripts/supply_data.py scripts/upf_commands.tcl \
+	    scripts/ir_maps.py $(VIEW_CONFIG),$(PNR_VERSION))
 
-$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256 $(FINAL_GDS)
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256 $(VIEW_LAYOUT)/$(TOP).gds
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner THREADS=$(THREADS) $(PNR_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
+	    VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_MODE=shift THREADS=$(THREADS) $(PNR_RUN) -log $(VIEW_DIR)/views_shift_$$corner.log \
+	    VIEW_CORNER=$$corner VIEW_MODE=shift $(VIEW_ENV) $(PNR_RUN) -log $(VIEW_DIR)/views_shift_$$corner.log \
 	        flow/views.tcl || exit 1; \
 	done
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) upf/$(TOP).upf $(VIEW_DIR)/
-	$(SIGNOFF) run $(CONFIG) --only power,ir --out $(VIEW_DIR)/drop_run > $(VIEW_DIR)/drop_run.log 2>&1 \
+	cp $(VIEW_LAYOUT)/$(TOP).gds $(VIEW_LAYOUT)/$(TOP).v $(VIEW_LAYOUT)/$(TOP).def $(VIEW_DIR)/
+	cp upf/$(TOP).upf $(VIEW_DIR)/$(TOP)_rtl.upf
+	$(PYTHON) scripts/supply_views.py --layout $(VIEW_LAYOUT) --views $(VIEW_DIR) --upf upf/$(TOP).upf \
+	    --platform $(FLOW_HOME)/platforms/asap7 --libs $(VIEW_LIBS)
+	$(SIGNOFF) run $(VIEW_CONFIG) --only power,ir --out $(VIEW_DIR)/drop_run > $(VIEW_DIR)/drop_run.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/drop_run.log; exit 1; }
 	grep -q '^PASS  ir' $(VIEW_DIR)/drop_run.log
 	mkdir -p $(VIEW_DROP)
 	cp $(VIEW_DIR)/drop_run/ir/VDD_SW.voltage.csv $(VIEW_DIR)/drop_run/ir/VDD_AO.voltage.csv $(VIEW_DROP)/
-	$(PYTHON) scripts/ir_maps.py --ir $(VIEW_DROP) --def $(FINAL_DEF) --limit-pct $(IR_LIMIT_PCT) \
+	$(PYTHON) scripts/ir_maps.py --ir $(VIEW_DROP) --def $(VIEW_LAYOUT)/$(TOP).def --limit-pct $(IR_LIMIT_PCT) \
 	    --images $(VIEW_DROP) --out $(VIEW_DROP)/drop.txt
 
 views: $(VIEW_DIR)/$(TOP).lef
 
 # VIEW CHECKS
-# The hand-off views against flat timing and the DEF of the layout that they were written from.
-VIEW_CHECK_DIR := build/view_checks
+# The hand-off views against flat timing and against the DEF and netlist of the layout that they
+# were written from. Both scripts run even after one fails.
+VIEW_CHECK_DIR := $(patsubst %/views,%/view_checks,$(VIEW_DIR))
 VIEW_TOLERANCE_PS := 5
 
 .PHONY: check-views
 check-views: $(VIEW_DIR)/$(TOP).lef
-	$(PYTHON) scripts/check_views.py --layout $(FINAL_DIR) --views $(VIEW_DIR) --sdc $(SDC) \
+	@status=0; \
+	$(PYTHON) scripts/check_views.py --layout $(VIEW_LAYOUT) --views $(VIEW_DIR) --sdc $(SDC) \
 	    --platform $(FLOW_HOME)/platforms/asap7 --pnr-command "$(PNR_RUN)" --corners $(VIEW_CORNERS) --modes func shift \
-	    --tolerance-ps $(VIEW_TOLERANCE_PS) --out $(VIEW_CHECK_DIR)
+	    --tolerance-ps $(VIEW_TOLERANCE_PS) --out $(VIEW_CHECK_DIR) || status=1; \
+	$(PYTHON) scripts/check_supply_views.py --layout $(VIEW_LAYOUT) --views $(VIEW_DIR) \
+	    --platform $(FLOW_HOME)/platforms/asap7 --config $(VIEW_CONFIG) --out $(VIEW_CHECK_DIR) || status=1; \
+	exit $$status
 
 # The small pictures in doc/images are committed with the README: the layout as drawn, and the
 # placed cells coloured by unit.
@@ -390,6 +404,16 @@ eco-bench: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench \
 	    | tee $(ECO_BUILD)/bench.log
 	grep -q '^SIGNOFF PARTIAL' $(ECO_BUILD)/bench.log
+
+# The hand-off views of the ECO layout, by the targets of 1.0.
+ECO_VIEW_VARS = VIEW_LAYOUT=$(ECO_FINAL_DIR) VIEW_DIR=$(ECO_BUILD)/views VIEW_CONFIG=$(ECO_CONFIG)
+
+.PHONY: eco-views eco-check-views
+eco-views: $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory check-views $(ECO_VIEW_VARS)
 
 # The final-netlist checks of 1.0, on the ECO layout with the patched bench.
 eco-check-final: $(ECO_FINAL_GDS) $(CHECK_DIR)/cells.v

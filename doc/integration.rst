@@ -14,6 +14,30 @@ of the release commit that the README names, followed by ``make views``,
 ``make check-views`` and the sign-off command's release run. Runs are named by their number in the run table. Port
 behaviour is defined in the interface specification and is not repeated here.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO, ``ERROR.bad_index``. Its
+layout is the 1.0 layout with 66 cells added and 37 removed, every other cell
+in its place, and the nets of the changed cones routed again. The pins, their
+shapes and order, the outline, the clock tree's cells and the supply grid are
+those of 1.0, and the sign-off configuration of 1.1 holds them so. The chip
+team can swap the 1.1 views for the 1.0 views without a change at the top.
+
+At the register port:
+
+* ``ERROR`` bit 4 (``bad_index``) is set when the engine takes a table beat
+  whose index is out of range, and reads and clears like the other bits.
+  Firmware that writes ``0xF`` to clear ``ERROR`` should now write ``0x1F``.
+* A power-down waits until every event has reached ``ERROR`` and until
+  ``cand_ready`` is low, so ``pwr_ack`` can fall later than in 1.0, by the
+  time of one status transfer. In 1.0 a beat taken in the first cycle of the drain could
+  be reset away with the core, and an event in the last cycles of the drain
+  could be lost. The interface specification gives the rules.
+
+Nothing else changes at the ports. The views of both releases are built by
+``make views`` (``build/views`` for 1.0, ``build/bad_index/views`` for 1.1).
+
 Outline and placement
 ---------------------
 
@@ -47,8 +71,10 @@ view       file in ``build/views``                          corner and mode
 =========  ===============================================  ==================
 GDS        ``bop_engine.gds``                               all
 netlist    ``bop_engine.v``                                 all
+netlist    ``bop_engine_pg.v``, with supply ports and ties  all
 DEF        ``bop_engine.def``                               all
-UPF        ``bop_engine.upf``                               all
+UPF        ``bop_engine.upf``, for the final netlist        all
+UPF        ``bop_engine_rtl.upf``, for the RTL              all
 abstract   ``bop_engine.lef``                               all
 Liberty    ``bop_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``  one per corner,
                                                             func
@@ -68,13 +94,23 @@ final-netlist checks. ``make views`` then writes every view above into
 ``build/views`` from the routed database, the timing views one corner a
 session, and the drop maps from the sign-off command's drop analysis of that
 layout. ``make check-views`` compares the Liberty views with flat timing of
-the routed block and the abstract with the routed DEF (record
-``runs/views.rst``). None of the views is committed.
+the routed block and the abstract with the routed DEF, and then holds the
+UPF, the power and ground netlist, the Liberty supplies and the abstract's
+supply pins against the DEF and the final netlist (run record Hand-off views
+against the routed layout). None of the views is committed.
+
+The views of an ECO layout are written and checked by the same targets, given
+the layout's folder, a folder for the views and its own sign-off
+configuration. For release 1.1 ``make eco-views`` and ``make eco-check-views``
+do so, into ``build/bad_index/views`` and ``build/bad_index/view_checks``.
 
 * The GDS holds the four macro masters as empty cells, because the kit ships
   no layout for its fake memories. The chip's GDS merge must supply them.
 * The netlist is flat, with the hierarchy kept in escaped instance names
-  (``u_core.u_parse...``), and it has no supply ports.
+  (``u_core.u_parse...``), and it has no supply ports. ``bop_engine_pg.v``
+  is the same netlist with the ports ``VDD_SW``, ``VDD_AO`` and ``VSS`` and
+  every supply pin tied, for LVS and power-aware simulation (see Supplies of
+  the views).
 * The kit has one set of wire RC, so the three SPEF files from the flow's
   extraction hold the same parasitics, up to rounding.
 * Each mode has its own Liberty views, because ``scan_mode`` opens the clock
@@ -128,6 +164,74 @@ driven from ``VDD_AO``. The inputs ``cand_data``, ``cand_table``,
 ``VDD_SW`` and may stay driven while the rail is off. All other inputs are
 received on ``VDD_AO``. ``reg_wdata[31:5]`` are not connected inside the
 block and can be tied off at the top.
+
+Supplies of the views
+---------------------
+
+The chip team gets the flat final netlist with a UPF written for it, not a
+hierarchical netlist. The UPF then names the very instances that were placed,
+routed and signed off, and every name in it can be checked against the layout.
+``scripts/supply_views.py`` reads the RTL's UPF through Tcl and writes each of
+its commands again with flat names:
+
+* ``PD_AO`` keeps ``.``, so the ports and every instance that is not listed
+  belong to it.
+* ``PD_SW`` lists every instance outside the ``PD_AO`` group of the routed
+  DEF, with fill, taps and the 12 macros. The file is about 5 MB for that
+  reason.
+* Each isolation strategy names its existing clamps. Its elements are the
+  switched pins of each crossing, which are the driving pin for a core output
+  and the receiving pin for ``cand_valid``. Its isolation signal is the net on
+  the clamps' B pins. The router buffered the enable of ``seq_data``, so that
+  strategy is split into ``iso_seq_data_0`` to ``_3``, one for each enable net.
+* The state ``CORE_OFF`` reads the isolation request as the net on the input of
+  ``u_iso.u_clamp_and`` that does not come from ``scan_mode`` (``_002_`` in
+  release 1.0).
+* ``set_port_attributes`` gives every output its driver supply and every
+  connected input its receiver supply, as the layout has them.
+
+Escaped names keep their backslash and closing space inside braces, for example
+``{\u_core.u_ctrl.stat_data[7]$_DFFE_PP_ }`` for an instance and
+``{\u_core.u_traceback.u_fifo._2143_ /Y}`` for a pin. The RTL's own UPF is
+delivered beside it as ``bop_engine_rtl.upf``, for simulation of the RTL.
+
+``bop_engine_pg.v`` is written by the router's ``write_verilog
+-include_pwr_gnd`` from the routed database. It has the supply ports
+``VDD_SW``, ``VDD_AO`` and ``VSS`` (``inout``) and ties the ``VDD`` and
+``VSS`` pins of every instance, macros, fill and taps included, as the DEF
+ties them. Its signal connections are those of ``bop_engine.v``.
+
+The router writes the three ``pg_pin`` groups and a ``voltage_map`` at each
+corner's voltage into every Liberty view, but no related supply. The script
+adds ``related_power_pin`` and ``related_ground_pin`` to every pin of the six
+views. An input takes the rail of the cells on its net, an output the rail of
+its driver, and the ground is ``VSS``. An input with no cell behind it takes
+``VDD_AO``, the supply of the top domain. No port reaches cells of both rails.
+
+===================================================================  =================
+ports                                                                related power pin
+===================================================================  =================
+``cand_data``, ``cand_table``, ``cand_last``, ``seq_ready``,         ``VDD_SW``
+``scan_in[7:0]``
+every other input, ``reg_wdata[31:5]`` included                      ``VDD_AO``
+every output                                                         ``VDD_AO``
+===================================================================  =================
+
+The abstract's supply pins are written by ``write_abstract_lef`` from the M9
+straps that the grid script makes into pins. They are ``DIRECTION INOUT``
+with ``USE POWER`` or ``USE GROUND``, one rectangle for each M9 strap. The
+``VSS`` bridges across the gap between the two grids are no pin shapes. Every
+bump feed point of the sign-off configuration lies on a pin shape of its net.
+
+=========================================  ===========  ===========  ===========
+release 1.0 (run 22)                       ``VDD_AO``   ``VDD_SW``   ``VSS``
+=========================================  ===========  ===========  ===========
+instances in the domain of the rail        71,154       252,274
+supply pins tied in ``bop_engine_pg.v``    71,154       252,274      323,428
+ports related to the rail                  164          139          303
+M9 pin shapes in the abstract              29           29           58
+bump feed points on those shapes           15           33           53
+=========================================  ===========  ===========  ===========
 
 Bumps
 -----
@@ -376,11 +480,13 @@ The chip team should also note the following:
   47 of the die's 234 windows of 10 um (run 22).
 * The ``VDD_SW`` drop leaves 1.2% of margin on the macros' estimated power,
   and the chip's own package and bump drop adds to it.
-* The UPF is written against the RTL hierarchy (``u_core``, ``u_iso/...``),
-  so it does not apply to the flat netlist unchanged. The supply of every cell
-  is given by the routed DEF, in which the fence ``PD_AO`` holds the always-on
-  cells.
-* The Liberty views give no related supply for the signal pins.
+* The UPF of the final netlist has been read by Tcl and checked name by name
+  against the layout, but not yet by a power-aware simulator. Its escaped
+  names and bit-selected ports (``{scan_in[8]}``) must be accepted by the
+  chip team's tools.
+* The UPF, the power and ground netlist and the related supplies must be
+  written again for any layout that moves a cell between the regions, because
+  they follow the layout and not the RTL.
 * The final-netlist simulations run without delays, so glitches are not
   covered, and scan capture is not simulated.
 * Five mutants of the RTL survive. Four show only inside the engine, and one

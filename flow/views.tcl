@@ -2,7 +2,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/bop_engine.sdc"}]
 set corner $::env(VIEW_CORNER)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
-set out build/views
+set layout [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "build/final"}]
+set out [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
 file mkdir $out
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
@@ -19,7 +20,7 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 }
 
 # DESIGN
-read_db build/final/bop_engine.odb
+read_db $layout/bop_engine.odb
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -62,4 +63,5 @@ write_timing_model -library_name bop_engine_$corner $out/bop_engine_$corner.lib
 if {$corner eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $out/bop_engine.lef
     write_sdc -no_timestamp $out/bop_engine_func.sdc
+    write_verilog -include_pwr_gnd $out/bop_engine_pg.v
 }

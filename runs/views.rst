@@ -167,7 +167,7 @@ Abstract
 The abstract has the DEF's die as its outline (SIZE 175.338 BY 126.9, ORIGIN 0 0, against
 DIEAREA ( 0 0 ) ( 175338 126900 )), and all 306 pins of the DEF's PINS section with the same
 layer, boxes, direction and use. These are 114 pins on M4, 64 on M5, 85 on M6, 40 on M7 and
-the three supplies on M9 (22 straps each for ``VDD_AO`` and ``VDD_SW``, 44 for ``VSS``).
+the three supplies on M9 (29 straps each for ``VDD_AO`` and ``VDD_SW``, 58 for ``VSS``).
 
 The obstructions cover the whole die on M1 to M9 and on the threshold-voltage layers. Every
 wire, special wire, via landing and macro footprint of the DEF lies inside them::
@@ -197,6 +197,118 @@ A second copy, with the M5 obstruction taken out, the M7 obstruction cut to the 
 the ``seq_valid`` pin taken out and the TT view missing, failed on each of those, and on
 ``seq_valid`` having no path through the view.
 
+Supply views
+------------
+
+The chip integrates the block with two supplies, so the views also carry its power intent.
+``make views`` runs ``scripts/supply_views.py`` after the timing sessions. It writes the UPF
+of the flat final netlist from the RTL's UPF and the routed DEF, and adds the related supply
+of every pin to the six Liberty views. The router writes the power and ground netlist
+(``write_verilog -include_pwr_gnd``), the abstract's supply pins (``write_abstract_lef``) and
+the Liberty ``pg_pin`` groups and ``voltage_map`` (``write_timing_model``) itself. It gives a
+signal pin no related supply, which is the part done in Python.
+
+``make check-views`` then runs ``scripts/check_supply_views.py`` after the timing check. It
+reads the layout its own way. An instance is always-on when its origin lies in the ``PD_AO``
+fence of the DEF's regions, and its ``VDD`` tie in the special nets must agree. A port's
+supply comes from the DEF's nets and the pin directions of the cell LEFs. The generator
+takes the DEF's group and the netlist instead. The check holds:
+
+* UPF: every instance of the DEF and the netlist in exactly one domain, whose primary supply
+  is the instance's ``VDD`` tie. Every clamp cell of ``u_iso`` named in exactly one strategy,
+  with its gate, clamp value, sense and enable net as the strategy states, and its enable
+  traced back to ``u_iso.u_clamp_and`` through an odd number of inversions for sense low.
+  Each strategy's elements are the clamp's switched driver or loads. Every net from ``PD_SW``
+  into ``PD_AO`` or to a port meets a named clamp on its A pin. Every port's driver or
+  receiver supply matches the layout, and the power states read an input of the clamp enable
+  gate. The UPF is evaluated by ``tclsh`` with every UPF command recorded, so a line that Tcl
+  cannot evaluate fails the check.
+* Power and ground netlist: ``VDD_SW``, ``VDD_AO`` and ``VSS`` as ``inout`` ports, the
+  instances and masters of the DEF, every supply pin that a master's LEF declares tied to the
+  DEF's net, and the signal connections of the final netlist.
+* Liberty: in each view the ``voltage_map`` of the three supplies at the view's nominal
+  voltage (``VSS`` at 0 V), the ``pg_pin`` types, and the related power and ground pin of
+  every port bit.
+* Abstract: the three supply pins with ``DIRECTION INOUT`` and the ``USE`` of the DEF's
+  special net, every shape on M9 and inside an M9 wire of its net, every M9 strap of the net
+  a pin shape, and every bump feed point of the sign-off configuration on a pin shape of its
+  net.
+
+On release 1.0 (run 22 layout, THREADS=4) ``make views`` took 11 minutes, 9.5 of them in the
+drop analysis, and ``make check-views`` passed in 74 s, of which the supply check took 21 s.
+The build folder held the routed layout without the earlier stages, so both targets were run
+with ``-o build/final/bop_engine.gds``, which keeps make from rebuilding the layout. Some
+lines of the report::
+
+    UPF: 71154 instances in PD_AO (VDD_AO), 252274 in PD_SW (VDD_SW), 0 against the layout
+    UPF: 111 clamps named in 13 strategies, 111 clamp cells in the netlist, 110 crossings out of PD_SW
+    UPF: 276 port bits with a driver or receiver supply, 0 against the layout
+    PG netlist: 323428 instances (12 macros), supply pins tied as in the DEF: VDD_SW 252274, VDD_AO 71154, VSS 323428, 0 otherwise
+    Liberty bop_engine_FF.lib: pg pins VDD_SW primary_power, VDD_AO primary_power, VSS primary_ground at 0.77 V; related power VDD_SW 139, VDD_AO 164 of 303 ports, 0 findings
+    LEF: VDD_AO INOUT POWER, 29 M9 shapes for 29 straps and 0 other M9 wires of the DEF, 15 bump feed points landed, ok
+    LEF: VSS INOUT GROUND, 58 M9 shapes for 58 straps and 29 other M9 wires of the DEF, 53 bump feed points landed, ok
+    PASS supply views: 0 failures, 21 s
+
+==================================  ===========  ===========  ===========
+figure                              ``VDD_AO``   ``VDD_SW``   ``VSS``
+==================================  ===========  ===========  ===========
+instances in the rail's domain      71,154       252,274
+supply pins tied                    71,154       252,274      323,428
+input ports related                 52           139          191
+output ports related                112          0            112
+M9 pin shapes in the abstract       29           29           58
+bump feed points on them            15           33           53
+==================================  ===========  ===========  ===========
+
+Of the 52 inputs on ``VDD_AO``, 27 are ``reg_wdata[31:5]``, which reach no cell. They take
+the top domain's supply in the Liberty views and get no port attribute in the UPF. The 29
+other M9 wires of ``VSS`` are the bridges of 2 by 1 um across the gap between the grids,
+which are no pin shapes. The ``seq_data`` clamps hang on four buffered enable nets, so
+``iso_seq_data`` became four strategies, and the RTL's 10 clamp strategies became 13.
+
+The layout, view folder and configuration are make variables, so that release 1.1 can be
+written from ``build/bad_index/final``. Its layout does not exist yet. To try the variables,
+the four layout files of release 1.0 were linked into ``build/param_trial/final`` and both
+targets were run with ``VIEW_LAYOUT=build/param_trial/final VIEW_DIR=build/param_trial/views
+VIEW_CONFIG=signoff/bop_engine.toml``. The views went to that folder and the reports to
+``build/param_trial/view_checks``, and both checks passed with the figures above.
+
+Failing runs
+~~~~~~~~~~~~
+
+Each trial links every file of ``build/views`` into its own folder, replaces one file by an
+altered copy and runs the check on that folder::
+
+    python3 scripts/check_supply_views.py --layout build/final --views build/view_trials/NAME \
+        --platform $FLOW_HOME/platforms/asap7 --config signoff/bop_engine.toml --out build/view_trials/NAME
+
+Every trial exited with code 1:
+
+==========  ======================================================  =============================================================================================================
+trial       alteration                                              failing line
+==========  ======================================================  =============================================================================================================
+upf         ``{\u_core.u_ctrl._115_ }`` taken out of ``PD_SW``      ``FAIL  UPF: u_core.u_ctrl._115_ is in PD_AO (VDD_AO), the layout ties it to VDD_SW``
+clamp       the pair of ``u_iso.u_stat_data.g_bit[5]...u_clamp``     ``FAIL  UPF: clamp u_iso.u_stat_data.g_bit[5].g_zero.u_clamp is named in no strategy``
+            taken out of ``iso_stat_data``
+pg          ``VDD`` of ``u_core.u_ctrl.stat_req$_SDFFE_PP0P_``       ``FAIL  PG netlist: u_core.u_ctrl.stat_req$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_R) VDD is tied to VDD_AO in the PG netlist, VDD_SW in the DEF``
+            retied to ``VDD_AO``
+liberty     ``related_power_pin`` of ``cand_data[3]`` in            ``FAIL  Liberty bop_engine_FF.lib: cand_data[3] is related to VDD_AO and VSS, the layout gives VDD_SW and VSS``
+            ``bop_engine_FF.lib`` set to ``VDD_AO``
+lef         ``PIN VDD_AO`` deleted from the abstract                ``FAIL  LEF: no PIN VDD_AO``
+==========  ======================================================  =============================================================================================================
+
+The altered copies were made from ``build/views`` with::
+
+    grep -v -F '    {\u_core.u_ctrl._115_ }' bop_engine.upf
+    sed 's/ {{\\u_iso.u_stat_data.g_bit\[5\].g_zero.u_clamp } {[^}]*}}//' bop_engine.upf
+    sed '/u_core.u_ctrl.stat_req\$_SDFFE_PP0P_ /,/;/ s/\.VDD(VDD_SW)/.VDD(VDD_AO)/' bop_engine_pg.v
+    sed '/pin("cand_data\[3\]")/,/direction/ s/related_power_pin : "VDD_SW"/related_power_pin : "VDD_AO"/' bop_engine_FF.lib
+    sed '/^  PIN VDD_AO$/,/^  END VDD_AO$/d' bop_engine.lef
+
+The UPF trial also reported the crossing that the moved cell then receives from ``PD_SW``
+without a clamp, and the clamp trial the element that its strategy now names without a
+clamp.
+
 Not checked
 -----------
 
@@ -208,6 +320,13 @@ Not checked
 * The SPEF of the views is used as it stands and is not compared with a new extraction.
   Drivers without parasitics fail the check unless their net has no load. 23 drivers
   have none, and all drive nets without load.
-* Antenna data, which the abstract does not carry, and the abstract's supply pins against
-  the bump plan in the integration notes (Bumps).
-* The GDS, netlist and UPF of the hand-off.
+* Antenna data, which the abstract does not carry. The abstract's supply pins are held
+  against the bump feed points of the sign-off configuration, not against the bump table
+  of the integration notes (Bumps).
+* The GDS of the hand-off.
+* The UPF in a power-aware simulator. It was read by Tcl only, so a tool that does not
+  take the escaped instance names or bit-selected ports in braces has not been tried.
+* The power and ground netlist in an LVS run of the chip. It holds fill, taps and end caps
+  with their supply ties as the DEF has them.
+* The views of release 1.1, whose layout does not exist yet. The targets were run with
+  another layout and view folder to check the variables (see Supply views).
