@@ -405,6 +405,17 @@ eco-bench: $(ECO_DESIGN)
 	    | tee $(ECO_BUILD)/bench.log
 	grep -q '^SIGNOFF PARTIAL' $(ECO_BUILD)/bench.log
 
+# The ECO layout's netlist against the patched RTL, as CI holds the placed netlist of 1.0.
+ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
+$(ECO_EQUIV_DIR)/pass: $(ECO_FINAL_DEF) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) --top $(TOP) --rtl $(ECO_RTL_FILES) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) \
+	    --stages $(ECO_SYNTH_DIR)/stages --threads $(THREADS) --netlist $(ECO_FINAL_DIR)/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_EQUIV_DIR)/pass
+
 # The hand-off views of the ECO layout, by the targets of 1.0.
 ECO_VIEW_VARS = VIEW_LAYOUT=$(ECO_FINAL_DIR) VIEW_DIR=$(ECO_BUILD)/views VIEW_CONFIG=$(ECO_CONFIG)
 
@@ -427,6 +438,7 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS)
 	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-check-final || status=1; \
 	exit $$status
 

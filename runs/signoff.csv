@@ -17,3 +17,21 @@ bop_engine,setup_slack_ns,0.083778
 bop_engine,synth_cells,19515
 bop_engine,timed_endpoints,22810
 bop_engine,wire_length_um,218894
+bop_engine_bad_index,bench_segment_cycles,516
+bop_engine_bad_index,bench_table_load_cycles,818
+bop_engine_bad_index,bench_workload_end_ns,10688
+bop_engine_bad_index,bench_workload_start_ns,696
+bop_engine_bad_index,cell_area_um2,3259.21
+bop_engine_bad_index,core_area_um2,21602.2
+bop_engine_bad_index,die_area_um2,22250.4
+bop_engine_bad_index,excepted_endpoints,776
+bop_engine_bad_index,exceptions,14
+bop_engine_bad_index,hold_slack_ns,0.007804
+bop_engine_bad_index,max_delays_ns,6.25
+bop_engine_bad_index,multicycles,5
+bop_engine_bad_index,period_ns,1.25
+bop_engine_bad_index,power_mw,45.4014
+bop_engine_bad_index,setup_slack_ns,0.066661
+bop_engine_bad_index,synth_cells,19438
+bop_engine_bad_index,timed_endpoints,22835
+bop_engine_bad_index,wire_length_um,221142
