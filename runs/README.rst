@@ -9,7 +9,8 @@ built with ``LANES`` = 5. Runs 5 to 8 give the slack after repair, and their rec
 before repair as well. From run 9 on the clocks are propagated through the built tree, hold
 is taken at FF, and routed runs give the slack on extracted wires. Run 17 gives the sign-off
 command's own figures, from its extraction, over every mode and corner, and its areas, and so
-do runs 18 to 22.
+do runs 18 to 25. Runs 23 to 25 are the bad_index ECO of release 1.1 on the layout of run 22,
+which places and routes only the changed cells and nets, so they have no placement overflow.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -36,6 +37,9 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 20   hold ECO, full sign-off    +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
 21   release sequence, trial    +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
 22   release 1.0                +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
+23   bad_index ECO, trial       +67.6     0           +8.4   n/a        0    21,602 core
+24   bad_index ECO, checks      +67.6     0           +8.4   n/a        0    21,602 core
+25   bad_index ECO, sign-off    +66.7     0           +7.8   n/a        0    21,602 core, 11,803
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -62,3 +66,6 @@ Records:
   ``9511035``.
 * ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
   reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.
+* ``eco_bad_index.rst``: runs 23 to 25, the bad_index ECO of release 1.1: how the plan finds
+  the changed cones, the rail-off failure of a shell gate left in the switched region, the
+  rebuild of 1.0, and the mutants of the patched design.

@@ -97,6 +97,36 @@ the shell's eight cells into the strip's region. The domain check then found no 
 crossing (110 crossings, all through clamps). Setup was +50.5 ps and hold +6.6 ps in the
 flow's own timing, against +50.4 and +6.7 before.
 
+Run 25: the whole sign-off command and the final checks
+--------------------------------------------------------
+
+``signoff run signoff/bop_engine_bad_index.toml`` on the layout of run 24 passed every check
+but ``record``, which had no figures of the new configuration yet. Run again with
+``--record``, it gave::
+
+    PASS  frozen       7 of 7 items passed, 279 s
+    PASS  drc          3 of 3 items passed, 657 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS bop_engine_bad_index: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make eco-check-final`` passed all nine of the project's own checks on the ECO layout
+(``9 passed, 0 failed``), the rail-off check with ``ERROR`` reading 0x10 while the core is
+off.
+
+=========================  ============  ============
+figure                     1.0 (run 22)  1.1 (run 25)
+=========================  ============  ============
+setup slack, func SS       +83.8 ps      +66.7 ps
+hold slack, FF             +8.6 ps       +7.8 ps
+placed cells               22,501        22,530
+cells added, removed       n/a           66, 37
+cells moved                n/a           0
+nets rerouted              n/a           248
+static drop, ``VDD_SW``    1.20%         1.20%
+workload power             45.39 mW      45.40 mW
+DRC markers judged         0             0
+=========================  ============  ============
+
 Rebuilding 1.0
 --------------
 
