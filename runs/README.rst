@@ -56,6 +56,8 @@ Records:
   branches, routing, fill, the GDS and the sign-off items on the routed layout.
 * ``size.rst``: the cell count at ``LANES`` = 3, 4 and 5, per unit at 5, and the choice.
 * ``mutants.rst``: the bench on the RTL and the synthesized netlist, and the mutant survivors.
+* ``formal_mutant15.rst``: the SBY proof that mutant draw 15 is equal at every output of
+  ``bop_core_ctl`` after a core reset, and its two runs that must fail.
 * ``signoff_full.rst``: run 17, a clean rebuild of run 16 from commit ``fe37d40`` and the whole
   sign-off command on it, which passes, and run 18, ``make signoff`` from a clean checkout of
   commit ``fe983d5`` with the project's own checks.

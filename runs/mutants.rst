@@ -148,7 +148,9 @@ four outputs (``stat_req``, ``stat_data``, ``lane_enable`` and
 
 The same miter fails without the reset in the first cycle, and with the stage
 inverted in the ``stat_ack`` synchronizer instead, so the proof can fail. No
-test can catch this draw.
+test can catch this draw. That scratch miter was not kept. The miter that
+``make formal`` now runs starts both copies from the same free state rather
+than from 0 (Proof of mutant draw 15, section Miter).
 
 ======  =====================================================  =============  ==========  =================================================
 draw    mutant                                                 caught before  caught now  by, or why not
@@ -195,5 +197,15 @@ Not checked
   a scratch build only. Of the sign-off command's checks, only the design check
   saw them.
 * Coverage was not measured before this change, so no before figure is given.
-* The miter of draw 15 and its SBY scripts were run in a scratch folder and are
-  not kept in the repository, so the proof is not repeated by any make target.
+
+Release 1.1
+-----------
+
+The mutant check of the patched design (runs/eco_bad_index.rst, section Mutants of the
+patched design) catches 27 of 30 and 19 of 20 in control. Draw 21 there, the clear of
+``pending_bad_index`` held off, is caught by ``+test=bad_index``. The fault of 1.0's draw
+91 (``pending_done`` inverted in ``events_pending``) is draw 92 there, and ``+test=power``
+catches it, because the power-down of 1.1 waits until no event is pending. Draws 14, 15
+and 19 survive as in 1.0. Draw 95 again holds ``index_in_range`` at 1 in the table write
+enable and survives for the reason above. The same range test held at 1 where
+``bad_index`` reads it fails four bench runs.
