@@ -9,6 +9,58 @@ database and ``flow/functional_eco.tcl`` carries it out. The sign-off configurat
 ``signoff/bop_engine_bad_index.toml`` holds the result to the 1.0 layout in its
 ``[frozen]`` table.
 
+Bit 7 of the status snapshot
+----------------------------
+
+The change carries ``bad_index`` to the shell in the spare bit 7 of the status snapshot,
+through the clamp that 1.0 already had for it. In the 1.0 layout the snapshot's flop
+``u_core.u_ctrl.stat_data[7]`` was a scan flop that reloaded 0, and the clamp
+``u_iso.u_stat_data.g_bit[7].g_zero.u_clamp`` drove net ``_151_``, which had no load.
+The ECO feeds the flop from ``pending_bad_index`` and connects ``_151_`` to the capture
+mux of the new ``u_regs.held[7]``. That the bit and its clamp carry the event was shown,
+not assumed:
+
+* the clamp value is 0, and the shell applies a snapshot only while ``core_on`` is high,
+  so a clamped bit can't set ``ERROR`` (review of the change, no fault found);
+* the UPF's strategy ``iso_stat_data`` names all 32 clamps of ``stat_data``, and the domain
+  check of the ECO layout finds 110 crossings out of the switched domain, all through
+  clamps;
+* the sign-off crossing check passes with the 1.0 entry that qualifies
+  ``u_core.u_ctrl.stat_data*`` into ``u_regs.held*``, which now takes ``held[7]`` too;
+* the rail-off check on the ECO's final netlist reads ``ERROR`` = 0x10 with every switched
+  output forced to X.
+
+Tests of the change
+-------------------
+
+The bench gained one run, ``+test=bad_index``, written from the interface specification,
+and the ERROR checks of the other runs now compare five bits. The run covers each table at
+both ends of its range (length code 18 and 19, offset code 15 and 16, repeat index 0, 1, 3
+and 4, literal 0 and 255), a bad entry with done set, bad entries in the middle of a load
+with the records after it compared with the model, the 16-cycle bound from the transfer
+(also for a beat held behind a full segment), a clearing write swept over the cycles around
+the set, ``rst_n`` at each of 80 cycles after the transfer, ``reg_rst_n`` after a bad
+entry, and ``pwr_req`` falling at each of 28 offsets around the transfer. The final-netlist
+rail-off check takes a bad entry before the power-down.
+
+On the 1.0 RTL the new run, ``edges`` and both ``random`` runs fail, and the rail-off check
+reads ``ERROR`` = 0. On altered copies of the 1.1 RTL the run failed as follows:
+
+====================================================  ==============================================
+altered copy                                          caught by
+====================================================  ==============================================
+a clear wins over a set                               the clear sweep
+the power-down does not wait for reports              both power sweeps, the rail-off check
+event raised at the table write, not at the take      the bound for a beat held behind a segment
+drain without the ``capture_open`` term               the power sweep, beat offered 6 cycles after
+                                                      ``pwr_req`` falls
+``reports_idle`` without the event pulses             the power sweep, beat offered 4 cycles after
+                                                      ``pwr_req`` falls
+====================================================  ==============================================
+
+The clocks run at a fixed ratio of 4 to 1 in the bench, so only four phases between them
+are tried.
+
 Finding what changed
 --------------------
 
