@@ -405,6 +405,12 @@ eco-bench: $(ECO_DESIGN)
 	    | tee $(ECO_BUILD)/bench.log
 	grep -q '^SIGNOFF PARTIAL' $(ECO_BUILD)/bench.log
 
+# The picture of the ECO's added cells on the unit picture, committed with the README.
+eco-picture: $(ECO_FINAL_DEF)
+	@mkdir -p doc/images
+	$(PYTHON) scripts/unit_picture.py --def $(ECO_FINAL_DEF) --eco-plan $(ECO_PLAN_DIR)/plan.txt \
+	    --out doc/images/bop_engine_eco.png
+
 # The ECO layout's netlist against the patched RTL, as CI holds the placed netlist of 1.0.
 ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
 $(ECO_EQUIV_DIR)/pass: $(ECO_FINAL_DEF) $(LAYOUT_CELL_LIBS)
@@ -413,7 +419,7 @@ $(ECO_EQUIV_DIR)/pass: $(ECO_FINAL_DEF) $(LAYOUT_CELL_LIBS)
 	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 	touch $@
 
-.PHONY: eco-equiv
+.PHONY: eco-equiv eco-picture
 eco-equiv: $(ECO_EQUIV_DIR)/pass
 
 # The hand-off views of the ECO layout, by the targets of 1.0.

@@ -70,6 +70,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--eco-plan", help="plan of an ECO, whose added cells are drawn over a faded picture")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
@@ -143,6 +144,29 @@ def main():
         fill(x, y, x + size_x, y + size_y, colour)
         if unit is not None:
             counts[unit] += 1
+
+    # ECO CELLS
+    # Each added cell is drawn at least 1.6 um wide in red with a black edge, over the faded
+    # picture, so that a single gate shows at this scale.
+    if args.eco_plan:
+        added = set(re.findall(r"^  add \S+ (\S+) at", Path(args.eco_plan).read_text(), re.M))
+        if not added:
+            sys.exit(f"FAIL  {args.eco_plan} lists no added cell")
+        image[:] = 0.35 * image + 0.65 * 255
+        found = 0
+        for name, master, x, y, orient in cells:
+            if name.replace("\\", "") not in added:
+                continue
+            found += 1
+            size_x, size_y = sizes[master]
+            centre_x, centre_y = x + size_x / 2, y + size_y / 2
+            half_x, half_y = max(size_x, 1.6) / 2, max(size_y, 1.6) / 2
+            fill(centre_x - half_x - 0.3, centre_y - half_y - 0.3, centre_x + half_x + 0.3, centre_y + half_y + 0.3,
+                 (0, 0, 0))
+            fill(centre_x - half_x, centre_y - half_y, centre_x + half_x, centre_y + half_y, (230, 0, 0))
+        if found != len(added):
+            sys.exit(f"FAIL  {len(added) - found} of the plan's {len(added)} added cells are not in the layout")
+        print(f"ECO cells drawn: {found}")
 
     # OUTLINES
     x0, y0, x1, y1 = strip
