@@ -371,7 +371,8 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	$(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 
 # The plan compares both syntheses cone by cone and writes the edits and the new chains.
-$(ECO_PLAN_DIR)/edits.tcl: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FINAL_DEF) flow/eco_cones.py scripts/layout_db.py
+$(ECO_PLAN_DIR)/edits.tcl: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FINAL_DEF) flow/eco_cones.py scripts/layout_db.py \
+	    $(LAYOUT_CELL_LIBS) $(MACRO_LIBS)
 	@mkdir -p $(@D)
 	$(PYTHON) flow/eco_cones.py --new $(ECO_SYNTH_NETLIST) --old $(SYNTH_NETLIST) --layout $(FINAL_NETLIST) \
 	    --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --libs $(LAYOUT_CELL_LIBS) $(MACRO_LIBS) \
