@@ -11,7 +11,9 @@ which must stay powered whenever the chip is.
 
 Release 1.0 is the layout of run 22, a ``make signoff`` from a clean checkout
 of the release commit that the README names, followed by ``make views``,
-``make check-views`` and the sign-off command's release run. Runs are named by their number in the run table. Port
+``make check-views`` and the sign-off command's release run. Release 1.1 is the
+layout of run 26, the same sequence for both releases on its own release
+commit. Runs are named by their number in the run table. Port
 behaviour is defined in the interface specification and is not repeated here.
 
 Release 1.1

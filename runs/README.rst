@@ -9,7 +9,7 @@ built with ``LANES`` = 5. Runs 5 to 8 give the slack after repair, and their rec
 before repair as well. From run 9 on the clocks are propagated through the built tree, hold
 is taken at FF, and routed runs give the slack on extracted wires. Run 17 gives the sign-off
 command's own figures, from its extraction, over every mode and corner, and its areas, and so
-do runs 18 to 25. Runs 23 to 25 are the bad_index ECO of release 1.1 on the layout of run 22,
+do runs 18 to 26. Runs 23 to 25 are the bad_index ECO of release 1.1 on the layout of run 22,
 which places and routes only the changed cells and nets, so they have no placement overflow.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
@@ -40,6 +40,7 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 23   bad_index ECO, trial       +67.6     0           +8.4   n/a        0    21,602 core
 24   bad_index ECO, checks      +67.6     0           +8.4   n/a        0    21,602 core
 25   bad_index ECO, sign-off    +66.7     0           +7.8   n/a        0    21,602 core, 11,803
+26   release 1.1 (1.0 and ECO)  +66.7     0           +7.8   n/a        0    21,602 core, 11,803
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -65,9 +66,11 @@ Records:
   and the hold ECO stage, and the whole sign-off command on run 20.
 * ``views.rst``: the hand-off views checked against flat timing and the routed DEF.
 * ``release.rst``: runs 21 and 22, the release sequence, and release 1.0 at commit
-  ``9511035``.
+  ``9511035``, and run 26, release 1.1 at commit ``8d46254``, which rebuilt 1.0 as well.
 * ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
   reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.
 * ``eco_bad_index.rst``: runs 23 to 25, the bad_index ECO of release 1.1: how the plan finds
   the changed cones, the rail-off failure of a shell gate left in the switched region, the
   rebuild of 1.0, and the mutants of the patched design.
+* ``drc_coverage.rst``: further draws of the DRC deck's windows on the release 1.1 layout,
+  how each run's windows are found, and the windows that no draw reached.

@@ -1,5 +1,87 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``bop_engine`` is commit ``8d46254``: release 1.0 with the bad_index ECO
+(runs/eco_bad_index.rst). The release run (run 26) started from a clean checkout of that
+commit with an empty build folder and ran, in order::
+
+    make signoff THREADS=8
+    make views THREADS=8
+    make check-views THREADS=8
+    make eco-views THREADS=8
+    make eco-check-views THREADS=8
+    signoff run signoff/bop_engine.toml --release --out build/release_10
+    signoff run signoff/bop_engine_bad_index.toml --release --out build/release_11
+
+``make signoff``          rebuilt release 1.0 from its sources and scripts, and its final DEF equals
+that of run 22 byte for byte (sha256 ``9cfbf1da...``). It then applied the patch, synthesized
+the copy and ran the ECO on that layout, whose DEF equals that of run 25 (``0bb0e5e6...``).
+The sign-off command, the equivalence tool and the final-netlist checks passed on both::
+
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+    SIGNOFF PASS bop_engine_bad_index: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+
+The ECO netlist's equivalence run ended ``Verdict: EQUIVALENT (exit 0)``. The view checks
+passed on both layouts::
+
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.2 ps
+        (cand_last shift TT), tolerance 5 ps, 0 failures, 48 s (29 s in timing sessions)
+    PASS supply views: 0 failures, 29 s
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.2 ps
+        (cand_last func TT), tolerance 5 ps, 0 failures, 45 s (26 s in timing sessions)
+    PASS supply views: 0 failures, 30 s
+
+Both runs with ``--release`` passed, and their record checks found every figure of
+``runs/signoff.csv`` within 2%::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bop_engine_bad_index: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+On the 1.1 layout the ``frozen`` check passes with the five new flops and the 37 removed
+gates as its exceptions, and the goals on the frozen figures hold (66 cells added of 80, 0
+moved, 248 nets rerouted of 400).
+
+=========================================  ======================  ======================
+figure                                     1.0                     1.1
+=========================================  ======================  ======================
+setup WNS (func, SS), TNS                  +83.8 ps, 0             +66.7 ps, 0
+hold WNS (FF)                              +8.6 ps                 +7.8 ps
+shift mode, setup at SS                    +771.6 ps               +770.0 ps
+port registers from the mean, clock slew   34.7 ps, 25.3 ps (TT)   34.5 ps, 25.3 ps (TT)
+workload power                             45.39 mW                45.40 mW
+idle standard-cell power                   5.1%                    5.2%
+static drop                                1.20%, 0.28%            1.20%, 0.28%
+DRC                                        0 judged, 71,969 stock  0 judged, 71,994 stock
+cells                                      19,515 and 22,501       19,438 and 22,530
+ECO (added, removed, moved, rerouted)      n/a                     66, 37, 0, 248
+coverage                                   98.6% and 97.5%         98.6% and 97.5%
+mutants                                    27 of 30, 18 of 20      27 of 30, 19 of 20
+throughput, table load                     516, 818                516, 818
+=========================================  ======================  ======================
+
+========================  ==========  ======================================================
+step                      time        notes
+========================  ==========  ======================================================
+``make signoff``          83 min      both flows, both sign-off runs and both sets of final
+                                      checks, with DRC draws of the coverage work running on
+                                      the same machine
+``make views``            11 min      release 1.0, with the supply views
+``make check-views``      80 s
+``make eco-views``        12 min      release 1.1
+``make eco-check-views``  82 s
+``--release`` on 1.0      18 min
+``--release`` on 1.1      11 min
+========================  ==========  ======================================================
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``bop_engine`` is commit ``9511035``. The release run (run 22)
 started from a clean checkout of that commit with an empty build folder and ran, in
@@ -18,7 +100,7 @@ nothing to compare in that checkout's folder, so run 21 is not the release. Both
 a final DEF identical to that of run 20, byte for byte.
 
 Results
--------
+~~~~~~~
 
 The sign-off command passed at the level in both of its runs, and every own check passed::
 
@@ -57,7 +139,7 @@ the SDC of both modes, and the drop maps and pin voltages of both rails. None of
 committed.
 
 Each stage
-----------
+~~~~~~~~~~
 
 ======================  ==========  ========================================================
 step                    time        notes
@@ -78,7 +160,7 @@ marker. The committed pictures and drop maps in ``doc/images`` equal those that 
 byte for byte.
 
 DRC on other windows
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The DRC deck runs on 47 of the die's 234 windows of 10 um, drawn by the sign-off command.
 After the release run we ran it twice more on the same layout with other draws
@@ -94,7 +176,7 @@ distinct windows, a little over a third of the die. The rest of the die has not 
 through the deck.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The hand-off views were checked against the block's own flat timing and DEF, not in a
   chip-level run.

@@ -22,49 +22,59 @@ blue, and clock, hold and port buffers grey. The layout as drawn is
 [doc/images/bop_engine_layout.png](doc/images/bop_engine_layout.png), and the
 static drop maps of both rails are
 [doc/images/ir_vdd_sw.png](doc/images/ir_vdd_sw.png) and
-[doc/images/ir_vdd_ao.png](doc/images/ir_vdd_ao.png).
+[doc/images/ir_vdd_ao.png](doc/images/ir_vdd_ao.png). The cells that the
+release 1.1 ECO added are drawn over the same picture in
+[doc/images/bop_engine_eco.png](doc/images/bop_engine_eco.png).
 
 ## Status
 
-Release 1.0 is commit `9511035`, and it is signed off. Its release run
-(run 22) was a `make signoff` from a clean checkout of that commit with an
-empty build folder, which gave `SIGNOFF PASS` (29 checks passed, 5 not
-applicable: frozen, antenna, rebuilt, levels, faults) and passed all 9 of the
-project's own final-netlist checks, then `make views` and `make check-views`,
-which passed, then `signoff run signoff/bop_engine.toml --release`, which gave
-`SIGNOFF PASS` again. Nothing is on the pending list. The record is
-[runs/release.rst](runs/release.rst).
+Release 1.1 is release 1.0 with one functional ECO: `ERROR` bit 4,
+`bad_index`, set when the engine takes a price-table beat whose index is out
+of range. The change was made on the routed 1.0 layout. It added 66 cells,
+removed 37, moved none and routed 248 nets again, and the pins, outline,
+placement and clock tree of 1.0 are unchanged. The interface specification
+marks what is new in 1.1, and the integration notes say what the chip team
+sees of it.
 
-The RTL is frozen from commit `fe983d5`. Run numbers refer to
-[runs/README.rst](runs/README.rst), and every figure below comes from run 22
-on commit `9511035`.
+Both releases are signed off. Release 1.0 is commit `9511035` (run 22,
+[runs/release.rst](runs/release.rst)). Release 1.1 is commit `8d46254`
+(run 26): a `make signoff` from a clean checkout with an empty build
+folder, which rebuilt 1.0 byte for byte and then the ECO, gave `SIGNOFF PASS`
+on both sign-off configurations and passed the project's own final-netlist
+checks on both layouts, followed by the hand-off views of both releases,
+their checks, and the sign-off command's release runs on both. Nothing is on
+the pending list.
 
-| target | limit | measured | run, commit | source |
+The RTL of 1.0 is frozen from commit `fe983d5`. The 1.1 change is the patch
+`eco/bad_index.patch`, which `make` applies to a copy of the sources. Run
+numbers refer to [runs/README.rst](runs/README.rst).
+
+| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | +83.8 ps slack, TNS 0 | 22, `9511035` | sign-off slack check |
-| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps slack (FF) | 22, `9511035` | sign-off slack check |
-| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | 22, `9511035` | sign-off slack check |
-| port budgets | 500 ps in, 560 ps out, 2.5 ns register port | met in both modes | 22, `9511035` | sign-off slack check |
-| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 22, `9511035` | bench `+test=workload` |
-| table load stall | derived in the plan | 818 cycles (`table_load_cycles`) | 22, `9511035` | bench `+test=workload` |
-| port registers from the mean clock arrival | 62.5 ps | 34.7 ps | 22, `9511035` | sign-off clocks check |
-| clock-pin slew at TT | 60 ps | 25.3 ps | 22, `9511035` | sign-off clocks check |
-| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 22, `9511035` | sign-off size and placement checks |
-| outline | 1.4:1, wider east-west | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | 22, `9511035` | floorplan check |
-| die area | at most 22,500 um² | 22,250 um² | 22, `9511035` | sign-off goals check |
-| starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 22, `9511035` | floorplan check, sign-off placement |
-| always-on strip | at most 12% of the core | 10.2% of the core rows (10.3% with the fence's extra row) | 22, `9511035` | floorplan check |
-| pin sides, scan chains, routing layers | the plan's floorplan | all pass | 22, `9511035` | floorplan check (`make check`) |
-| signal layers | M1 to M7 | M2 to M7, no router marker | 22, `9511035` | sign-off routing check |
-| SLVT share | at most 25% of instances | 1.94% (436 of 22,513, without fill and taps) | 22, `9511035` | `make check-vt` |
-| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 22, `9511035` | sign-off drop check |
-| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 22, `9511035` | `make check-power` |
-| DRC | no error beyond a stock block's | 0 judged markers, 47 of 234 windows checked | 22, `9511035` | sign-off DRC check |
-| LVS | every pin on its net | passes | 22, `9511035` | sign-off LVS check |
-| coverage | 90% of lines and branches | 98.6% and 97.5% | 22, `9511035` | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 22, `9511035` | sign-off mutants check |
-| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | 22, `9511035` | `make check-final` |
-| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps), pins, outline and obstructions match | 22, `9511035` | `make check-views` |
+| core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | sign-off slack check |
+| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | sign-off slack check |
+| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
+| port budgets | 500 ps in, 560 ps out, 2.5 ns register port | met in both modes | met in both modes | sign-off slack check |
+| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | bench `+test=workload` |
+| table load stall | derived in the plan | 818 cycles | 818 cycles | bench `+test=workload` |
+| port registers from the mean clock arrival | 62.5 ps | 34.7 ps | 34.5 ps | sign-off clocks check |
+| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | sign-off clocks check |
+| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | sign-off size and placement checks |
+| outline | 1.4:1, wider east-west | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | floorplan check, sign-off frozen check |
+| die area | at most 22,500 um² | 22,250 um² | 22,250 um² | sign-off goals check |
+| starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 55.1% routed | floorplan check, sign-off placement |
+| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | floorplan check |
+| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | sign-off routing check |
+| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | `make check-vt` |
+| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | sign-off drop check |
+| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | `make check-power` |
+| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| LVS | every pin on its net | passes | passes | sign-off LVS check |
+| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | sign-off mutants check |
+| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | `make check-final`, `make eco-check-final` |
+| ECO limits | no start cell moved | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | sign-off frozen and goals checks |
+| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | `make check-views`, `make eco-check-views` |
 
 Every figure that rests on the macros' typical-only timing views or on their
 stated power is an estimate, as the sign-off command notes: every path that
@@ -72,12 +82,13 @@ touches a macro, the workload and idle power, and both drop figures.
 
 ## Open items and known weaknesses
 
-- The DRC deck ran on 47 of the die's 234 windows of 10 um, as the sign-off
-  command draws them. Two more draws on the release layout also passed, which
-  brings the coverage to about 83 windows, a little over a third of the die.
-  Its markers in 15 rules that stock blocks break too (71,969 in the release
-  run, most of them V7.M8.AUX.2, whose count rises with the number of M7 to M8 via
-  cuts) are not judged.
+- The DRC deck has been through 191 of the die's 234 windows of 10 um on the
+  1.1 layout, in 24 draws of the sign-off command, with no judged marker. The
+  other 43 lie under SRAM macros or in rows of filler cells, which the command
+  draws about once in 60 runs, so they were not reached in the time given
+  ([runs/drc_coverage.rst](runs/drc_coverage.rst) lists them). The markers in
+  15 rules that stock blocks break too (71,994 in the release run of 1.1,
+  most of them V7.M8.AUX.2) are not judged.
 - No metal fill is inserted. The deck that the sign-off command runs has its
   density rules off, and only filler cells fill the rows.
 - The macros' timing views are typical-only, with a 10% derate, and their
@@ -87,14 +98,23 @@ touches a macro, the workload and idle power, and both drop figures.
   placed instances: 19,515 synthesized and 22,501 placed cells at the largest
   allowed `LANES`. The locked limits were corrected to a bound of 40,000 cells.
   [runs/size.rst](runs/size.rst) gives the count per unit.
-- Five mutants survive, although both bars pass (27 of 30, 18 of 20). Four
-  show only inside the engine, where the design check does not let the bench
-  reach, and one is equal at every output after a core reset. See
-  [runs/mutants.rst](runs/mutants.rst).
+- Four mutants of the 1.1 design survive, although both bars pass. Three show
+  only inside the engine, where the design check does not let the bench
+  reach, and one (draw 95, the range test held at 1 in the table write
+  enable) changes nothing that a port can show, since an out-of-range index
+  matches no entry. The same range test held at 1 where `bad_index` reads it
+  is caught. Draw 15 of 1.0 is proved equal at every output of its unit after
+  a core reset (`make formal`). See [runs/mutants.rst](runs/mutants.rst),
+  [runs/eco_bad_index.rst](runs/eco_bad_index.rst) and
+  [runs/formal_mutant15.rst](runs/formal_mutant15.rst).
+- Release 1.0 can drop a beat taken in the first cycle of a power-down, and
+  lose an event in the last cycles of one. Release 1.1 mends both.
 - The reset ports' latency-free bounds can't be carried by a timing view, so
   the chip team must bound `rst_n` and `reg_rst_n` itself
   ([runs/views.rst](runs/views.rst)). The views were checked against flat
-  timing of the block alone, not in a chip-level run.
+  timing and the layout of the block alone, not in a chip-level run, and the
+  UPF and power and ground netlist were not tried in a power-aware simulation
+  or a chip LVS.
 - The final-netlist simulations have no delays, so glitches are not covered,
   and scan capture is not simulated.
 
@@ -105,45 +125,60 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the sign-off command on the design
-description, the testbench, coverage and mutants, synthesis, floorplan and
-global placement, equivalence of the synthesized and placed netlists with the
-RTL, the early sign-off on the placed layout, and the floorplan, scan and SLVT
+description, the testbench, coverage and mutants of both releases (the 1.1
+bench on the patched copy of the sources), synthesis, floorplan and global
+placement, equivalence of the synthesized and placed netlists with the RTL,
+the early sign-off on the placed layout, and the floorplan, scan and SLVT
 checks. `make final` continues through the clock tree, routing, the hold ECO
-and the GDS. `make signoff` rebuilds everything, runs the whole sign-off
-command and then the project's own final-netlist checks (`make check-final`).
-`make views` writes the hand-off views and `make check-views` checks them.
-Results land under `build/`, which is best made a link to a cache folder
-outside the checkout. The release run used `THREADS=8` for the layout stages.
+and the GDS of 1.0, and `make eco-final` applies `eco/bad_index.patch` to a
+copy of the sources, synthesizes it and runs the ECO on the 1.0 layout.
+`make signoff` rebuilds both, runs the whole sign-off command on
+`signoff/bop_engine.toml` and `signoff/bop_engine_bad_index.toml`, the
+equivalence tool on the ECO layout, and the project's own final-netlist
+checks on both layouts (`make check-final`, `make eco-check-final`).
+`make views` and `make eco-views` write the hand-off views, and
+`make check-views` and `make eco-check-views` check them. `make formal`,
+outside CI, runs the SBY proof of mutant draw 15 and its two runs that must
+fail. Results land under `build/`, which is best made a link to a cache
+folder outside the checkout. The release runs used `THREADS=8`, and a build
+should keep one thread count, since it is part of every stage's stamp.
 
 The flow needs the ASAP7 platform of the OpenROAD flow scripts (`FLOW_HOME`),
-the sign-off command `signoff`, OpenROAD (for pictures), Verilator, Yosys and
-Python 3 with pytest and NumPy. The synthesis, place-and-route, simulation and
-equivalence tools, with their versions and the step each one runs, are listed
-in [tools/README.rst](tools/README.rst).
+the sign-off command `signoff`, OpenROAD (for pictures), Verilator, Yosys
+with SBY (for `make formal`), `patch`, and Python 3 with pytest and NumPy.
+The synthesis, place-and-route, simulation and equivalence tools, with their
+versions and the step each one runs, are listed in
+[tools/README.rst](tools/README.rst).
 
 ## Hand-off views
 
-`make views` writes into `build/views/` the GDS, the final netlist, the routed
-DEF, the UPF, the abstract LEF, a Liberty timing view and the SPEF for each of
-SS, TT and FF in each mode (one corner a session, without the ports' driving
-cells), the SDC
+`make views` writes into `build/views/` the GDS, the final netlist and its
+power and ground twin with `VDD_SW`, `VDD_AO` and `VSS` ports, the routed DEF,
+a UPF written for the flat final netlist and the RTL's own UPF, the abstract
+LEF with its supply pins, a Liberty timing view for each of SS, TT and FF in
+each mode with supply pins and each pin's related supply (one corner a
+session, without the ports' driving cells), the SPEF of each corner, the SDC
 of the `func` and `shift` modes, and the static drop maps of both rails with
-each pin's voltage. None of them is committed. The integration notes in
-[doc/integration.rst](doc/integration.rst) give the chip team the views, the
-power intent and bump assignment, the clocks and resets, the power handshake,
-the port budgets and pins, the scan chains and the caveats.
+each pin's voltage. `make eco-views` writes the same for release 1.1 into
+`build/bad_index/views/`. None of them is committed. The integration notes in
+[doc/integration.rst](doc/integration.rst) give the chip team the ECO, the
+views and their supplies, the power intent and bump assignment, the clocks
+and resets, the power handshake, the port budgets and pins, the scan chains
+and the caveats.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, and the regfile model in `rtl/macros/` |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file, and the regfile model in `rtl/macros/` |
+| `eco/` | the patch of release 1.1 (RTL, testbench and final-netlist bench) |
 | `tb/` | self-checking testbench and behavioural models of kit cells for the project's own runs |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | model tests, directed case files and the final-netlist bench |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, hold ECO, views and GDS scripts |
+| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, hold ECO, functional ECO, views and GDS scripts |
 | `scripts/` | the project's own checks and pictures |
+| `formal/` | the SBY miter of mutant draw 15 and the script that writes its mutant copies |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `upf/` | power intent for both domains |
 | `doc/` | plan, interface specification, integration notes, review table, pictures |
