@@ -145,7 +145,7 @@ VIEW_CONFIG := $(CONFIG)
 VIEW_CORNERS := SS TT FF
 VIEW_DROP := $(VIEW_DIR)/drop
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_shift_$(corner).lib)
-VIEW_ENV = VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS)
+VIEW_ENV = VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(SDC) THREADS=$(THREADS)
 
 $(VIEW_DIR)/inputs.sha256: FORCE $(VIEW_LAYOUT)/$(TOP).gds
 	$(call stamp,$(VIEW_LAYOUT)/$(TOP).odb $(VIEW_LAYOUT)/$(TOP).gds $(VIEW_LAYOUT)/$(TOP).v $(VIEW_LAYOUT)/$(TOP).def \
@@ -262,6 +262,10 @@ formal:
 # The checks read the routed layout as it stands and never rebuild it. Each runs even
 # after one fails, and the last line counts them.
 CHECK_DIR := build/final_checks
+CHECK_DEF := $(FINAL_DEF)
+CHECK_NETLIST := $(FINAL_NETLIST)
+# The simulations run at the bench's default core clock unless a grade sets its own.
+CHECK_CLOCK :=
 SCAN_CHAINS := $(PLACE_DIR)/scan_chains.txt
 CELL_MODELS := $(CHECK_DIR)/cells.v tb/models/sram_models.sv rtl/macros/fakeregfile_64x64.v
 SIM_SITES := $(CHECK_DIR)/sites.svh
@@ -269,7 +273,7 @@ FINAL_BENCH := tests/final/final_tb.sv
 SIGNOFF_OUT := build/signoff
 IR_IMAGES := doc/images
 FINAL_SIM = SIM_RUN="$(SIM_RUN)" SIM_MODELS=$(SIM_MODELS) $(PYTHON) scripts/final_sim.py \
-	--netlist $(FINAL_NETLIST) --sites $(SIM_SITES) --bench $(FINAL_BENCH)
+	--netlist $(CHECK_NETLIST) --sites $(SIM_SITES) --bench $(FINAL_BENCH)
 IR_LIMIT_PCT := 2.4
 FINAL_CHECKS := check-scan check-reset check-railoff check-restore check-domains check-bist check-power check-ir check-vt
 
@@ -278,34 +282,34 @@ FINAL_CHECKS := check-scan check-reset check-railoff check-restore check-domains
 $(CHECK_DIR)/cells.v: scripts/sim_cells.py
 	$(PYTHON) scripts/sim_cells.py --models $(SIM_CELL_SOURCE) --out $@
 
-$(SIM_SITES): $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/cells.v scripts/sim_sites.py scripts/layout_db.py
-	$(PYTHON) scripts/sim_sites.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
+$(SIM_SITES): $(CHECK_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/cells.v scripts/sim_sites.py scripts/layout_db.py
+	$(PYTHON) scripts/sim_sites.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --chains $(SCAN_CHAINS) \
 	    --models $(CELL_MODELS) --out $@
 
 check-scan: $(SIM_SITES)
 	$(FINAL_SIM) --check scan --out $(CHECK_DIR)/scan clk_ns=10 reg_clk_ns=10 reg_phase_ns=0 limit_ns=100000
 
 check-reset: $(SIM_SITES)
-	$(FINAL_SIM) --check reset --out $(CHECK_DIR)/reset
+	$(FINAL_SIM) --check reset --out $(CHECK_DIR)/reset $(CHECK_CLOCK)
 
 check-railoff: $(SIM_SITES)
-	$(FINAL_SIM) --check railoff --out $(CHECK_DIR)/railoff
+	$(FINAL_SIM) --check railoff --out $(CHECK_DIR)/railoff $(CHECK_CLOCK)
 
 check-restore: $(SIM_SITES)
-	$(FINAL_SIM) --check restore --out $(CHECK_DIR)/restore cases=frame_1001,table_at_100
+	$(FINAL_SIM) --check restore --out $(CHECK_DIR)/restore cases=frame_1001,table_at_100 $(CHECK_CLOCK)
 
 check-bist: $(SIM_SITES)
-	$(FINAL_SIM) --check bist --out $(CHECK_DIR)/bist
+	$(FINAL_SIM) --check bist --out $(CHECK_DIR)/bist $(CHECK_CLOCK)
 
 check-domains: $(CHECK_DIR)/cells.v
-	$(PYTHON) scripts/check_domains.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --upf upf/$(TOP).upf \
+	$(PYTHON) scripts/check_domains.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --upf upf/$(TOP).upf \
 	    --models $(CELL_MODELS) --out $(CHECK_DIR)/domains.txt
 
 check-power: $(SIM_SITES)
 	$(SIGNOFF) run $(CONFIG) --only power --out $(SIGNOFF_OUT)/power_full | tee $(CHECK_DIR)/power_full.log
 	grep -q '^PASS  power' $(CHECK_DIR)/power_full.log
-	$(FINAL_SIM) --check idle --out $(CHECK_DIR)/idle vcd=$(CHECK_DIR)/idle/idle.vcd
-	FLOW_HOME=$(FLOW_HOME) POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(SIGNOFF_OUT)/power_full/parasitics/TT.spef \
+	$(FINAL_SIM) --check idle --out $(CHECK_DIR)/idle vcd=$(CHECK_DIR)/idle/idle.vcd $(CHECK_CLOCK)
+	FLOW_HOME=$(FLOW_HOME) POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(SIGNOFF_OUT)/power_full/parasitics/TT.spef \
 	POWER_SDC=$(SDC) POWER_SCOPE=final_tb/dut POWER_VCD=$(CHECK_DIR)/idle/idle.vcd \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/idle_power.tcl > $(CHECK_DIR)/idle/power.log 2>&1 \
 	    || { tail -20 $(CHECK_DIR)/idle/power.log; exit 1; }
@@ -314,12 +318,12 @@ check-power: $(SIM_SITES)
 
 check-ir:
 	$(SIGNOFF) run $(CONFIG) --only power,ir --out $(SIGNOFF_OUT)/ir | tee $(CHECK_DIR)/ir.log
-	$(PYTHON) scripts/ir_maps.py --ir $(SIGNOFF_OUT)/ir/ir --def $(FINAL_DEF) --limit-pct $(IR_LIMIT_PCT) \
+	$(PYTHON) scripts/ir_maps.py --ir $(SIGNOFF_OUT)/ir/ir --def $(CHECK_DEF) --limit-pct $(IR_LIMIT_PCT) \
 	    --images $(IR_IMAGES) --out $(CHECK_DIR)/ir.txt
 
 check-vt:
 	@mkdir -p $(CHECK_DIR)
-	$(PYTHON) scripts/check_vt.py $(FINAL_DEF) --max-slvt-pct 25 | tee $(CHECK_DIR)/vt.txt
+	$(PYTHON) scripts/check_vt.py $(CHECK_DEF) --max-slvt-pct 25 | tee $(CHECK_DIR)/vt.txt
 
 check-final:
 	@passed=0; failed=0; \
@@ -435,23 +439,230 @@ eco-check-views: eco-views
 
 # The final-netlist checks of 1.0, on the ECO layout with the patched bench.
 eco-check-final: $(ECO_FINAL_GDS) $(CHECK_DIR)/cells.v
-	$(MAKE) --no-print-directory check-final FINAL_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v FINAL_DEF=$(ECO_FINAL_DEF) \
+	$(MAKE) --no-print-directory check-final CHECK_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v CHECK_DEF=$(ECO_FINAL_DEF) \
 	    SCAN_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt SIM_SITES=$(ECO_BUILD)/final_checks/sites.svh \
 	    CHECK_DIR=$(ECO_BUILD)/final_checks CELL_MODELS="$(CELL_MODELS)" CONFIG=$(ECO_CONFIG) \
 	    FINAL_BENCH=$(ECO_SRC)/tests/final/final_tb.sv SIGNOFF_OUT=$(ECO_BUILD)/signoff IR_IMAGES=$(ECO_BUILD)/images
 
-# Release 1.0 and the bad_index ECO on it, each with the sign-off command and the final checks.
-signoff: $(FINAL_GDS) $(ECO_FINAL_GDS)
+# RELEASE 1.2: THE 1 GHZ GRADE
+# A copy of the sources takes the bad_index patch and then the grade's own patch, whose every
+# hunk has a reason in grade/hunks.tsv. The copy is synthesized for 1.0 ns and laid out anew
+# inside the die and pins of the 1.1 layout. The stage scripts of 1.0 run unchanged in the
+# grade's work folder, whose build/ holds the grade's stages, with the grade's constraints; only
+# the floorplan has a script of its own.
+GRADE := build/1ghz
+GRADE_SRC := $(GRADE)/src
+GRADE_PATCH := grade/bop_engine_1ghz.patch
+GRADE_HUNKS := grade/hunks.tsv
+GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
+GRADE_SDC := constraints/$(TOP)_1ghz.sdc
+GRADE_SYNTH_SDC := constraints/$(TOP)_1ghz_synth.sdc
+GRADE_DESIGN := $(GRADE)/design.json
+GRADE_SYNTH_DIR := $(GRADE)/synth
+GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/$(TOP).v
+GRADE_WORK := $(GRADE)/pnr
+GRADE_STAGES := $(GRADE_WORK)/build
+GRADE_START_DEF := $(ECO_FINAL_DEF)
+GRADE_START_PINS := grade/start_pins.tcl
+GRADE_FINAL_DIR := $(GRADE_STAGES)/final
+GRADE_FINAL_DEF := $(GRADE_FINAL_DIR)/$(TOP).def
+GRADE_FINAL_GDS := $(GRADE_FINAL_DIR)/$(TOP).gds
+GRADE_ENV = cd $(GRADE_WORK) && THREADS=$(THREADS) PYTHON=$(PYTHON) SDC_FILE=$(GRADE_SDC)
+GRADE_PNR = $(GRADE_ENV) $(PNR_RUN)
+
+$(GRADE)/src.sha256: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(GRADE_HUNKS) scripts/eco_design.py scripts/patch_reasons.py,)
+
+$(GRADE_DESIGN): $(GRADE)/src.sha256
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp --parents $(ECO_SOURCES) $(GRADE_SRC)/
+	patch -p1 -s -d $(GRADE_SRC) < $(ECO_PATCH)
+	patch -p1 -s -d $(GRADE_SRC) < $(GRADE_PATCH)
+	$(PYTHON) scripts/patch_reasons.py --patch $(GRADE_PATCH) --reasons $(GRADE_HUNKS) --out $(GRADE)/hunks.txt
+	$(PYTHON) scripts/eco_design.py --design $(GRADE_SRC)/design.json --root $(GRADE_SRC) --out $@
+
+GRADE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(GRADE_SYNTH_DIR)/inputs.sha256: FORCE $(GRADE_DESIGN) $(CELL_LIBS) $(MACRO_LIBS)
+	$(call stamp,$(GRADE_DESIGN) $(GRADE_RTL_FILES) $(GRADE_SDC) $(GRADE_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+	    $(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS))
+
+$(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/inputs.sha256
+	SYNTH_OUT=$(GRADE_SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(GRADE_SYNTH_SDC) THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(GRADE_RTL_FILES)" \
+	$(SYNTH_RUN) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(GRADE_SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_report.py --netlist $@ --libs $(CELL_LIBS) $(MACRO_LIBS) --max-slvt-pct 25 \
+	    --out $(GRADE_SYNTH_DIR)/units.txt
+
+# The work folder reaches the project's scripts and constraints through links.
+$(GRADE_WORK)/.links:
+	mkdir -p $(GRADE_STAGES)
+	for folder in flow scripts constraints; do ln -sfn $(CURDIR)/$$folder $(GRADE_WORK)/$$folder; done
+	touch $@
+
+GRADE_FLOORPLAN_DB := $(GRADE_STAGES)/floorplan/$(TOP)_pdn.odb
+GRADE_PLACE_DEF := $(GRADE_STAGES)/place/$(TOP).def
+GRADE_CTS_DEF := $(GRADE_STAGES)/cts/$(TOP).def
+GRADE_ROUTE_DB := $(GRADE_STAGES)/route/$(TOP)_filled.odb
+GRADE_FLOORPLAN_SCRIPTS := flow/floorplan_1ghz.tcl $(GRADE_START_PINS) flow/macros.py flow/scan_swap.tcl flow/pdn.tcl \
+	flow/bumps.tcl
+
+$(GRADE_STAGES)/floorplan/inputs.sha256: FORCE $(GRADE_SYNTH_NETLIST) $(GRADE_WORK)/.links
+	$(call stamp,$(GRADE_SYNTH_NETLIST) $(GRADE_SDC) $(GRADE_FLOORPLAN_SCRIPTS),$(PNR_VERSION) $(THREADS))
+
+$(GRADE_FLOORPLAN_DB): $(GRADE_STAGES)/floorplan/inputs.sha256
+	$(GRADE_ENV) NETLIST=$(CURDIR)/$(GRADE_SYNTH_NETLIST) START_PINS=$(CURDIR)/$(GRADE_START_PINS) \
+	    $(PNR_RUN) -log build/floorplan/floorplan.log flow/floorplan_1ghz.tcl
+	$(GRADE_PNR) -log build/floorplan/scan_swap.log flow/scan_swap.tcl
+	$(GRADE_PNR) -log build/floorplan/pdn.log flow/pdn.tcl
+
+$(GRADE_STAGES)/place/inputs.sha256: FORCE $(GRADE_FLOORPLAN_DB)
+	$(call stamp,$(GRADE_FLOORPLAN_DB) $(GRADE_SDC) flow/place.tcl flow/domains.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(THREADS))
+
+$(GRADE_PLACE_DEF): $(GRADE_STAGES)/place/inputs.sha256
+	$(GRADE_PNR) -log build/place/place.log flow/place.tcl
+
+$(GRADE_STAGES)/cts/inputs.sha256: FORCE $(GRADE_PLACE_DEF)
+	$(call stamp,$(GRADE_STAGES)/place/$(TOP).odb $(GRADE_SDC) flow/cts.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(GRADE_CTS_DEF): $(GRADE_STAGES)/cts/inputs.sha256
+	$(GRADE_PNR) -log build/cts/cts.log flow/cts.tcl
+
+$(GRADE_STAGES)/route/inputs.sha256: FORCE $(GRADE_CTS_DEF)
+	$(call stamp,$(GRADE_STAGES)/cts/$(TOP).odb $(GRADE_SDC) flow/route.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(GRADE_ROUTE_DB): $(GRADE_STAGES)/route/inputs.sha256
+	$(GRADE_PNR) -log build/route/route.log flow/route.tcl
+
+$(GRADE_STAGES)/eco/inputs.sha256: FORCE $(GRADE_ROUTE_DB)
+	$(call stamp,$(GRADE_ROUTE_DB) $(GRADE_SDC) flow/eco.tcl flow/eco_1ghz.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(GRADE_FINAL_DEF): $(GRADE_STAGES)/eco/inputs.sha256
+	@mkdir -p $(GRADE_FINAL_DIR)
+	$(GRADE_PNR) -log build/eco/eco.log flow/eco_1ghz.tcl
+
+$(GRADE_FINAL_DIR)/inputs.sha256: FORCE $(GRADE_FINAL_DEF)
+	$(call stamp,$(GRADE_FINAL_DEF) flow/gds.py flow/picture.tcl,$(LAYOUT_PYTHON))
+
+$(GRADE_FINAL_GDS): $(GRADE_FINAL_DIR)/inputs.sha256
+	$(LAYOUT_PYTHON) flow/gds.py --def $(GRADE_FINAL_DEF) --out $@ > $(GRADE_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(GRADE_FINAL_DIR)/gds.log; exit 1; }
+	LAYOUT_DEF=$(GRADE_FINAL_DEF) LAYOUT_IMAGE=$(GRADE_FINAL_DIR)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(GRADE_FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(GRADE_FINAL_DIR)/picture.log; exit 1; }
+
+# The die and pins of the 1.1 layout, committed so that the grade's floorplan needs no 1.1 build.
+# grade-pins writes them again from the 1.1 layout and fails where they differ.
+grade-pins: $(ECO_FINAL_DEF)
+	$(PYTHON) flow/start_pins.py --def $(ECO_FINAL_DEF) --out $(GRADE)/start_pins.tcl
+	cmp $(GRADE)/start_pins.tcl $(GRADE_START_PINS)
+
+.PHONY: grade-pins grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade-bench grade-early \
+	grade-check grade-baseline
+grade-src: $(GRADE_DESIGN)
+grade-synth: $(GRADE_SYNTH_NETLIST)
+grade-floorplan: $(GRADE_FLOORPLAN_DB)
+grade-place: $(GRADE_PLACE_DEF)
+grade-cts: $(GRADE_CTS_DEF)
+grade-route: $(GRADE_ROUTE_DB)
+grade-final: $(GRADE_FINAL_GDS)
+
+grade-bench: $(GRADE_DESIGN)
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE)/signoff_bench \
+	    | tee $(GRADE)/bench.log
+	grep -q '^SIGNOFF PARTIAL' $(GRADE)/bench.log
+
+grade-early: $(GRADE_PLACE_DEF)
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_PLACE_DEF) --out $(GRADE)/signoff_early | tee $(GRADE)/early.log
+	grep -q '^SIGNOFF PARTIAL' $(GRADE)/early.log
+
+# The release 1.1 layout timed at the grade's period and port budgets, every failing endpoint
+# listed by unit and path class.
+grade-baseline: $(ECO_FINAL_GDS)
+	$(SIGNOFF) run $(GRADE_CONFIG) -D build=$(ECO_BUILD) -D layout=$(ECO_FINAL_DIR) --only slack,clocks \
+	    --out $(GRADE)/baseline > $(GRADE)/baseline.log 2>&1 || true
+	$(PYTHON) scripts/endpoint_classes.py --sta $(GRADE)/baseline/timing/func/SS/sta.tsv --out $(GRADE)/baseline/classes.txt
+
+# The grade's checks of the placed layout, as CI holds 1.0's.
+grade-check: $(GRADE_PLACE_DEF) $(LAYOUT_CELL_LIBS) $(MACRO_LIBS)
+	$(PYTHON) scripts/cell_report.py --netlist $(GRADE_STAGES)/place/$(TOP).v --libs $(LAYOUT_CELL_LIBS) $(MACRO_LIBS) \
+	    --max-slvt-pct 25 --out $(GRADE_STAGES)/place/units.txt
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(GRADE_STAGES)/floorplan/$(TOP).def --placed $(GRADE_PLACE_DEF) \
+	    --scan-plan $(GRADE_STAGES)/floorplan/scan_plan.txt --chains $(GRADE_STAGES)/place/scan_chains.txt \
+	    --bump-sources $(GRADE_STAGES)/floorplan/bump_sources.txt --config $(GRADE_CONFIG)
+
+# EQUIVALENCE OF THE GRADE
+# The placed and final netlists against the grade's RTL, and the grade's synthesized netlist
+# against the RTL of release 1.1, which proves the grade's function equal to 1.1's.
+GRADE_EQUIV_DIR := $(GRADE)/equiv
+GRADE_EQUIV_ARGS = --top $(TOP) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) --stages $(GRADE_SYNTH_DIR)/stages \
+	--threads $(THREADS)
+
+$(GRADE_EQUIV_DIR)/place/pass: $(GRADE_PLACE_DEF) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(GRADE_EQUIV_ARGS) --rtl $(GRADE_RTL_FILES) --netlist $(GRADE_STAGES)/place/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+$(GRADE_EQUIV_DIR)/final/pass: $(GRADE_FINAL_GDS) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(GRADE_EQUIV_ARGS) --rtl $(GRADE_RTL_FILES) --netlist $(GRADE_FINAL_DIR)/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+$(GRADE_EQUIV_DIR)/release_1_1/pass: $(GRADE_SYNTH_NETLIST) $(ECO_DESIGN) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(GRADE_EQUIV_ARGS) --rtl $(ECO_RTL_FILES) --netlist $(GRADE_SYNTH_NETLIST) --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+.PHONY: grade-equiv-place grade-equiv-final grade-equiv-release
+grade-equiv-place: $(GRADE_EQUIV_DIR)/place/pass
+grade-equiv-final: $(GRADE_EQUIV_DIR)/final/pass
+grade-equiv-release: $(GRADE_EQUIV_DIR)/release_1_1/pass
+
+# The final-netlist checks of 1.0, on the grade's layout at its own clock.
+.PHONY: grade-check-final grade-views grade-check-views grade-picture
+grade-check-final: $(GRADE_FINAL_GDS) $(CHECK_DIR)/cells.v
+	$(MAKE) --no-print-directory check-final CHECK_NETLIST=$(GRADE_FINAL_DIR)/$(TOP).v CHECK_DEF=$(GRADE_FINAL_DEF) \
+	    SCAN_CHAINS=$(GRADE_STAGES)/place/scan_chains.txt SIM_SITES=$(GRADE)/final_checks/sites.svh \
+	    CHECK_DIR=$(GRADE)/final_checks CELL_MODELS="$(CELL_MODELS)" CONFIG=$(GRADE_CONFIG) SDC=$(GRADE_SDC) \
+	    CHECK_CLOCK=clk_ns=1.0 FINAL_BENCH=$(GRADE_SRC)/tests/final/final_tb.sv SIGNOFF_OUT=$(GRADE)/signoff \
+	    IR_IMAGES=$(GRADE)/images
+
+# The grade's hand-off views, by the targets of 1.0, and its abstract against that of 1.1.
+GRADE_VIEW_VARS = VIEW_LAYOUT=$(GRADE_FINAL_DIR) VIEW_DIR=$(GRADE)/views VIEW_CONFIG=$(GRADE_CONFIG) SDC=$(GRADE_SDC)
+
+grade-views: $(GRADE_FINAL_GDS)
+	$(MAKE) --no-print-directory views $(GRADE_VIEW_VARS)
+
+grade-check-views: grade-views eco-views
+	@status=0; $(MAKE) --no-print-directory check-views $(GRADE_VIEW_VARS) || status=1; \
+	$(PYTHON) scripts/compare_abstracts.py --reference $(ECO_BUILD)/views/$(TOP).lef --lef $(GRADE)/views/$(TOP).lef \
+	    || status=1; \
+	exit $$status
+
+grade-picture: $(GRADE_FINAL_GDS)
+	@mkdir -p doc/images
+	$(PYTHON) scripts/unit_picture.py --def $(GRADE_FINAL_DEF) --out doc/images/bop_engine_1ghz_units.png
+
+# Release 1.0, the bad_index ECO on it and the 1 GHz grade, each with the sign-off command and
+# the final checks, and the grade's proof against the RTL of 1.1.
+signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS)
 	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-check-final || status=1; \
+	$(MAKE) --no-print-directory grade-pins || status=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory grade-equiv-final grade-equiv-release || status=1; \
+	$(MAKE) --no-print-directory grade-check-final || status=1; \
+	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF); \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.
-CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place early check
+CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place early check \
+	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check
 
 ci:
 	@passed=0; failed=0; \
