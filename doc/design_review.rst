@@ -348,3 +348,104 @@ Every fix is in the ECO patch. B2 is a fault of release 1.0 as well.
        module on the same clock and places shell cells in the strip.
      - ``make eco-check-final`` (scan shift through all chains), sign-off
        crossings and equivalence of the ECO layout
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan of the grade was read against the requirements, the rest of the plan
+and the reports of the 1.1 layout before any change, which gave G1 to G7. The
+runs of the grade gave G8 to G10, and a reviewer with no part in the plan
+gave the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan budgeted stage 1, stage 2 and the loop only. At 1.0 ns about
+       514 traceback endpoints, the trace-store gate enables, ``read_addr``,
+       ``drained``, the BIST compare, the segment-buffer gate enable and
+       ``seq_ready`` into the FIFO miss as well.
+     - serious
+     - The plan lists every class under 0 at 1.0 ns, with its fix and its
+       slack on the grade's layout.
+     - run 27 (listing), sign-off ``slack`` in run 30
+   * - G2
+     - ``u_select`` already has the ten pairwise compares and the one-hot
+       winner. Its slow parts are the ripple comparators and the winner's
+       fan-out, about 590 to 620 ps, not 390.
+     - minor
+     - The comparators are built for the clock once synthesis aims at it
+       (G8). Stage 2 keeps +143.2 ps.
+     - sign-off ``slack`` in run 30
+   * - G3
+     - Stage 1 starts at the registered ``s4_source`` (110 ps to output, 53 ps
+       of fan-out), and saturation and the valid select take about 128 ps.
+     - minor
+     - The estimate was rebuilt from the real path. Stage 1 keeps +126.2 ps.
+     - sign-off ``slack`` in run 30
+   * - G4
+     - Launch and capture differ by 12 to 27 ps between units after
+       reconvergence credit, which the 888 ps budget left out.
+     - minor
+     - Paths between units are budgeted at about 860 ps. The grade's tree
+       has 31.6 ps of skew at SS.
+     - sign-off ``clocks`` in run 30
+   * - G5
+     - Three 1.0 ns cycles on the scan controls leave 0.5 ns after the 2.5 ns
+       budget for a ``scan_en`` tree of about 0.5 ns.
+     - minor
+     - Four cycles for setup and three for hold on the scan controls and the
+       scan data ports, with the reason in the SDC.
+     - flow timing with the controls free (runs 29, 30), sign-off
+       ``exceptions`` and ``sdc``
+   * - G6
+     - Duplicated registers change the register set and the chain lengths.
+       Tried on a copy, unreset duplicates left the equivalence check
+       without a partner for each copy (INCONCLUSIVE), since a copy may power
+       up unlike its original.
+     - minor
+     - No register is duplicated. The grade keeps the register set of 1.1,
+       and its synthesized netlist is proved equal to the RTL of 1.1. The
+       chains are stitched again (476 or 477 flops on chains 0 to 7).
+     - ``make grade-equiv-release``, sign-off ``equiv`` and ``rtl``,
+       ``check-scan`` on the grade
+   * - G7
+     - The bounds of one core cycle on the resets and the crossings were
+       written as 1,250 ps.
+     - minor
+     - The grade's SDC takes them from the functional period (1,000 ps).
+     - sign-off ``exceptions``, ``sdc`` and ``constrained`` in run 30
+   * - G8
+     - The first synthesis of the grade aimed 179 ps past the 1.0 ns clock,
+       because its estimate of the kept clamp-enable net was about one period
+       too long, and so built every adder as a ripple chain. The 800 MHz
+       synthesis was aimed 195 ps late by the same net.
+     - serious
+     - A synthesis-only exclusion through the clamp-enable inverter. The
+       clamps are kept cells, timed in full by the flow and sign-off. With it
+       the 1.1 RTL meets 1.0 ns, and the RTL fixes that the plan proposed were
+       not needed.
+     - runs 28 and 29, sign-off ``slack`` in run 30
+   * - G9
+     - The grade's placement left the test-enable pins of the unit clock
+       gates at up to 383 ps of slew against 320 ps. Every stage holds
+       ``scan_mode`` at 0, so repair never saw the net.
+     - serious
+     - The grade's final ECO repairs the design rules with ``scan_mode``
+       free and every other cell locked (2 cells, 3 nets).
+     - sign-off ``electrical`` in runs 29 (fail) and 30 (pass)
+   * - G10
+     - The plan's list took ``drained`` at -18.8 ps and left out ``core_rst``
+       into the ingress gate enables. At 1.0 ns they miss by 175.2 and 183.3
+       ps on the 1.1 layout.
+     - minor
+     - The plan lists both. On the grade's layout they keep +276.6 ps and
+       at least +122.8 ps (the worst path into that gate now starts at
+       ``cand_valid``).
+     - run 27, sign-off ``slack`` in run 30

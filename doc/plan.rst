@@ -697,3 +697,171 @@ placed, after the tree, hold and repair        22,491 cells, 3,521 taps and end 
 
 The unit counts come from the first synthesis at ``LANES`` = 5, and the placed
 count from the routed layout of run 16 (see the run records).
+
+1 GHz grade
+-----------
+
+Release 1.2 is release 1.1, ``bad_index`` included, built again for a 1.0 ns
+core clock at SS. It drops into the chip floorplan in place of the 800 MHz
+part, so it keeps the die (175.34 by 126.90 um), every pin and its place, the
+12 macros, both regions with the strip at the same height, and the bumps. The
+macro placement, the grid below M8, the cell placement and the clock tree may
+change.
+
+Targets
+~~~~~~~
+
+==============================  =====================  ==============================================
+item                            1 GHz grade            derivation
+==============================  =====================  ==============================================
+``clk``, func                   1.0 ns, setup          uncertainty is jitter and tree variation,
+                                uncertainty 38 ps,     which do not shrink with the period
+                                hold 10 ps
+``reg_clk`` func, both shift    5.0 ns, 10 ns          unchanged
+stream inputs and outputs       400 ps, 448 ps         the neighbours run on the same clock, so each
+                                                       budget keeps its share (40%, 44.8%)
+register port, handshake, scan  2.5 ns                 unchanged
+throughput                      540 cycles a segment   unchanged in cycles
+port registers                  within 50 ps of the    5% of the period
+                                mean arrival
+static drop                     2.4% per rail          3% at 1.25 times the workload's power
+macro power for the drop        1.875, 1.875, 1.0      the stated figures scaled by the clock, since
+                                and 0.75 mW            macro power is mostly dynamic
+idle standard-cell power        15% of full load       unchanged
+SLVT, layers, cells             25%, M1 to M7, 40,000  unchanged
+==============================  =====================  ==============================================
+
+Budget of a register path at SS: 1,000 ps less 38 ps of uncertainty and about
+30 ps of setup leaves 932 ps, or 888 ps before the 5% late derate. Paths between
+units also lose the skew that reconvergence does not recover, 12 to 27 ps on
+the 1.1 tree, which leaves about 860 ps.
+
+Where 1.1 misses at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 27 timed the routed 1.1 layout with the grade's constraints. 741 of 9,484
+setup endpoints miss at SS, by 46.5 ns in all. Hold, the shift mode and the
+TT and FF corners pass, and so does the loop itself (``s6_literal_price`` to
+``cost``, +85.8 ps).
+
+==============================================================  =========  =========
+path class (startpoint to endpoint)                             endpoints  worst ps
+==============================================================  =========  =========
+``core_rst`` to the ingress clock-gate enables                  3          -183.3
+``u_fifo.added`` to ``drained``                                 1          -175.2
+stage 1: ``s4_source`` to ``match_cost``                        120        -166.1
+stage 2: ``match_cost`` to the select registers                 77         -147.1
+``u_fifo.added`` to the trace-store gate enables                2          -109.6
+traceback: ``word_addr`` to the output FIFO slots               450        -102.4
+traceback: ``word_addr`` to ``final_beat``                      60         -72.6
+BIST: ``bist_epat`` to ``code``                                 4          -58.3
+stage 2: ``walk_literal_price`` to ``s6_threshold``             2          -56.3
+``u_fifo.added`` to ``read_addr``                               3          -53.2
+``s2_length`` to ``s3_length_value``                            12         -40.0
+``drain_req`` to ``cand_ready`` and ``capture_open``            2          -16.1
+``seq_ready`` to the output FIFO                                7          -5.8
+==============================================================  =========  =========
+
+The cause
+~~~~~~~~~
+
+Every adder and comparator on these paths is a ripple chain, and the same
+synthesis at 1.0 ns built them again as ripple chains (14 full adders in a row
+on stage 1). Synthesis estimates the layout, and its estimate timed the kept
+clamp-enable net, from the isolation flop through the kept clamps to the
+``u_power`` logic, at about one core period more than the layout has (1,040
+ps on one clamp gate, against 163 ps of real slack on the same paths in run
+27). It then took the clock as out of reach and aimed every path at the missed
+period, 179 ps late at 1.0 ns. The 800 MHz synthesis was aimed 195 ps late by
+the same net. So the logic was never built for the clock that it was given.
+
+The grade's synthesis reads its constraints through a small synthesis-only
+file, ``constraints/bop_engine_1ghz_synth.sdc``, which adds one exclusion
+through the clamp-enable inverter. The clamps and their enable are kept cells,
+which synthesis cannot change, and placement, repair and sign-off time these
+paths in full. With it, synthesis meets its estimate at 1.0 ns with the 1.1
+RTL unchanged, for 561 more cells (20,011), and the carry networks are sized
+for the clock. The stage-1 adder keeps six full adders in a row at its low
+bits, where the operands arrive early, and a lookahead above them.
+
+Fix of each class
+~~~~~~~~~~~~~~~~~
+
+With the synthesis aimed at 1.0 ns, runs 29 and 30 meet every class with the
+1.1 RTL. Each fix that the first reading of the plan proposed was tried on
+its own copy of the RTL, against synthesis and the equivalence check, and
+none was taken, because none was needed and each would add cells or a proof
+gap:
+
+- Stage 1, stage 2 and the loop as hand-written parallel-prefix adders and
+  comparators (Sklansky, carries kept) gained 20 to 35 ps in the synthesis
+  estimate, for 1,674 more cells (+8.4%). The layout already leaves these
+  classes over 120 ps.
+- Duplicating ``s4_source``, the select's winner, ``core_rst`` for the gate
+  enables and the FIFO's ``added`` as unreset copies leaves the equivalence
+  check with registers that have no partner (INCONCLUSIVE), because a copy may
+  start from another value than its original. The finding is S6 in the review.
+- The traceback's packing as a decoded mux tree, and the FIFO's room flags
+  decoded from ``base_level``, proved equal to 1.1 and cut the logic depth, but
+  the layout already leaves these paths over 140 ps.
+- The gate enables keep their function, since the equivalence check compares
+  clock gates at their pins. ``core_rst`` and ``drained`` met by placement
+  alone once their logic was built for the clock.
+- The BIST compare and ``seq_ready`` met by sizing in repair.
+
+The scan_mode net is held at 0 in every stage of the flow, so repair never
+sees its slew. At 1.0 ns the grade's placement left the test pins of the unit
+clock gates at up to 383 ps against the 320 ps limit, which sign-off found in
+run 29. The grade's final ECO lifts the hold, repairs the net with every other
+cell locked and routes the touched nets again (2 cells, 3 nets in run 30).
+
+Budget of each class at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst sign-off slack at SS over the endpoints of each class, in ps, on the
+routed 1.1 layout (run 27) and on the grade's routed layout (run 29, the same
+netlist, placement and tree as run 30 apart from the two scan_mode cells).
+
+==============================================================  ==========  ==========
+endpoints of the class                                          1.1 at 1.0  grade
+==============================================================  ==========  ==========
+ingress clock-gate enables                                      -183.3      +122.8
+``drained``                                                     -175.2      +276.6
+stage 1: ``match_cost``                                         -166.1      +126.2
+stage 2: the select registers                                   -147.1      +143.2
+trace-store clock-gate enables                                  -109.6      +273.8
+traceback: output FIFO slots                                    -102.4      +158.7
+traceback: ``final_beat``                                       -72.6       +148.4
+BIST: ``code``                                                  -58.3       +175.4
+``read_addr``                                                   -53.2       +308.2
+``s3_length_value``                                             -40.0       +172.8
+``cand_ready`` and ``capture_open``                             -16.1       +152.2
+output FIFO data (from ``seq_ready``)                           -5.8        +122.7
+loop: ``cost``                                                  +85.8       +153.8
+==============================================================  ==========  ==========
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/bop_engine_1ghz.sdc`` is arranged as the 800 MHz file, with every
+exception and its reason carried over. The bounds of one core cycle on the
+resets and on the crossings between ``reg_clk`` and ``clk`` follow the
+functional period (1,000 ps). The scan data ports and the scan controls get
+four core cycles for setup and three for hold. Their 2.5 ns outside budget
+left 1.25 ns inside at three cycles of 1.25 ns, and would leave 0.5 ns at
+three cycles of 1.0 ns, which the ``scan_en`` tree takes alone. Four cycles
+leave 1.5 ns. The proof that no scan data reaches a functional register with
+``scan_en`` and ``scan_mode`` at 0 is the equivalence check of each netlist,
+as at 800 MHz.
+
+Layout
+~~~~~~
+
+The grade's floorplan takes the die and core from the 1.1 layout and places
+every signal pin with the shape and place that it has there
+(``grade/start_pins.tcl``, written from the 1.1 DEF by ``flow/start_pins.py``).
+The macro planner, the strip, the domain gap, the taps and the grid are those
+of 1.0, because the data flow and the macros are the same, and the placement,
+tree and routing of 1.0 gave the grade over 120 ps at its first try. The
+sign-off configuration holds the ports, pins, pin order and outline to the 1.1
+layout.

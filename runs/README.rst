@@ -11,6 +11,9 @@ is taken at FF, and routed runs give the slack on extracted wires. Run 17 gives 
 command's own figures, from its extraction, over every mode and corner, and its areas, and so
 do runs 18 to 26. Runs 23 to 25 are the bad_index ECO of release 1.1 on the layout of run 22,
 which places and routes only the changed cells and nets, so they have no placement overflow.
+Run 27 times the 1.1 layout at 1.0 ns, and run 28 is a synthesis only, whose slack is the
+estimate's and whose area is the cell area. From run 29 on the rows are the 1 GHz grade,
+with the sign-off command's figures.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -41,6 +44,10 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 24   bad_index ECO, checks      +67.6     0           +8.4   n/a        0    21,602 core
 25   bad_index ECO, sign-off    +66.7     0           +7.8   n/a        0    21,602 core, 11,803
 26   release 1.1 (1.0 and ECO)  +66.7     0           +7.8   n/a        0    21,602 core, 11,803
+27   1.1 layout at 1.0 ns       -183.3    -46,530     +7.8   n/a        0    21,602 core, 11,803
+28   grade synthesis            -179      n/a         n/a    n/a        n/a  11,071 design
+29   grade, routed, sign-off    +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
+30   grade, scan_mode ECO       +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -72,5 +79,8 @@ Records:
 * ``eco_bad_index.rst``: runs 23 to 25, the bad_index ECO of release 1.1: how the plan finds
   the changed cones, the rail-off failure of a shell gate left in the switched region, the
   rebuild of 1.0, and the mutants of the patched design.
+* ``grade_1ghz.rst``: runs 27 to 30, the 1 GHz grade: the 1.1 layout at 1.0 ns, the
+  synthesis that aimed past the clock, the grade's layout with the 1.1 RTL, the repair of
+  the ``scan_mode`` net, and the RTL changes that were tried and not taken.
 * ``drc_coverage.rst``: further draws of the DRC deck's windows on the release 1.1 layout,
   how each run's windows are found, and the windows that no draw reached.
