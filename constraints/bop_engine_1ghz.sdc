@@ -119,16 +119,17 @@ set_input_delay {*}$core_edge -min 0 $scan_controls
 set_max_delay -ignore_clock_latency -from $scan_controls -to [get_clocks reg_clk] 5000
 
 if {$mode ne "shift"} {
-    # The scan data ports have a 2.5 ns budget, which is longer than a core cycle. They carry
-    # data only while scan_en is high, in shift at 10 ns, so at the functional clock their
-    # paths are given four core cycles, with hold kept at the launch edge. Four cycles of 1.0 ns
-    # leave the 1.5 ns inside that three cycles left at 1.25 ns. The equivalence check of each
-    # netlist with scan_en and scan_mode held at 0 proves that no scan_in bit reaches a
-    # functional register then, and scan_out is read only in shift.
-    set_multicycle_path 4 -setup -from [get_ports {scan_in[*]}]
-    set_multicycle_path 3 -hold -from [get_ports {scan_in[*]}]
-    set_multicycle_path 4 -setup -to [get_ports {scan_out[*]}]
-    set_multicycle_path 3 -hold -to [get_ports {scan_out[*]}]
+    # The scan data ports of the clk chains have a 2.5 ns budget, which is longer than a core
+    # cycle. They carry data only while scan_en is high, in shift at 10 ns, so at the functional
+    # clock their paths are given four core cycles, with hold kept at the launch edge. Four
+    # cycles of 1.0 ns leave the 1.5 ns inside that three cycles left at 1.25 ns. The equivalence
+    # check of each netlist with scan_en and scan_mode held at 0 proves that no scan_in bit
+    # reaches a functional register then, and scan_out is read only in shift. Chain 8 runs on
+    # reg_clk, whose 5 ns cycle holds its budget, so it keeps one cycle.
+    set_multicycle_path 4 -setup -from $scan_core_in
+    set_multicycle_path 3 -hold -from $scan_core_in
+    set_multicycle_path 4 -setup -to $scan_core_out
+    set_multicycle_path 3 -hold -to $scan_core_out
 }
 if {$mode eq "flow"} {
     # The flow keeps scan_en and scan_mode free so that shift paths get hold repair. Both are
