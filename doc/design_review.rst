@@ -449,3 +449,46 @@ gave the rest.
        at least +122.8 ps (the worst path into that gate now starts at
        ``cand_valid``).
      - run 27, sign-off ``slack`` in run 30
+   * - G11
+     - The requirements give 500 ps in and 560 ps out on the streams, as
+       absolute budgets. The grade's locked limits give 400 ps and 448 ps,
+       the same share of the shorter period, on the reading that the
+       neighbours run on the same clock.
+     - minor
+     - No change to the locked limits. The plan shows that the grade meets
+       the absolute figures too (+22.7 ps on the worst input, +99.9 ps on
+       the worst output, from the sign-off slack less 100 and 112 ps).
+     - sign-off ``slack`` in run 30, by arithmetic
+   * - G12
+     - The plan's 860 ps budget does not hold for clock-gate enables, the
+       worst class of run 27. From ``core_rst`` (launched at 359 ps) to a
+       unit gate (clocked at 87 ps, 66 ps of setup) about 630 ps are left, and
+       from ``cand_valid`` about 210 ps inside the block.
+     - minor
+     - The plan gives the enable budget. The grade keeps +122.8 ps on the
+       ingress enable and +273.8 ps on the trace-store enables.
+     - sign-off ``slack`` in runs 30 and 31
+   * - G13
+     - The scan multicycles named every ``scan_in`` and ``scan_out`` bit, so
+       the ``reg_clk`` chain 8 got four ``reg_clk`` cycles (20 ns), wider than
+       the written reason of four core cycles. The 800 MHz file gives it
+       three (15 ns).
+     - minor
+     - The grade's multicycles name the ``clk`` chains' ports only, and chain
+       8 keeps one ``reg_clk`` cycle. The 800 MHz file stays as released.
+     - sign-off ``exceptions`` and ``slack`` in run 31
+   * - G14
+     - ``runs/signoff.csv`` had no row for the grade, so the sign-off of run
+       30 ended in FAIL on ``record`` alone.
+     - minor
+     - A whole run with ``--record`` writes the row, which is committed.
+     - ``make signoff`` and the release run
+   * - G15
+     - The documents gave the Sklansky gain as 20 to 35 ps (it was 22.5 ps
+       on stage 1 and 11.6 ps on the loop), the interface specification gave
+       ``clk`` at 800 MHz with no word on 1.2, and the ``rst_n`` sum counted
+       3 ``reg_clk`` cycles as 12 ``clk`` cycles, which are 15 at 1 GHz.
+     - minor
+     - Corrected. The ``rst_n`` sum is 30 of 32 cycles at 1 GHz, so the
+       minimum length holds.
+     - none (documents)

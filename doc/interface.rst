@@ -12,12 +12,14 @@ Ports
 -----
 
 All ports are synchronous to the clock in the table. Budgets are given in the
-plan.
+plan. Release 1.2 runs ``clk`` at 1 GHz and changes nothing else that is seen
+at the ports: every rule below, and every count of cycles, holds for it as
+written.
 
 ==================  =====  ======  ========  ==========================================
 port                dir    width   clock     meaning
 ==================  =====  ======  ========  ==========================================
-``clk``             in     1                 core clock, 800 MHz
+``clk``             in     1                 core clock, 800 MHz (1 GHz in release 1.2)
 ``rst_n``           in     1       clk       core reset, active low
 ``reg_clk``         in     1                 register clock, 200 MHz, asynchronous to clk
 ``reg_rst_n``       in     1       reg_clk   engine reset, active low

@@ -736,6 +736,18 @@ Budget of a register path at SS: 1,000 ps less 38 ps of uncertainty and about
 units also lose the skew that reconvergence does not recover, 12 to 27 ps on
 the 1.1 tree, which leaves about 860 ps.
 
+Clock-gate enables have far less. The unit gates sit right after the root
+(their clock arrives at about 87 ps on the grade's tree), while the flops that
+drive their enables are on the leaves (about 350 ps), and the gate's setup is
+about 66 ps. From ``core_rst``, on the always-on branch at 359 ps, about 630 ps
+are left for the enable's logic and wire. An enable that a stream input feeds
+has about 210 ps inside the block after its 400 ps input delay.
+
+The reset lengths of the interface specification are counted in cycles. At
+1 GHz the 3 ``reg_clk`` cycles in the ``rst_n`` sum are 15 ``clk`` cycles, not
+12, so the sum is 30 of the 32 cycles of the minimum length, which still
+holds.
+
 Where 1.1 misses at 1.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -794,9 +806,9 @@ none was taken, because none was needed and each would add cells or a proof
 gap:
 
 - Stage 1, stage 2 and the loop as hand-written parallel-prefix adders and
-  comparators (Sklansky, carries kept) gained 20 to 35 ps in the synthesis
-  estimate, for 1,674 more cells (+8.4%). The layout already leaves these
-  classes over 120 ps.
+  comparators (Sklansky, carries kept) gained 22.5 ps on stage 1 and 11.6 ps
+  on the loop in the synthesis report, for 1,674 more cells (+8.4%). The
+  layout already leaves these classes over 120 ps.
 - Duplicating ``s4_source``, the select's winner, ``core_rst`` for the gate
   enables and the FIFO's ``added`` as unreset copies leaves the equivalence
   check with registers that have no partner (INCONCLUSIVE), because a copy may
@@ -817,6 +829,12 @@ cell locked and routes the touched nets again (2 cells, 3 nets in run 30).
 
 Budget of each class at 1.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream budgets of the grade are the locked 400 ps in and 448 ps out. The
+requirements give 500 ps and 560 ps for the 800 MHz part. Those absolute
+figures would take 100 ps and 112 ps more from the block's paths at 1.0 ns,
+which leaves +22.7 ps on the worst input path (``seq_ready``) and +99.9 ps on
+the worst output (``cand_ready``), so the grade meets them as well.
 
 Worst sign-off slack at SS over the endpoints of each class, in ps, on the
 routed 1.1 layout (run 27) and on the grade's routed layout (run 29, the same
@@ -846,8 +864,12 @@ Constraints
 ``constraints/bop_engine_1ghz.sdc`` is arranged as the 800 MHz file, with every
 exception and its reason carried over. The bounds of one core cycle on the
 resets and on the crossings between ``reg_clk`` and ``clk`` follow the
-functional period (1,000 ps). The scan data ports and the scan controls get
-four core cycles for setup and three for hold. Their 2.5 ns outside budget
+functional period (1,000 ps). The scan data ports of the ``clk`` chains and the
+scan controls get four core cycles for setup and three for hold. Chain 8 runs
+on ``reg_clk``, whose 5 ns cycle holds its 2.5 ns budget, so its ports keep one
+cycle; the 800 MHz file gives them three ``reg_clk`` cycles with the ``clk``
+chains, which is wider than its reason but harmless, since they carry data
+only in shift. Their 2.5 ns outside budget
 left 1.25 ns inside at three cycles of 1.25 ns, and would leave 0.5 ns at
 three cycles of 1.0 ns, which the ``scan_en`` tree takes alone. Four cycles
 leave 1.5 ns. The proof that no scan data reaches a functional register with
