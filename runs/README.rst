@@ -48,6 +48,7 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 28   grade synthesis            -179      n/a         n/a    n/a        n/a  11,071 design
 29   grade, routed, sign-off    +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
 30   grade, scan_mode ECO       +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
+31   grade, recorded sign-off   +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -79,7 +80,7 @@ Records:
 * ``eco_bad_index.rst``: runs 23 to 25, the bad_index ECO of release 1.1: how the plan finds
   the changed cones, the rail-off failure of a shell gate left in the switched region, the
   rebuild of 1.0, and the mutants of the patched design.
-* ``grade_1ghz.rst``: runs 27 to 30, the 1 GHz grade: the 1.1 layout at 1.0 ns, the
+* ``grade_1ghz.rst``: runs 27 to 31, the 1 GHz grade: the 1.1 layout at 1.0 ns, the
   synthesis that aimed past the clock, the grade's layout with the 1.1 RTL, the repair of
   the ``scan_mode`` net, and the RTL changes that were tried and not taken.
 * ``drc_coverage.rst``: further draws of the DRC deck's windows on the release 1.1 layout,

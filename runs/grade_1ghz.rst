@@ -142,3 +142,23 @@ FIFO room flags decoded from                slot paths with no clock from 2,241 
 Two of these builds failed the equivalence check on the way, because an index written as
 ``PBITS'(index - int'(added))`` is read by synthesis as signed, with only a warning. The
 check caught both, and neither is in the project.
+
+Run 31: the review's findings and the recorded sign-off
+-------------------------------------------------------
+
+The review of the grade (G11 to G15) asked for one change to the constraints: the scan
+multicycles now name the ports of the ``clk`` chains only, so the ``reg_clk`` chain 8 keeps
+one 5 ns cycle in place of four. The grade was built again from synthesis. Its final DEF is
+byte for byte that of run 30 (``50999c01c15c``), because the change touches only the ports of
+chain 8, which carry no functional data. A whole sign-off run with ``--record`` then wrote the
+grade's row of ``runs/signoff.csv``.
+
+::
+
+    PASS  exceptions   3 of 3 items passed, 506 s
+    PASS  slack        36 of 36 items passed, 255 s
+    SIGNOFF PASS bop_engine_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures are those of run 30 except the endpoints under an exception, 772 in place of
+776 (the four functional paths from and to the chain 8 ports). ``record`` has nothing to judge
+in a run that writes the record.

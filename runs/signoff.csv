@@ -17,6 +17,24 @@ bop_engine,setup_slack_ns,0.083778
 bop_engine,synth_cells,19515
 bop_engine,timed_endpoints,22810
 bop_engine,wire_length_um,218894
+bop_engine_1ghz,bench_segment_cycles,516
+bop_engine_1ghz,bench_table_load_cycles,818
+bop_engine_1ghz,bench_workload_end_ns,8577
+bop_engine_1ghz,bench_workload_start_ns,596
+bop_engine_1ghz,cell_area_um2,3335.48
+bop_engine_1ghz,core_area_um2,21602.2
+bop_engine_1ghz,die_area_um2,22250.4
+bop_engine_1ghz,excepted_endpoints,772
+bop_engine_1ghz,exceptions,14
+bop_engine_1ghz,hold_slack_ns,0.008773
+bop_engine_1ghz,max_delays_ns,6
+bop_engine_1ghz,multicycles,7
+bop_engine_1ghz,period_ns,1
+bop_engine_1ghz,power_mw,56.4553
+bop_engine_1ghz,setup_slack_ns,0.122728
+bop_engine_1ghz,synth_cells,19999
+bop_engine_1ghz,timed_endpoints,22835
+bop_engine_1ghz,wire_length_um,228839
 bop_engine_bad_index,bench_segment_cycles,516
 bop_engine_bad_index,bench_table_load_cycles,818
 bop_engine_bad_index,bench_workload_end_ns,10688
