@@ -13,7 +13,8 @@ Release 1.0 is the layout of run 22, a ``make signoff`` from a clean checkout
 of the release commit that the README names, followed by ``make views``,
 ``make check-views`` and the sign-off command's release run. Release 1.1 is the
 layout of run 26, the same sequence for both releases on its own release
-commit. Runs are named by their number in the run table. Port
+commit, and release 1.2 the layout of run 32, the same sequence for all three.
+Runs are named by their number in the run table. Port
 behaviour is defined in the interface specification and is not repeated here.
 
 Release 1.1
@@ -39,6 +40,50 @@ At the register port:
 
 Nothing else changes at the ports. The views of both releases are built by
 ``make views`` (``build/views`` for 1.0, ``build/bad_index/views`` for 1.1).
+
+Release 1.2, the 1 GHz grade
+----------------------------
+
+Release 1.2 is a faster bin of release 1.1, for a ``clk`` of 1 GHz. It has the
+function of 1.1, ``bad_index`` included, and its synthesized netlist is proved
+equal to the RTL of 1.1. It keeps the die, every pin with its shape, layer
+and place, the pin order, the strip, the bumps and the supply straps on M8
+and M9, and its sign-off configuration holds the ports, pins, pin order and
+outline to the 1.1 layout, so it drops into the chip floorplan in place of
+the 800 MHz part. The cells, the clock tree and the routing are its own. Its
+views are built by ``make grade-views`` into ``build/1ghz/views``, with the
+same files and names as those of 1.0.
+
+Nothing changes at the pins, the register port or in the cycles of any
+transfer. What the chip team sees differently:
+
+=======================================  ==============================  ===============================
+item                                     release 1.1                     release 1.2
+=======================================  ==============================  ===============================
+``clk`` in ``func``                      800 MHz                         1 GHz
+``reg_clk``, and both clocks in shift    200 MHz, 100 MHz                the same
+stream input and output budgets          500 ps and 560 ps               400 ps and 448 ps
+register port, handshake, scan budgets   2.5 ns                          the same
+reset and crossing bounds (block)        1.25 ns                         1.0 ns
+scan data and controls in ``func``       three ``clk`` cycles setup      four cycles setup, three hold
+``clk`` mean arrival at SS, TT, FF       385, 275, 213 ps                346, 248, 191 ps
+setup at SS, hold at FF                  +66.7 ps, +7.8 ps               +122.7 ps, +8.8 ps
+workload power at TT                     45.40 mW                        56.46 mW
+idle cell power, both streams idle       0.385 mW, 5.2% of full load     0.484 mW, 5.1% of full load
+static drop, ``VDD_SW`` and ``VDD_AO``   1.20%, 0.28%                    1.49% (10.42 mV), 0.35%
+=======================================  ==============================  ===============================
+
+* Timing views: the Liberty files of 1.2 are written from its own layout and
+  carry its own clock-tree path arcs and port timing. They must replace
+  those of 1.1 together with the SDC, because the budgets of the stream ports
+  follow the period.
+* Power: the macros' clock energy and the stated macro power both scale with
+  the clock, so the workload power rises by about a quarter. The drop maps in
+  ``build/1ghz/views/drop`` are at the grade's workload power, with the stated
+  macro power scaled to 1.875, 1.875, 1.0 and 0.75 mW.
+* The grade was built from the same RTL as 1.1. Its power-up, reset lengths
+  in cycles, power handshake and scan chains behave as those of 1.1, and the
+  reset lengths in time are a fifth shorter at the faster clock.
 
 Outline and placement
 ---------------------
@@ -479,7 +524,8 @@ The chip team should also note the following:
   by about 3 ps.
 * No metal fill is inserted. The DRC deck that the sign-off command runs has
   its density rules off, and only filler cells fill the rows. That deck ran on
-  47 of the die's 234 windows of 10 um (run 22).
+  191 of the die's 234 windows of 10 um of the 1.1 layout, in 24 draws, and on
+  134 of the 1.2 layout in 7 draws, with no judged marker (``runs/drc_coverage.rst``).
 * The ``VDD_SW`` drop leaves 1.2% of margin on the macros' estimated power,
   and the chip's own package and bump drop adds to it.
 * The UPF of the final netlist has been read by Tcl and checked name by name

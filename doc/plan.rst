@@ -5,7 +5,8 @@ PAVANE-BOP parser engine: design plan
 takes one 128-bit match record per input byte, prices every candidate against
 tables of bit costs, and walks each segment of up to 512 positions from its
 end to find the cheapest parse. It then follows the chosen path forwards and
-sends 64-bit sequence beats. The block is built in ASAP7 for 800 MHz. The
+sends 64-bit sequence beats. The block is built in ASAP7 for 800 MHz, and
+release 1.2 is a 1 GHz grade of it (section 1 GHz grade). The
 requirements estimate about 48,000 placed instances. At the chosen size
 (``LANES`` = 5) it has 12 SRAM macros and about 22,500 placed cells (see
 Size). Its core sits on a rail that the board regulator switches off while the

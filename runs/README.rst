@@ -49,6 +49,7 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 29   grade, routed, sign-off    +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
 30   grade, scan_mode ECO       +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
 31   grade, recorded sign-off   +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
+32   release 1.2 (all three)    +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -74,7 +75,8 @@ Records:
   and the hold ECO stage, and the whole sign-off command on run 20.
 * ``views.rst``: the hand-off views checked against flat timing and the routed DEF.
 * ``release.rst``: runs 21 and 22, the release sequence, and release 1.0 at commit
-  ``9511035``, and run 26, release 1.1 at commit ``8d46254``, which rebuilt 1.0 as well.
+  ``9511035``, run 26, release 1.1 at commit ``8d46254``, which rebuilt 1.0 as well, and
+  run 32, release 1.2 at commit ``65e49f2``, which rebuilt 1.0 and 1.1 as well.
 * ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
   reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.
 * ``eco_bad_index.rst``: runs 23 to 25, the bad_index ECO of release 1.1: how the plan finds
@@ -83,5 +85,5 @@ Records:
 * ``grade_1ghz.rst``: runs 27 to 31, the 1 GHz grade: the 1.1 layout at 1.0 ns, the
   synthesis that aimed past the clock, the grade's layout with the 1.1 RTL, the repair of
   the ``scan_mode`` net, and the RTL changes that were tried and not taken.
-* ``drc_coverage.rst``: further draws of the DRC deck's windows on the release 1.1 layout,
+* ``drc_coverage.rst``: further draws of the DRC deck's windows on the layouts of 1.1 and 1.2,
   how each run's windows are found, and the windows that no draw reached.

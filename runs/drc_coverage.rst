@@ -1,5 +1,5 @@
-DRC coverage of release 1.1
-===========================
+DRC coverage of releases 1.1 and 1.2
+====================================
 
 Release 1.1 of ``bop_engine`` is the 1.0 layout with the ``bad_index`` ECO. Each run of the
 sign-off command's ``drc`` check streams the die into its 234 windows of 10 um and runs the
@@ -162,3 +162,32 @@ Not checked
 
 * 43 windows of 234 have not been through the deck on the 1.1 layout (listed above).
 * The deck's markers in the 15 rules that stock blocks break too are not judged.
+
+Release 1.2
+-----------
+
+The deck ran on the grade's layout in six further draws, each with its own ``--out``::
+
+    signoff run signoff/bop_engine_1ghz.toml --only drc --seed N -j J --out build/1ghz/drc/seed_N
+
+All read the grade's layout of runs 30 and 31 (final DEF ``50999c01c15c``, GDS
+``47965bb6d1a3``). Every run passed with no judged marker. The runs shared the machine with
+the release run, so their times are long.
+
+====  ==  =======  ===  ========  ======  =============  =======
+seed  -j  windows  new  drc (s)   judged  stock markers  covered
+====  ==  =======  ===  ========  ======  =============  =======
+1     2   47       47   1858      0       76,298         47
+2     2   47       27   1812      0       72,792         74
+3     2   47       22   3099      0       73,651         96
+4     2   47       13   3096      0       74,596         109
+5     3   47       9    1105      0       73,462         118
+6     3   47       12   1143      0       72,072         130
+====  ==  =======  ===  ========  ======  =============  =======
+
+The release run's own draw (run 32) read a GDS that differs from the one above only in its
+header: ``strmcmp`` found no difference in shapes. ``scripts/drc_windows.py`` counts runs of
+one input set only, so that draw is counted apart. It adds 4 windows, for 134 of the 234
+windows of the grade's layout, with no judged marker. The other 100 were not reached in the
+time given, and we did not sort them by what they hold as we did for 1.1. The list is the last
+line of ``scripts/drc_windows.py`` on the six seed folders.

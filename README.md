@@ -4,10 +4,12 @@
 chip's Zstandard-class compressor. It takes one 128-bit match record per input
 byte, prices up to five candidates per position against bit-cost tables, walks
 each 512-position segment from its end to find the cheapest parse, and sends the
-chosen literals and matches as 64-bit sequence beats. It is built in ASAP7 for
-an 800 MHz core clock, with a 200 MHz register clock, 12 SRAM macros at the
-chosen size (`LANES` = 5) and its core on an externally switched rail behind
-always-on clamps.
+chosen literals and matches as 64-bit sequence beats. It is built in ASAP7 with
+a 200 MHz register clock, 12 SRAM macros at the chosen size (`LANES` = 5) and
+its core on an externally switched rail behind always-on clamps. Releases 1.0
+and 1.1 run the core clock at 800 MHz. Release 1.2 is the 1 GHz grade of
+release 1.1, with the same function on the same die and pins, so that it drops
+into the chip floorplan in place of the 800 MHz part.
 
 ![Placed cells of bop_engine, coloured by unit](doc/images/bop_engine_units.png)
 
@@ -32,49 +34,62 @@ Release 1.1 is release 1.0 with one functional ECO: `ERROR` bit 4,
 `bad_index`, set when the engine takes a price-table beat whose index is out
 of range. The change was made on the routed 1.0 layout. It added 66 cells,
 removed 37, moved none and routed 248 nets again, and the pins, outline,
-placement and clock tree of 1.0 are unchanged. The interface specification
-marks what is new in 1.1, and the integration notes say what the chip team
-sees of it.
+placement and clock tree of 1.0 are unchanged.
 
-Both releases are signed off. Release 1.0 is commit `9511035` (run 22,
-[runs/release.rst](runs/release.rst)). Release 1.1 is commit `8d46254`
-(run 26): a `make signoff` from a clean checkout with an empty build
-folder, which rebuilt 1.0 byte for byte and then the ECO, gave `SIGNOFF PASS`
-on both sign-off configurations and passed the project's own final-netlist
-checks on both layouts, followed by the hand-off views of both releases,
-their checks, and the sign-off command's release runs on both. Nothing is on
-the pending list.
+Release 1.2 is release 1.1 built again for a 1.0 ns core clock. Its RTL is
+that of 1.1, and its synthesized netlist is proved equal to the RTL of 1.1.
+The first synthesis of the grade showed that synthesis had aimed both grades
+at a period about 180 ps longer than their clock, because its layout estimate
+timed the kept clamp-enable net at about one period; a synthesis-only
+exclusion of that net was the fix, and no RTL change was needed
+([runs/grade_1ghz.rst](runs/grade_1ghz.rst)). Its layout keeps the die, pins,
+pin order, strip and bumps of 1.1, with its own cells, clock tree and routing.
+The plan's section 1 GHz grade gives the targets and the budget of each path
+class, and the integration notes say what the chip team sees differently.
+
+All three releases are signed off. Release 1.0 is commit `9511035` (run 22)
+and release 1.1 is commit `8d46254` (run 26), see
+[runs/release.rst](runs/release.rst). Release 1.2 is commit `65e49f2`
+(run 32): a `make signoff` from a clean checkout with an empty build folder,
+which rebuilt 1.0 and 1.1 byte for byte and then the grade, gave
+`SIGNOFF PASS` on all three sign-off configurations, proved the grade equal to
+the RTL of 1.1 and passed the project's own final-netlist checks on all three
+layouts, followed by the hand-off views of all three, their checks, and the
+sign-off command's release runs on all three. Nothing is on the pending list.
 
 The RTL of 1.0 is frozen from commit `fe983d5`. The 1.1 change is the patch
-`eco/bad_index.patch`, which `make` applies to a copy of the sources. Run
-numbers refer to [runs/README.rst](runs/README.rst).
+`eco/bad_index.patch`, and the grade's patch `grade/bop_engine_1ghz.patch`
+changes only the design description (the clock period and the constraints);
+`make` applies both to copies of the sources. Run numbers refer to
+[runs/README.rst](runs/README.rst).
 
-| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | source |
-|---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns, 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | sign-off slack check |
-| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | sign-off slack check |
-| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
-| port budgets | 500 ps in, 560 ps out, 2.5 ns register port | met in both modes | met in both modes | sign-off slack check |
-| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | bench `+test=workload` |
-| table load stall | derived in the plan | 818 cycles | 818 cycles | bench `+test=workload` |
-| port registers from the mean clock arrival | 62.5 ps | 34.7 ps | 34.5 ps | sign-off clocks check |
-| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | sign-off clocks check |
-| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | sign-off size and placement checks |
-| outline | 1.4:1, wider east-west | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | floorplan check, sign-off frozen check |
-| die area | at most 22,500 um² | 22,250 um² | 22,250 um² | sign-off goals check |
-| starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 55.1% routed | floorplan check, sign-off placement |
-| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | floorplan check |
-| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | sign-off routing check |
-| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | `make check-vt` |
-| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | sign-off drop check |
-| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | `make check-power` |
-| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
-| LVS | every pin on its net | passes | passes | sign-off LVS check |
-| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | sign-off mutants check |
-| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | `make check-final`, `make eco-check-final` |
-| ECO limits | no start cell moved | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | sign-off frozen and goals checks |
-| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | `make check-views`, `make eco-check-views` |
+| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | source |
+|---|---|---|---|---|---|
+| core clock, setup at SS | 1.25 ns (1.0 ns for 1.2), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | sign-off slack check |
+| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | sign-off slack check |
+| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
+| port budgets | 500 ps in, 560 ps out (400 and 448 ps for 1.2), 2.5 ns register port | met in both modes | met in both modes | met in both modes | sign-off slack check |
+| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | 516 | bench `+test=workload` |
+| table load stall | derived in the plan | 818 cycles | 818 cycles | 818 cycles | bench `+test=workload` |
+| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps for 1.2) | 34.7 ps | 34.5 ps | 22.5 ps | sign-off clocks check |
+| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | 26.1 ps | sign-off clocks check |
+| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | 19,999 synthesized, 23,315 placed | sign-off size and placement checks |
+| outline | 1.4:1, wider east-west; 1.2 on the die and pins of 1.1 | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | floorplan check, sign-off frozen check |
+| die area | at most 22,500 um² | 22,250 um² | 22,250 um² | 22,250 um² | sign-off goals check |
+| starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | floorplan check, sign-off placement |
+| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | floorplan check |
+| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | sign-off routing check |
+| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.41% (1,029 of 23,326) | `make check-vt` |
+| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | sign-off drop check |
+| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | `make check-power` |
+| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| LVS | every pin on its net | passes | passes | passes | sign-off LVS check |
+| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
+| equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | sign-off equiv and rtl checks, `make grade-equiv-release` |
+| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | `make check-final`, `make eco-check-final`, `make grade-check-final` |
+| ECO limits | no start cell moved | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | sign-off frozen and goals checks |
+| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | `make check-views`, `make eco-check-views`, `make grade-check-views` |
 
 Every figure that rests on the macros' typical-only timing views or on their
 stated power is an estimate, as the sign-off command notes: every path that
@@ -109,6 +124,23 @@ touches a macro, the workload and idle power, and both drop figures.
   [runs/formal_mutant15.rst](runs/formal_mutant15.rst).
 - Release 1.0 can drop a beat taken in the first cycle of a power-down, and
   lose an event in the last cycles of one. Release 1.1 mends both.
+- Release 1.2 keeps the RTL of 1.1. The RTL changes that the first reading of
+  its plan proposed (hand-written prefix adders, duplicated selects, a
+  restructured traceback) were tried on copies and not taken, because the
+  layout met every class without them; duplicating registers without a reset
+  also leaves the equivalence check without a verdict. The grade's synthesis
+  excludes the kept clamp-enable net from its own timing, which placement and
+  sign-off time in full. The 800 MHz releases were synthesized without that
+  exclusion, aimed about 195 ps late, and are left as signed off.
+- The scan multicycles of the 800 MHz constraints also cover the ports of
+  the `reg_clk` chain 8 (15 ns), wider than their written reason, though
+  harmless since those ports carry data only in shift. The grade's
+  constraints name the `clk` chains' ports only; the 800 MHz file stays as
+  released.
+- The grade's layout failed the slew limit on the `scan_mode` net at the
+  clock gates' test pins until its final ECO repaired that net, because the
+  flow holds `scan_mode` at 0 in every stage. The 800 MHz layouts meet the
+  limit on that net without the repair.
 - The reset ports' latency-free bounds can't be carried by a timing view, so
   the chip team must bound `rst_n` and `reg_rst_n` itself
   ([runs/views.rst](runs/views.rst)). The views were checked against flat
@@ -125,19 +157,26 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the sign-off command on the design
-description, the testbench, coverage and mutants of both releases (the 1.1
-bench on the patched copy of the sources), synthesis, floorplan and global
-placement, equivalence of the synthesized and placed netlists with the RTL,
-the early sign-off on the placed layout, and the floorplan, scan and SLVT
-checks. `make final` continues through the clock tree, routing, the hold ECO
+description, the testbench, coverage and mutants of all three releases (the
+1.1 and 1.2 benches on patched copies of the sources), synthesis, floorplan
+and global placement of 1.0 and of the grade, equivalence of their placed
+netlists with the RTL, the early sign-off on both placed layouts, and the
+floorplan, scan and SLVT checks on both. `make final` continues through the clock tree, routing, the hold ECO
 and the GDS of 1.0, and `make eco-final` applies `eco/bad_index.patch` to a
 copy of the sources, synthesizes it and runs the ECO on the 1.0 layout.
-`make signoff` rebuilds both, runs the whole sign-off command on
-`signoff/bop_engine.toml` and `signoff/bop_engine_bad_index.toml`, the
-equivalence tool on the ECO layout, and the project's own final-netlist
-checks on both layouts (`make check-final`, `make eco-check-final`).
-`make views` and `make eco-views` write the hand-off views, and
-`make check-views` and `make eco-check-views` check them. `make formal`,
+`make grade-final` applies both patches to a copy of the sources,
+synthesizes it for 1.0 ns and lays it out inside the die and pins of 1.1.
+`make signoff` rebuilds all three, runs the whole sign-off command on
+`signoff/bop_engine.toml`, `signoff/bop_engine_bad_index.toml` and
+`signoff/bop_engine_1ghz.toml`, the equivalence tool on the ECO layout, on
+the grade's layout and between the grade's netlist and the RTL of 1.1, and
+the project's own final-netlist checks on all three layouts (`make
+check-final`, `make eco-check-final`, `make grade-check-final`), and prints
+the hashes of the three final DEFs.
+`make views`, `make eco-views` and `make grade-views` write the hand-off
+views, and `make check-views`, `make eco-check-views` and `make
+grade-check-views` check them; the last also holds the grade's abstract
+pins and outline equal to those of 1.1. `make formal`,
 outside CI, runs the SBY proof of mutant draw 15 and its two runs that must
 fail. Results land under `build/`, which is best made a link to a cache
 folder outside the checkout. The release runs used `THREADS=8`, and a build
@@ -172,11 +211,12 @@ and the caveats.
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, and the regfile model in `rtl/macros/` |
 | `eco/` | the patch of release 1.1 (RTL, testbench and final-netlist bench) |
+| `grade/` | the patch of release 1.2 with each hunk's reason, and the die and pins of 1.1 that its floorplan takes |
 | `tb/` | self-checking testbench and behavioural models of kit cells for the project's own runs |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | model tests, directed case files and the final-netlist bench |
-| `constraints/` | SDC for the functional and shift modes |
-| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, hold ECO, functional ECO, views and GDS scripts |
+| `constraints/` | SDC for the functional and shift modes at 800 MHz and 1 GHz, and the grade's synthesis-only exclusion |
+| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, hold ECO, functional ECO, views and GDS scripts, and the grade's floorplan and final ECO |
 | `scripts/` | the project's own checks and pictures |
 | `formal/` | the SBY miter of mutant draw 15 and the script that writes its mutant copies |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
