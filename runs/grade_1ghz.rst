@@ -107,7 +107,7 @@ placed cells                        22,530               23,315
 utilization, routed                 55.1%                55.5%
 workload power at TT                45.40 mW             56.46 mW
 static drop, worst rail             1.20%                1.49% (10.42 mV)
-SLVT share                          1.93%                4.41%
+SLVT share                          1.93%                4.42%
 coverage, lines and branches        98.6%, 97.5%         98.6%, 97.5%
 mutants caught, all and control     90.0%, 95.0%         90.0%, 95.0%
 DRC, judged markers                 0                    0 (47 of 234 windows)

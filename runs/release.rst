@@ -1,6 +1,107 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``bop_engine`` is commit ``65e49f2``: the 1 GHz grade of release 1.1
+(``runs/grade_1ghz.rst``). The release run (run 32) started from a clean clone of that commit
+with an empty build folder and ran::
+
+    make signoff THREADS=8
+    make views THREADS=8
+    make check-views THREADS=8
+    make eco-views THREADS=8
+    make eco-check-views THREADS=8
+    make grade-views THREADS=8
+    make grade-check-views THREADS=8
+    signoff run signoff/bop_engine.toml --release -j 4 --out build/signoff/release_bop_engine
+    signoff run signoff/bop_engine_bad_index.toml --release -j 4 --out build/signoff/release_bop_engine_bad_index
+    signoff run signoff/bop_engine_1ghz.toml --release -j 4 --out build/signoff/release_bop_engine_1ghz
+
+The three ``--release`` runs and the views ran beside ``make signoff`` once it had built the
+three layouts, so that the run fitted the time given, and each wrote to its own folder.
+
+``make signoff`` rebuilt release 1.0 and release 1.1 byte for byte, and the grade's layout
+equals that of runs 30 and 31:
+
+==================================  ====================  ==========================
+final DEF                           sha256, first digits  as in
+==================================  ====================  ==========================
+``build/final``                     ``9cfbf1da8fa4``      runs 22 and 26
+``build/bad_index/final``           ``0bb0e5e6d144``      runs 25 and 26
+``build/1ghz/pnr/build/final``      ``50999c01c15c``      runs 30 and 31
+==================================  ====================  ==========================
+
+The sign-off command, the equivalence tool and the final-netlist checks passed on all three,
+and the pins, die and pin order that the grade's floorplan takes (``grade/start_pins.tcl``)
+were written again from the rebuilt 1.1 layout and found equal::
+
+    SIGNOFF PASS bop_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+    SIGNOFF PASS bop_engine_bad_index: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+    SIGNOFF PASS bop_engine_1ghz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+
+The ECO netlist against the patched RTL, the grade's final netlist against its RTL, and the
+grade's synthesized netlist against the RTL of 1.1 each ended ``Verdict: EQUIVALENT (exit 0)``.
+The lock check has nothing to compare in a clone with no lock folder beside it, so it is not
+applicable here; in the working checkout ``signoff lock`` passed on the same commit (0 of 19
+locked files missing or changed), and so did the ``lock`` check of run 31.
+
+The view checks passed on all three layouts::
+
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.2 ps (cand_last shift TT) ...
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.2 ps (cand_last func TT) ...
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.2 ps (cand_table func SS) ...
+    PASS supply views: 0 failures, 24 s
+    PASS  outline 175.338 x 126.9 um and 303 signal pins equal to build/bad_index/views/bop_engine.lef
+
+The last two lines are the grade's. The three ``--release`` runs each gave ``SIGNOFF PASS``,
+and each record check found all 20 figures of ``runs/signoff.csv`` within 2% (the grade's row
+from run 31)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bop_engine_1ghz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+=========================================  ===========================================
+figure                                     release 1.2, run 32
+=========================================  ===========================================
+setup WNS (func, SS), TNS                  +122.7 ps, 0
+hold WNS (FF)                              +8.8 ps (shift), +9.1 ps (func)
+shift mode, setup at SS                    +558.1 ps
+clock skew, port registers, clock slew     31.6 ps, 22.5 ps from the mean, 26.1 ps (TT)
+workload power                             56.46 mW (macros 46.94 mW)
+idle standard-cell power                   0.484 of 9.519 mW, 5.1%
+static drop                                ``VDD_SW`` 1.49%, ``VDD_AO`` 0.35%
+DRC                                        0 judged, 73,647 in rules that stock blocks
+                                           break, 47 of 234 windows
+LVS, router markers, antenna               pass, 0, not applicable to the kit
+cells                                      19,999 synthesized, 23,315 placed
+die, core, utilization                     22,250 um², 21,602 um², 55.5% routed
+coverage, mutants                          98.6% and 97.5%, 27 of 30 and 19 of 20
+throughput                                 516 cycles a segment, table load 818
+SLVT                                       1,030 of 23,327 cells, 4.42%
+=========================================  ===========================================
+
+=============================  ==========  ================================================
+step                           time        notes
+=============================  ==========  ================================================
+``make signoff``               139 min     the three layouts in about 25 minutes; the rest
+                                           shared the machine with the steps below
+``make views`` and checks      18, 2 min   1.0
+``make eco-views`` and checks  26, 3 min   1.1
+``make grade-views`` and       12, 2 min   1.2
+checks
+``--release``, each            53 min      the three side by side, 4 cores each
+=============================  ==========  ================================================
+
+Not checked in this run: the DRC deck beyond its own draw of 47 windows (further draws are in
+``drc_coverage.rst``), the views in a chip-level run, and the UPF in a power-aware simulator.
+Every figure that rests on the macros' typical-only timing views or on their stated power is
+an estimate.
+
 Release 1.1
 -----------
 

@@ -26,7 +26,9 @@ static drop maps of both rails are
 [doc/images/ir_vdd_sw.png](doc/images/ir_vdd_sw.png) and
 [doc/images/ir_vdd_ao.png](doc/images/ir_vdd_ao.png). The cells that the
 release 1.1 ECO added are drawn over the same picture in
-[doc/images/bop_engine_eco.png](doc/images/bop_engine_eco.png).
+[doc/images/bop_engine_eco.png](doc/images/bop_engine_eco.png). The 1 GHz grade keeps the
+macro places and the strip, and its placed cells are drawn the same way in
+[doc/images/bop_engine_1ghz_units.png](doc/images/bop_engine_1ghz_units.png).
 
 ## Status
 
@@ -79,7 +81,7 @@ changes only the design description (the clock period and the constraints);
 | starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | floorplan check, sign-off placement |
 | always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | floorplan check |
 | signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | sign-off routing check |
-| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.41% (1,029 of 23,326) | `make check-vt` |
+| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | `make check-vt` |
 | static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | sign-off drop check |
 | idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | `make check-power` |
 | DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
