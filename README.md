@@ -58,6 +58,7 @@ which rebuilt 1.0 and 1.1 byte for byte and then the grade, gave
 the RTL of 1.1 and passed the project's own final-netlist checks on all three
 layouts, followed by the hand-off views of all three, their checks, and the
 sign-off command's release runs on all three. Nothing is on the pending list.
+The commits after `65e49f2` change only documents and run records.
 
 The RTL of 1.0 is frozen from commit `fe983d5`. The 1.1 change is the patch
 `eco/bad_index.patch`, and the grade's patch `grade/bop_engine_1ghz.patch`
