@@ -644,9 +644,139 @@ grade-picture: $(GRADE_FINAL_GDS)
 	@mkdir -p doc/images
 	$(PYTHON) scripts/unit_picture.py --def $(GRADE_FINAL_DEF) --out doc/images/bop_engine_1ghz_units.png
 
-# Release 1.0, the bad_index ECO on it and the 1 GHz grade, each with the sign-off command and
-# the final checks, and the grade's proof against the RTL of 1.1.
-signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS)
+# RELEASE 1.3: SPARE CELLS IN THE GRADE
+# The spare stage takes the grade's placed database and adds the spare groups at fixed points.
+# The grade's clock tree, routing and ECO scripts then run unchanged in a work folder of their
+# own, so the grade's build is left as it is.
+SPARES := build/1ghz_spares
+SPARES_CONFIG := signoff/$(TOP)_1ghz_spares.toml
+SPARES_WORK := $(SPARES)/pnr
+SPARES_STAGES := $(SPARES_WORK)/build
+SPARES_PLACE_DEF := $(SPARES_STAGES)/place/$(TOP).def
+SPARES_CTS_DEF := $(SPARES_STAGES)/cts/$(TOP).def
+SPARES_ROUTE_DB := $(SPARES_STAGES)/route/$(TOP)_filled.odb
+SPARES_FINAL_DIR := $(SPARES_STAGES)/final
+SPARES_FINAL_DEF := $(SPARES_FINAL_DIR)/$(TOP).def
+SPARES_FINAL_GDS := $(SPARES_FINAL_DIR)/$(TOP).gds
+SPARES_LIST := $(SPARES_FINAL_DIR)/spares.txt
+SPARES_ENV = cd $(SPARES_WORK) && THREADS=$(THREADS) PYTHON=$(PYTHON) SDC_FILE=$(GRADE_SDC)
+SPARES_PNR = $(SPARES_ENV) $(PNR_RUN)
+
+$(SPARES_WORK)/.links:
+	mkdir -p $(SPARES_STAGES)/place $(SPARES_STAGES)/cts $(SPARES_STAGES)/route $(SPARES_STAGES)/eco $(SPARES_FINAL_DIR)
+	for folder in flow scripts constraints; do ln -sfn $(CURDIR)/$$folder $(SPARES_WORK)/$$folder; done
+	touch $@
+
+$(SPARES_STAGES)/place/inputs.sha256: FORCE $(GRADE_PLACE_DEF) $(SPARES_WORK)/.links
+	$(call stamp,$(GRADE_STAGES)/place/$(TOP).odb $(GRADE_STAGES)/floorplan/$(TOP)_pdn.def $(GRADE_SDC) flow/spares.tcl \
+	    flow/domains.tcl,$(PNR_VERSION) $(THREADS))
+
+$(SPARES_PLACE_DEF): $(SPARES_STAGES)/place/inputs.sha256
+	$(SPARES_ENV) PLACED_DB=$(CURDIR)/$(GRADE_STAGES)/place/$(TOP).odb \
+	    FLOORPLAN_DEF=$(CURDIR)/$(GRADE_STAGES)/floorplan/$(TOP)_pdn.def $(PNR_RUN) -log build/place/spares.log flow/spares.tcl
+	cp $(GRADE_STAGES)/place/scan_chains.txt $(SPARES_STAGES)/place/
+
+$(SPARES_STAGES)/cts/inputs.sha256: FORCE $(SPARES_PLACE_DEF)
+	$(call stamp,$(SPARES_STAGES)/place/$(TOP).odb $(GRADE_SDC) flow/cts.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(SPARES_CTS_DEF): $(SPARES_STAGES)/cts/inputs.sha256
+	$(SPARES_PNR) -log build/cts/cts.log flow/cts.tcl
+
+$(SPARES_STAGES)/route/inputs.sha256: FORCE $(SPARES_CTS_DEF)
+	$(call stamp,$(SPARES_STAGES)/cts/$(TOP).odb $(GRADE_SDC) flow/route.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(SPARES_ROUTE_DB): $(SPARES_STAGES)/route/inputs.sha256
+	$(SPARES_PNR) -log build/route/route.log flow/route.tcl
+
+$(SPARES_STAGES)/eco/inputs.sha256: FORCE $(SPARES_ROUTE_DB)
+	$(call stamp,$(SPARES_ROUTE_DB) $(GRADE_SDC) flow/eco.tcl flow/eco_1ghz.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(SPARES_FINAL_DEF): $(SPARES_STAGES)/eco/inputs.sha256
+	$(SPARES_PNR) -log build/eco/eco.log flow/eco_1ghz.tcl
+
+$(SPARES_FINAL_DIR)/inputs.sha256: FORCE $(SPARES_FINAL_DEF)
+	$(call stamp,$(SPARES_FINAL_DEF) flow/gds.py flow/picture.tcl flow/spare_list.tcl,$(LAYOUT_PYTHON) $(PNR_VERSION))
+
+$(SPARES_FINAL_GDS): $(SPARES_FINAL_DIR)/inputs.sha256
+	$(LAYOUT_PYTHON) flow/gds.py --def $(SPARES_FINAL_DEF) --out $@ > $(SPARES_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(SPARES_FINAL_DIR)/gds.log; exit 1; }
+	LAYOUT_DEF=$(SPARES_FINAL_DEF) LAYOUT_IMAGE=$(SPARES_FINAL_DIR)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(SPARES_FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(SPARES_FINAL_DIR)/picture.log; exit 1; }
+	$(SPARES_PNR) -log build/final/spare_list.log flow/spare_list.tcl
+
+.PHONY: spares-place spares-cts spares-route spares-final spares-early spares-check spares-check-bad spares-picture
+spares-place: $(SPARES_PLACE_DEF)
+spares-cts: $(SPARES_CTS_DEF)
+spares-route: $(SPARES_ROUTE_DB)
+spares-final: $(SPARES_FINAL_GDS)
+
+spares-early: $(SPARES_PLACE_DEF)
+	$(SIGNOFF) run $(SPARES_CONFIG) --early $(SPARES_PLACE_DEF) --out $(SPARES)/signoff_early | tee $(SPARES)/early.log
+	grep -q '^SIGNOFF PARTIAL' $(SPARES)/early.log
+
+# The grade's floorplan check with the spare groups: domain, rows, ties, chains and reach.
+SPARES_CHECK_ARGS = --floorplan $(GRADE_STAGES)/floorplan/$(TOP).def --scan-plan $(GRADE_STAGES)/floorplan/scan_plan.txt \
+	--chains $(SPARES_STAGES)/place/scan_chains.txt --bump-sources $(GRADE_STAGES)/floorplan/bump_sources.txt \
+	--config $(SPARES_CONFIG) --spares
+
+spares-check: $(SPARES_PLACE_DEF)
+	$(PYTHON) scripts/cell_report.py --netlist $(SPARES_STAGES)/place/$(TOP).v --libs $(LAYOUT_CELL_LIBS) $(MACRO_LIBS) \
+	    --max-slvt-pct 25 --out $(SPARES_STAGES)/place/units.txt
+	$(PYTHON) scripts/check_floorplan.py $(SPARES_CHECK_ARGS) --placed $(SPARES_PLACE_DEF)
+
+# The same check must fail once the first strip group is moved 60 um up, into the switched rows.
+spares-check-bad: $(SPARES_PLACE_DEF)
+	@mkdir -p $(SPARES)/bad
+	perl -pe 's/^(\s+- $(SPARES_BAD_GROUP)_\S+ \S+ \+ FIXED \( \d+ )(\d+)/$$1.($$2 + 60210)/e' \
+	    $(SPARES_PLACE_DEF) > $(SPARES)/bad/$(TOP).def
+	@if $(PYTHON) scripts/check_floorplan.py $(SPARES_CHECK_ARGS) --placed $(SPARES)/bad/$(TOP).def \
+	    > $(SPARES)/bad/check.log 2>&1; then echo "the check passed a strip group in the switched rows"; exit 1; fi
+	grep '^FAIL' $(SPARES)/bad/check.log
+
+SPARES_BAD_GROUP = $(shell grep -m1 -o '^ *- spare_g[0-9]*' $(SPARES_PLACE_DEF) | grep -o 'spare_g[0-9]*')
+
+spares-picture: $(SPARES_FINAL_GDS)
+	@mkdir -p doc/images
+	$(PYTHON) scripts/unit_picture.py --def $(SPARES_FINAL_DEF) --spares --out doc/images/bop_engine_1ghz_spares.png
+
+# EQUIVALENCE, FINAL CHECKS AND VIEWS OF THE BASE
+SPARES_EQUIV_DIR := $(SPARES)/equiv
+$(SPARES_EQUIV_DIR)/place/pass: $(SPARES_PLACE_DEF) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(GRADE_EQUIV_ARGS) --rtl $(GRADE_RTL_FILES) --netlist $(SPARES_STAGES)/place/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+$(SPARES_EQUIV_DIR)/final/pass: $(SPARES_FINAL_GDS) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(GRADE_EQUIV_ARGS) --rtl $(GRADE_RTL_FILES) --netlist $(SPARES_FINAL_DIR)/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+.PHONY: spares-equiv-place spares-equiv-final spares-check-final spares-views spares-check-views
+spares-equiv-place: $(SPARES_EQUIV_DIR)/place/pass
+spares-equiv-final: $(SPARES_EQUIV_DIR)/final/pass
+
+spares-check-final: $(SPARES_FINAL_GDS) $(CHECK_DIR)/cells.v
+	$(MAKE) --no-print-directory check-final CHECK_NETLIST=$(SPARES_FINAL_DIR)/$(TOP).v CHECK_DEF=$(SPARES_FINAL_DEF) \
+	    SCAN_CHAINS=$(SPARES_STAGES)/place/scan_chains.txt SIM_SITES=$(SPARES)/final_checks/sites.svh \
+	    CHECK_DIR=$(SPARES)/final_checks CELL_MODELS="$(CELL_MODELS)" CONFIG=$(SPARES_CONFIG) SDC=$(GRADE_SDC) \
+	    CHECK_CLOCK=clk_ns=1.0 FINAL_BENCH=$(GRADE_SRC)/tests/final/final_tb.sv SIGNOFF_OUT=$(SPARES)/signoff \
+	    IR_IMAGES=$(SPARES)/images
+
+SPARES_VIEW_VARS = VIEW_LAYOUT=$(SPARES_FINAL_DIR) VIEW_DIR=$(SPARES)/views VIEW_CONFIG=$(SPARES_CONFIG) SDC=$(GRADE_SDC)
+
+spares-views: $(SPARES_FINAL_GDS)
+	$(MAKE) --no-print-directory views $(SPARES_VIEW_VARS)
+
+spares-check-views: spares-views eco-views
+	@status=0; $(MAKE) --no-print-directory check-views $(SPARES_VIEW_VARS) || status=1; \
+	$(PYTHON) scripts/compare_abstracts.py --reference $(ECO_BUILD)/views/$(TOP).lef --lef $(SPARES)/views/$(TOP).lef \
+	    || status=1; \
+	exit $$status
+
+# Release 1.0, the bad_index ECO on it, the 1 GHz grade and its spare-cell base, each with the
+# sign-off command and the final checks, and the grade's proof against the RTL of 1.1.
+signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS)
 	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
@@ -656,13 +786,16 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS)
 	$(SIGNOFF) run $(GRADE_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory grade-equiv-final grade-equiv-release || status=1; \
 	$(MAKE) --no-print-directory grade-check-final || status=1; \
-	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF); \
+	$(SIGNOFF) run $(SPARES_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory spares-check spares-equiv-final || status=1; \
+	$(MAKE) --no-print-directory spares-check-final || status=1; \
+	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF); \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.
 CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place early check \
-	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check
+	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check spares-place spares-check spares-check-bad
 
 ci:
 	@passed=0; failed=0; \
