@@ -10,6 +10,15 @@ MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_6
 HALO_UM = 1.0
 CHANNEL_UM = 14.0               # shortest row beside a macro that still gets its taps
 SYNCHRONIZER = re.compile(r"[./]stage[12]([^./]*)$")
+SPARE = re.compile(r"^(u_core\.)?spare_g(\d+)_\w+$")
+SPARE_GROUP = {"INVx2": 2, "BUFx4": 1, "NAND2x1": 1, "NOR2x1": 1, "AND2x2": 1, "OR2x2": 1, "AO21x1": 1, "AO22x1": 1,
+               "OA21x2": 1, "XOR2x2": 1, "SDFHx1": 2, "TIELOx1": 1, "TIEHIx1": 1}
+SPARE_OUTPUTS = {"Y", "QN"}
+SITE_DBU = 54
+SPARE_PINS = {"INVx2": ("A", "Y"), "BUFx4": ("A", "Y"), "NAND2x1": ("A", "B", "Y"), "NOR2x1": ("A", "B", "Y"),
+              "AND2x2": ("A", "B", "Y"), "OR2x2": ("A", "B", "Y"), "AO21x1": ("A1", "A2", "B", "Y"),
+              "AO22x1": ("A1", "A2", "B1", "B2", "Y"), "OA21x2": ("A1", "A2", "B", "Y"), "XOR2x2": ("A", "B", "Y"),
+              "SDFHx1": ("CLK", "D", "SE", "SI", "QN")}
 TOKEN = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
@@ -49,7 +58,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "rows": [], "regions": {}, "groups": {}, "blockages": []}
+    design = {"components": {}, "pins": {}, "rows": [], "regions": {}, "groups": {}, "blockages": [], "nets": {}}
     section = None
     body = []
     with open(path) as text:
@@ -64,7 +73,7 @@ def read_def(path):
                 design["die"] = (points[0][0], points[0][1], points[1][0], points[1][1])
             elif words[0] == "ROW":
                 design["rows"].append((int(words[3]), int(words[4]), int(words[7]) * int(words[11])))
-            elif words[0] in ("COMPONENTS", "PINS", "REGIONS", "GROUPS", "BLOCKAGES") and section is None:
+            elif words[0] in ("COMPONENTS", "PINS", "REGIONS", "GROUPS", "BLOCKAGES", "NETS") and section is None:
                 section = words[0]
                 body = []
             elif section and words[0] == "END" and words[1] == section:
@@ -109,6 +118,8 @@ def parse_section(design, section, body):
                                       "region": region.group(1) if region else None}
         elif section == "BLOCKAGES":
             design["blockages"].append(statement)
+        elif section == "NETS" and "spare_g" in statement:
+            design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
 
 
 def read_chains(path):
@@ -137,6 +148,104 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def check_spares(failures, placed, group, strip, core, sizes, dbu, spare_names, stitched, planned, reach_um):
+    components = placed["components"]
+    groups = {}
+    for name in spare_names:
+        groups.setdefault(int(SPARE.match(name).group(2)), []).append(name)
+    failures.check(bool(groups), f"{len(groups)} spare groups")
+    rows_by_y = {}
+    for x, y, length in placed["rows"]:
+        rows_by_y.setdefault(y, []).append((x, x + length))
+    centers = {"strip": [], "switched": []}
+    counts = {"strip": [0, 0, 0], "switched": [0, 0, 0]}
+    for number, names in sorted(groups.items()):
+        switched = names[0].startswith("u_core.")
+        region = "switched" if switched else "strip"
+        masters = {}
+        for name in names:
+            master = components[name]["master"].removesuffix("_ASAP7_75t_R")
+            masters[master] = masters.get(master, 0) + 1
+        boxes = {name: box_of(components[name], sizes, dbu) for name in names}
+        faults = [] if masters == SPARE_GROUP else [f"cells {sorted(masters.items())}"]
+        for name, box in boxes.items():
+            if name.startswith("u_core.") != switched:
+                faults.append(f"{name} named in the other domain")
+            inside = overlaps(box, strip)
+            if inside == switched or (name in group["members"]) == switched:
+                faults.append(f"{name} outside the {region} region or its group")
+            on_row = any(low <= box[0] and box[2] <= high and (box[0] - low) % SITE_DBU == 0
+                         for low, high in rows_by_y.get(box[1], []))
+            if not on_row:
+                faults.append(f"{name} off the rows")
+            if components[name]["status"] != "FIXED":
+                faults.append(f"{name} is {components[name]['status']}, not fixed")
+        x = sum((box[0] + box[2]) / 2 for box in boxes.values()) / len(boxes)
+        y = sum((box[1] + box[3]) / 2 for box in boxes.values()) / len(boxes)
+        spread = max(abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y) for box in boxes.values()) / dbu
+        if spread > 3.0:
+            faults.append(f"cells spread {spread:.1f} um from the centre")
+        failures.check(not faults, f"group {number:02d} {region} at ({x / dbu:.1f}, {y / dbu:.1f}) um"
+                                   + (f": {'; '.join(faults[:3])}" if faults else ""))
+        centers[region].append((x, y))
+        counts[region][0] += 1
+        counts[region][1] += len(names)
+        counts[region][2] += sum(1 for name in names if components[name]["master"].startswith("SDFH"))
+
+    # TIES
+    # A tie net joins pins of one group only, and every spare input hangs on a tie of its group.
+    tied = set()
+    strays = []
+    for net, pins in placed["nets"].items():
+        members = {(instance, pin) for instance, pin in pins if instance != "PIN"}
+        numbers = {SPARE.match(instance).group(2) if SPARE.match(instance) else None for instance, _ in members}
+        drivers = [instance for instance, pin in members if pin in ("L", "H")]
+        if len(numbers) != 1 or None in numbers or len(drivers) != 1 \
+                or not components[drivers[0]]["master"].startswith(("TIELO", "TIEHI")):
+            strays.append(net)
+        tied |= members
+    failures.check(not strays, f"{len(placed['nets'])} spare nets, each tied within its own group"
+                               + (f" ({len(strays)} not, such as {strays[:2]})" if strays else ""))
+    open_inputs = []
+    driven_outputs = []
+    pins_by_master = {}
+    for name in spare_names:
+        master = components[name]["master"]
+        if master.startswith(("TIELO", "TIEHI")):
+            continue
+        for pin in SPARE_PINS.get(master.removesuffix("_ASAP7_75t_R"), ()):
+            if pin in SPARE_OUTPUTS:
+                if (name, pin) in tied:
+                    driven_outputs.append(f"{name}/{pin}")
+            elif (name, pin) not in tied:
+                open_inputs.append(f"{name}/{pin}")
+    failures.check(not open_inputs and not driven_outputs,
+                   f"every spare input tied, every output open ({len(open_inputs)} inputs open, {len(driven_outputs)} outputs used)")
+    chained = sorted(spare_names & (set(stitched) | planned))
+    failures.check(not chained, f"no spare flop in a scan chain ({len(chained)})")
+
+    # REACH
+    # Every placed standard cell, taps and end caps included, from the centre of the nearest
+    # group of its own domain.
+    for region in ("switched", "strip"):
+        worst = 0.0
+        cells = 0
+        for name, component in components.items():
+            if component["master"] in MACROS or component["status"] is None or name in spare_names:
+                continue
+            box = box_of(component, sizes, dbu)
+            if (name in group["members"]) != (region == "strip"):
+                continue
+            cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            nearest = min((abs(cx - x) + abs(cy - y) for x, y in centers[region]), default=float("inf"))
+            worst = max(worst, nearest)
+            cells += 1
+        groups_count, spares, flops = counts[region]
+        failures.check(worst / dbu <= reach_um,
+                       f"{region}: {groups_count} groups, {spares} spares, {flops} flops, worst reach "
+                       f"{worst / dbu:.2f} um over {cells} cells (at most {reach_um:.0f})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", default="build/floorplan/bop_engine.def")
@@ -149,6 +258,8 @@ def main():
     parser.add_argument("--max-strip-pct", type=float, default=12.0)
     parser.add_argument("--bump-sources", default="build/floorplan/bump_sources.txt")
     parser.add_argument("--config", default="signoff/bop_engine.toml")
+    parser.add_argument("--spares", action="store_true", help="the placed design holds spare-cell groups")
+    parser.add_argument("--reach-um", type=float, default=25.0)
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -307,8 +418,10 @@ def main():
     # SCAN
     plain = [name for name, component in placed["components"].items()
              if component["master"].startswith(("DFF", "DHL", "DLL")) and not SYNCHRONIZER.search(name)]
+    spare_names = {name for name in placed["components"] if SPARE.match(name)}
     failures.check(not plain, f"every functional flop swapped for its scan twin ({len(plain)} not, such as {plain[:3]})")
-    scan = {name for name, component in placed["components"].items() if component["master"].startswith("SDF")}
+    scan = {name for name, component in placed["components"].items()
+            if component["master"].startswith("SDF") and name not in spare_names}
     planned = {words[0] for words in plan}
     failures.check(scan and scan == planned, f"{len(scan)} scan flops, {len(planned)} in the chain plan")
     chains = {}
@@ -340,6 +453,12 @@ def main():
         failures.check(not strays and stitched_chains[chain]["clock"] == clock,
                        f"chain {chain} on {stitched_chains[chain]['clock']}, {len(stitched_chains[chain]['flops'])} flops of its own domain"
                        + (f" ({len(strays)} not, such as {strays[:2]})" if strays else ""))
+
+    # SPARE CELLS
+    # Each group sits on three rows of its own region, carries its domain in its name, feeds
+    # every input from its own ties and leaves its outputs open. No spare is in a chain.
+    if args.spares or spare_names:
+        check_spares(failures, placed, group, strip, core, sizes, dbu, spare_names, stitched, planned, args.reach_um)
 
     # BUMP SOURCES
     configured = set()

@@ -30,11 +30,15 @@ if int(annotated.group(1)) != 0:
 idle_cell = float(idle.group(1))
 
 share = 100.0 * idle_cell / full_cell
+spares = re.search(r"^IDLE SPARES cells (\d+) uw (\S+)$", Path(args.idle).read_text(), re.M)
+if not spares:
+    sys.exit(f"FAIL  {args.idle} has no spare-cell line")
 lines = [
     "run        total_mw  macro_mw  cell_mw",
     f"workload   {figures['power_mw']:8.3f}  {figures['macro_power_mw']:8.3f}  {full_cell:7.3f}",
     f"idle       {float(idle.group(3)):8.3f}  {float(idle.group(2)):8.3f}  {idle_cell:7.3f}",
     f"idle standard-cell power is {share:.1f}% of the workload's, limit {args.limit_pct:.0f}%",
+    f"spare cells: {spares.group(1)}, {float(spares.group(2)):.3f} uW in their tied state, counted above",
 ]
 Path(args.out).write_text("\n".join(lines) + "\n")
 print("\n".join(lines))

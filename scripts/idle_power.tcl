@@ -43,3 +43,12 @@ foreach inst [get_cells *] {
 set clk_pin [get_ports clk]
 puts [format "IDLE POWER cell_mw %.4f macro_mw %.4f total_mw %.4f" [expr {$cell_w * 1e3}] [expr {$macro_w * 1e3}] [expr {($cell_w + $macro_w) * 1e3}]]
 puts "IDLE CLOCK ACTIVITY [get_property [get_pins -of_objects [get_nets clk] -filter direction==input] activity]"
+
+# SPARE CELLS
+# Tied spares only leak, so their idle power is their leakage in the tied state.
+set spare_w 0.0
+set spares [get_cells -quiet *spare_g*]
+foreach inst $spares {
+    set spare_w [expr {$spare_w + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+}
+puts [format "IDLE SPARES cells %d uw %.4f" [llength $spares] [expr {$spare_w * 1e6}]]

@@ -26,10 +26,13 @@ UNITS = [
 ]
 UNLISTED = (175, 175, 175)
 SKIP = re.compile(r"^(FILLER|TAP|PHY_EDGE|ENDCAP)")
+SPARE = re.compile(r"^(u_core\.)?spare_g(\d+)_")
 
 
 def unit_of(name):
     name = name.replace("\\", "")
+    if SPARE.match(name):
+        return None
     best = None
     for index, (_, prefixes, _) in enumerate(UNITS):
         for prefix in prefixes:
@@ -71,6 +74,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--eco-plan", help="plan of an ECO, whose added cells are drawn over a faded picture")
+    parser.add_argument("--spares", action="store_true", help="draw the spare groups over a faded picture")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
@@ -167,6 +171,27 @@ def main():
         if found != len(added):
             sys.exit(f"FAIL  {len(added) - found} of the plan's {len(added)} added cells are not in the layout")
         print(f"ECO cells drawn: {found}")
+
+    # SPARE GROUPS
+    # Each group is drawn as a 4 um square at the centre of its cells, red in the switched
+    # region and green in the strip.
+    if args.spares:
+        groups = {}
+        for name, master, x, y, orient in cells:
+            match = SPARE.match(name.replace("\\", ""))
+            if match:
+                size_x, size_y = sizes[master]
+                groups.setdefault(match.group(0), []).append((x + size_x / 2, y + size_y / 2))
+        if not groups:
+            sys.exit(f"FAIL  {args.def_file} holds no spare group")
+        image[:] = 0.35 * image + 0.65 * 255
+        for prefix, points in sorted(groups.items()):
+            centre_x = sum(point[0] for point in points) / len(points)
+            centre_y = sum(point[1] for point in points) / len(points)
+            colour = (230, 0, 0) if prefix.startswith("u_core.") else (0, 160, 0)
+            fill(centre_x - 2.3, centre_y - 2.3, centre_x + 2.3, centre_y + 2.3, (0, 0, 0))
+            fill(centre_x - 2.0, centre_y - 2.0, centre_x + 2.0, centre_y + 2.0, colour)
+        print(f"spare groups drawn: {len(groups)}")
 
     # OUTLINES
     x0, y0, x1, y1 = strip
