@@ -795,7 +795,8 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS)
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.
 CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place early check \
-	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check spares-place spares-check spares-check-bad
+	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check spares-place spares-check \
+	spares-check-bad spares-equiv-place spares-early
 
 ci:
 	@passed=0; failed=0; \

@@ -42,7 +42,8 @@ proc is_free {inst} {
 # CLOCK LEAVES
 # A leaf net drives register clock pins. Its branch is found by walking up through clock
 # buffers and inverters to the first clock gate, or to the clock port for an ungated leaf.
-# The ungated part of clk is split by the domain that drives the leaf.
+# The ungated part of clk is split by the domain that drives the leaf. A flop is offered the
+# leaves of its own domain only.
 proc clock_input {inst} {
     foreach name {A CLK} {
         set iterm [$inst findITerm $name]
@@ -131,11 +132,12 @@ foreach inst $spares {
         continue
     }
     lassign [$inst getLocation] x y
+    set own [domain_of $inst]
     foreach branch $branches {
         set best ""
         foreach leaf $leaves {
             lassign $leaf leaf_branch name domain points
-            if {$leaf_branch ne $branch} {
+            if {$leaf_branch ne $branch || $domain ne $own} {
                 continue
             }
             foreach point $points {
@@ -145,11 +147,59 @@ foreach inst $spares {
                 }
             }
         }
+        if {$best eq ""} {
+            continue
+        }
         lassign $best distance name domain
         puts $stream [format "%-32s %-44s %-44s %-10s %s" [$inst getName] $branch $name $domain [um $distance]]
     }
 }
 close $stream
+
+# REACH ON THE ROUTED BASE
+# The tree, repair and hold cells are placed after the groups, so the reach of 25 um is
+# measured again over every standard cell but the fill, from the centre of each group's box.
+foreach inst $spares {
+    regexp {spare_g(\d+)_} [$inst getName] -> number
+    set box [$inst getBBox]
+    set key "[domain_of $inst] $number"
+    if {![info exists extent($key)]} {
+        set extent($key) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $extent($key) x1 y1 x2 y2
+    set extent($key) [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+set centers(always-on) {}
+set centers(switched) {}
+foreach key [array names extent] {
+    lassign $extent($key) x1 y1 x2 y2
+    lappend centers([lindex $key 0]) [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+}
+foreach domain {switched always-on} {
+    set worst 0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [domain_of $inst] ne $domain
+                || [regexp {(^|\.)spare_g\d+_} [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest ""
+        foreach center $centers($domain) {
+            set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set worst [expr {max($worst, $nearest)}]
+        incr cells
+    }
+    puts [format "REACH %s: %.2f um worst over %d cells of the routed base" $domain [expr {$worst / $dbu}] $cells]
+}
 
 puts "SPARE LIST [llength $spares] spares, $free free, [llength $leaves] clock leaves in [llength $branches] branches"
 foreach key [lsort [array names kinds]] {

@@ -27,12 +27,12 @@ source flow/domains.tcl
 remember_cells
 
 # GROUP CONTENTS
-# Inputs are tied so that every output rests low. Each entry is name, master and tie.
+# Inputs are tied so that every gate's output rests low. Each entry is name, master and tie.
 set reach_um 25.0
 set group_rows {
     {{flop_0 SDFHx1 low} {xor2 XOR2x2 low} {tie_low TIELOx1 {}} {inv_0 INVx2 high}}
     {{flop_1 SDFHx1 low} {ao22 AO22x1 low} {tie_high TIEHIx1 {}} {inv_1 INVx2 high}}
-    {{buf BUFx4 low} {nand2 NAND2x1 high} {nor2 NOR2x1 low} {and2 AND2x2 low} {or2 OR2x2 low} {ao21 AO21x1 low}
+    {{buf BUFx4 low} {nand2 NAND2x1 high} {nor2 NOR2x1 high} {and2 AND2x2 low} {or2 OR2x2 low} {ao21 AO21x1 low}
      {oa21 OA21x2 low}}
 }
 proc master_of {cell} {
@@ -240,14 +240,17 @@ proc find_place {region point_x point_y} {
     return ""
 }
 
+# A group's centre is the centre of the box around its cells.
 proc center_of {place} {
-    set x 0.0
-    set y 0.0
+    set xs {}
+    set ys {}
     foreach row $place width $::row_widths {
-        set x [expr {$x + [lindex $row 1] + $width / 2.0}]
-        set y [expr {$y + [lindex $row 0] + $::row_height / 2.0}]
+        lassign $row y x
+        lappend xs $x [expr {$x + $width}]
+        lappend ys $y [expr {$y + $::row_height}]
     }
-    return [list [expr {$x / 3}] [expr {$y / 3}]]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
 
 proc reserve {place} {

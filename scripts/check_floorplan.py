@@ -180,8 +180,8 @@ def check_spares(failures, placed, group, strip, core, sizes, dbu, spare_names, 
                 faults.append(f"{name} off the rows")
             if components[name]["status"] != "FIXED":
                 faults.append(f"{name} is {components[name]['status']}, not fixed")
-        x = sum((box[0] + box[2]) / 2 for box in boxes.values()) / len(boxes)
-        y = sum((box[1] + box[3]) / 2 for box in boxes.values()) / len(boxes)
+        x = (min(box[0] for box in boxes.values()) + max(box[2] for box in boxes.values())) / 2
+        y = (min(box[1] for box in boxes.values()) + max(box[3] for box in boxes.values())) / 2
         spread = max(abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y) for box in boxes.values()) / dbu
         if spread > 3.0:
             faults.append(f"cells spread {spread:.1f} um from the centre")
@@ -225,8 +225,8 @@ def check_spares(failures, placed, group, strip, core, sizes, dbu, spare_names, 
     failures.check(not chained, f"no spare flop in a scan chain ({len(chained)})")
 
     # REACH
-    # Every placed standard cell, taps and end caps included, from the centre of the nearest
-    # group of its own domain.
+    # Every placed standard cell, taps and end caps included, from the centre of the box around
+    # the nearest group of its own domain.
     for region in ("switched", "strip"):
         worst = 0.0
         cells = 0
