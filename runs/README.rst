@@ -13,7 +13,9 @@ do runs 18 to 26. Runs 23 to 25 are the bad_index ECO of release 1.1 on the layo
 which places and routes only the changed cells and nets, so they have no placement overflow.
 Run 27 times the 1.1 layout at 1.0 ns, and run 28 is a synthesis only, whose slack is the
 estimate's and whose area is the cell area. From run 29 on the rows are the 1 GHz grade,
-with the sign-off command's figures.
+with the sign-off command's figures. Runs 33 to 35 are the spare-cell base of release 1.3,
+which keeps the grade's placement and its overflow. Run 33 gives the flow's own figures on
+the extracted layout, because its sign-off stopped on a naming fault.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -50,6 +52,9 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 30   grade, scan_mode ECO       +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
 31   grade, recorded sign-off   +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
 32   release 1.2 (all three)    +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
+33   spares, first layout       +60.1     0           +7.8   0.098 / 0  0    21,602 core, 11,932
+34   spares, full sign-off      +67.2     0           +5.7   0.098 / 0  0    21,602 core, 11,932
+35   spares, recorded sign-off  +77.2     0           +5.8   0.098 / 0  0    21,602 core, 11,936
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -85,5 +90,8 @@ Records:
 * ``grade_1ghz.rst``: runs 27 to 31, the 1 GHz grade: the 1.1 layout at 1.0 ns, the
   synthesis that aimed past the clock, the grade's layout with the 1.1 RTL, the repair of
   the ``scan_mode`` net, and the RTL changes that were tried and not taken.
+* ``spares_1ghz.rst``: runs 33 to 35, the spare-cell base of release 1.3: the spare stage,
+  the naming fault of the tie nets, the review's changes to the stage, the recorded sign-off
+  and why the base keeps less setup margin than 1.2.
 * ``drc_coverage.rst``: further draws of the DRC deck's windows on the layouts of 1.1 and 1.2,
   how each run's windows are found, and the windows that no draw reached.

@@ -191,3 +191,29 @@ one input set only, so that draw is counted apart. It adds 4 windows, for 134 of
 windows of the grade's layout, with no judged marker. The other 100 were not reached in the
 time given, and we did not sort them by what they hold as we did for 1.1. The list is the last
 line of ``scripts/drc_windows.py`` on the six seed folders.
+
+Release 1.3
+-----------
+
+The deck ran on the spare-cell base of run 35 in further draws, each with its own ``--out``::
+
+    signoff run signoff/bop_engine_1ghz_spares.toml --only drc --seed N -j 3 --out build/1ghz_spares/drc/seed_N
+
+All read the layout of run 35 (final DEF ``5b667e927502``, GDS ``0849eb8a6ffe``). Every run
+passed with no judged marker. Runs 1 and 2 shared the machine with the recorded sign-off, so
+their times are long.
+
+====  ==  =======  ===  ========  ======  =============  =======
+seed  -j  windows  new  drc (s)   judged  stock markers  covered
+====  ==  =======  ===  ========  ======  =============  =======
+1     3   47       47   1443      0       75,025         47
+2     3   47       29   1448      0       72,571         76
+3     3   47       21   964       0       73,022         97
+4     3   47       12   920       0       73,958         109
+====  ==  =======  ===  ========  ======  =============  =======
+
+The four draws cover 109 of the 234 windows of the base. The grade's layout, which the base
+keeps apart from the groups and the cells that they moved, has 134 windows covered by its
+own draws (section Release 1.2). The windows of one layout are not counted for the other,
+since the groups change the cells and wiring in every window that holds one. The list of the
+windows not reached is the last line of ``scripts/drc_windows.py`` on the four seed folders.

@@ -35,6 +35,24 @@ bop_engine_1ghz,setup_slack_ns,0.122728
 bop_engine_1ghz,synth_cells,19999
 bop_engine_1ghz,timed_endpoints,22835
 bop_engine_1ghz,wire_length_um,228839
+bop_engine_1ghz_spares,bench_segment_cycles,516
+bop_engine_1ghz_spares,bench_table_load_cycles,818
+bop_engine_1ghz_spares,bench_workload_end_ns,8577
+bop_engine_1ghz_spares,bench_workload_start_ns,596
+bop_engine_1ghz_spares,cell_area_um2,3392.01
+bop_engine_1ghz_spares,core_area_um2,21602.2
+bop_engine_1ghz_spares,die_area_um2,22250.4
+bop_engine_1ghz_spares,excepted_endpoints,772
+bop_engine_1ghz_spares,exceptions,14
+bop_engine_1ghz_spares,hold_slack_ns,0.005847
+bop_engine_1ghz_spares,max_delays_ns,6
+bop_engine_1ghz_spares,multicycles,7
+bop_engine_1ghz_spares,period_ns,1
+bop_engine_1ghz_spares,power_mw,56.3983
+bop_engine_1ghz_spares,setup_slack_ns,0.077207
+bop_engine_1ghz_spares,synth_cells,19999
+bop_engine_1ghz_spares,timed_endpoints,22835
+bop_engine_1ghz_spares,wire_length_um,227092
 bop_engine_bad_index,bench_segment_cycles,516
 bop_engine_bad_index,bench_table_load_cycles,818
 bop_engine_bad_index,bench_workload_end_ns,10688
