@@ -492,3 +492,146 @@ gave the rest.
      - Corrected. The ``rst_n`` sum is 30 of 32 cycles at 1 GHz, so the
        minimum length holds.
      - none (documents)
+
+Review of the spare-cell base
+-----------------------------
+
+The plan of the spare cells was reviewed before the spare stage was written,
+which gave P1 to P5. A reviewer with no part in the plan then read the plan
+section and the stage against the requirements and the rest of the plan,
+which gave the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Spares created after placement sit outside ``u_core``, so the UPF
+       puts them in ``PD_AO`` while they stand on ``VDD_SW`` rows. They join
+       no region group and take the first supply rule. A fix routed from
+       ``u_core`` through such a spare is a crossing without a clamp, and a
+       shell fix that takes a switched spare stops answering with the rail
+       off.
+     - serious
+     - Switched spares are created in ``u_core`` and strip spares outside
+       it. The stage sets each spare's group and supply and checks name,
+       group, rows and supply for every spare. A fix takes spares of its own
+       domain only.
+     - the stage's check and ``spares-check`` in run 34, the final
+       netlist's domain, clamp and rail-off checks and the flat-netlist UPF
+       of the views in run 35
+   * - P2
+     - A new bit on the ingress gate's enable, clocked from a leaf behind
+       that gate, could never reopen it. A strip flop clocked from a
+       switched leaf loses its clock with the rail.
+     - serious
+     - A used flop takes a leaf of the same gated branch, driven from the
+       same domain, as the registers that it works with, and an enable bit
+       the ungated branch. The listing gives each spare flop's nearest leaf
+       of every gate and of the ungated ``clk`` in each domain.
+     - the listing on the routed base (run 34). The rule itself is applied
+       by the first metal-only fix, which has not been made.
+   * - P3
+     - The router moves neighbours and clock trunks when it routes a
+       change, whatever their wire type. A ``[frozen]`` table with only
+       ``base_layers``, pins and outline would pass while a trunk moved.
+     - serious
+     - A fix routes only its changed nets with every other net held as
+       special, and splices them in. Its ``[frozen]`` table keeps
+       ``clock_tree`` too, with the added flops under ``except``, and names
+       the layers that it leaves alone.
+     - the first metal-only fix's frozen check (not yet made)
+   * - P4
+     - A square grid's Manhattan reach equals its pitch, so any point moved
+       off a macro leaves cells beyond it. Moved points pile groups into the
+       channels that hold the hold and repair buffers.
+     - minor
+     - Groups are placed by coverage at a 25 um reach, points under macros
+       or in channel blockages are dropped, and the counts and reach are
+       measured on the layout.
+     - the reach figures of ``spares-check`` in run 34 (24.98 um switched,
+       23.78 um strip)
+   * - P5
+     - A third synchronizer stage made from a spare flop whose output also
+       drives the next chain flop's scan input fails the crossing check.
+     - minor
+     - A synchronizer stage keeps its scan pins tied like the existing
+       synchronizers and gets its own crossing entry.
+     - the first metal-only fix that adds such a stage, if any
+   * - P6
+     - ``runs/signoff.csv`` had no row for the new level, so the sign-off of
+       run 34 ended in FAIL on ``record`` alone, and the documents cited runs
+       that had no record yet.
+     - serious
+     - A whole run with ``--record`` writes the row, which is committed, and
+       runs 33 to 35 have their record.
+     - run 35, ``make signoff`` and the release run
+   * - P7
+     - The base keeps +67.2 ps of setup (run 34) against +122.7 ps on 1.2, so
+       a metal fix priced at 30 ps of wire leaves far less margin than the
+       plan said.
+     - minor
+     - The worst paths were read cell by cell in both layouts. Their cells
+       stand where they stood in 1.2, and the loss comes from the course of
+       repair after the clock tree, which in 1.2 dipped below its margin at
+       global route and went over the whole core. The plan and the record
+       give the base's own figures (+77.2 ps and +5.8 ps in run 35) and
+       price a fix against them. Moving the groups out of the channels, as
+       proposed, would leave the channel cells out of reach, so it was not
+       tried.
+     - sign-off ``slack`` and ``clocks`` in run 35
+   * - P8
+     - The stage measured reach from the mean of a group's rows and the
+       floorplan check from the mean of its cells, so a layout that the
+       stage accepts at 24.97 um could fail the check (24.98 um in run 34).
+     - minor
+     - Both take the centre of the box around the group's cells, and both
+       read 24.70 um. The listing measures the reach again on the routed
+       base.
+     - ``spares-check`` and the stage's log in run 35
+   * - P9
+     - CI ran the spare stage and its check, but neither the early sign-off
+       nor the equivalence check of the spare stage's netlist.
+     - minor
+     - ``spares-early`` and ``spares-equiv-place`` are in the CI steps.
+     - ``make ci``
+   * - P10
+     - The plan's scan table put every flop of ``u_core`` in chains 0 to 7,
+       against 58 switched spare flops in no chain.
+     - minor
+     - The table says every functional flop, and the plan gives the spare
+       flops' exception and its reason once.
+     - ``spares-check`` (no spare flop in a chain)
+   * - P11
+     - The NOR's inputs were tied low, so its output rested high against the
+       plan's rule, and the plan gave a reason for leaving the flops free of
+       ``dont_touch`` that does not apply to a tied clock pin.
+     - minor
+     - The NOR's inputs are tied high, so every gate's output rests low, and
+       the plan states that a tied flop's ``QN`` is unknown and why the
+       flops need no ``dont_touch``.
+     - ``spares-check`` ties item, run 35
+   * - P12
+     - The plan called the base's netlist that of 1.2, and its domain table
+       left the strip spares out of ``PD_AO``.
+     - minor
+     - The plan says that the synthesized netlist is shared, and lists the
+       strip spares in ``PD_AO``.
+     - none (documents)
+   * - P13
+     - The spares' leakage and the idle figure were not restated from the
+       layout.
+     - minor
+     - The plan and the record give the figures of ``spares-check-final``.
+     - ``make spares-check-final`` in run 35
+   * - P14
+     - The listing offered a strip flop the nearest switched leaves first
+       (20.8 um away, against 86.0 um for the only always-on ``clk`` leaf).
+     - minor
+     - A flop is offered the leaves of its own domain only.
+     - ``spares.txt`` on the routed base of run 35

@@ -408,7 +408,7 @@ Scan
 =======  ==========  ========  ===============================
 chain    domain      clock     contents
 =======  ==========  ========  ===============================
-0 to 7   PD_SW       clk       every flop of ``u_core``
+0 to 7   PD_SW       clk       every functional flop of ``u_core``
 8        PD_AO       reg_clk   ``u_regs``, ``u_power`` reg part
 9        PD_AO       clk       ``u_power`` clk part
 =======  ==========  ========  ===============================
@@ -419,7 +419,8 @@ inputs directly and keeps the clamps open. After stitching, chains 0 to 7 hold
 475 or 476 flops each, chain 8 holds 104 and chain 9 holds 13 (run 16). The
 release 1.1 ECO stitches each new flop into the chain of a register of its own
 module on the same clock, which gives chains 0 to 7 of 475 to 477 flops and
-chain 8 of 106.
+chain 8 of 106. The spare flops of release 1.3 are in no chain (section Spare
+cells).
 
 Power
 -----
@@ -432,7 +433,7 @@ domain   contents                                      supply       region
 =======  ============================================  ===========  =============
 PD_AO    ``u_regs``, ``u_power``, ``u_iso``, the       VDD_AO, VSS  south strip
          ``reg_clk`` tree, the always-on ``clk``
-         branch, output buffers
+         branch, output buffers, the strip spares
 PD_SW    ``u_core`` and its 12 macros                  VDD_SW, VSS  the rest
 =======  ============================================  ===========  =============
 
@@ -888,3 +889,206 @@ of 1.0, because the data flow and the macros are the same, and the placement,
 tree and routing of 1.0 gave the grade over 120 ps at its first try. The
 sign-off configuration holds the ports, pins, pin order and outline to the 1.1
 layout.
+
+Spare cells
+-----------
+
+Release 1.3 is the 1 GHz grade with spare-cell groups built into its layout, so
+that a logic fix found after tapeout can be made in metal alone. Its function,
+synthesized netlist, constraints, clock, die, pins and pin order, strip, bumps
+and straps are those of release 1.2, and it has a sign-off configuration of its own
+(``signoff/bop_engine_1ghz_spares.toml``) under the grade's limits. Releases
+1.0, 1.1 and 1.2 are not touched, and rebuild byte for byte.
+
+Group contents
+~~~~~~~~~~~~~~
+
+Each group holds what a small fix needs, drawn from the cells that the grade's
+netlist already uses. The counts in the table are the grade's routed netlist.
+
+=====================  =====  ========================  ==================================
+cell                   count  use in the 1.2 netlist    for
+=====================  =====  ========================  ==================================
+``INVx2``              2      347                       polarity
+``BUFx4``              1      357                       buffering a moved load
+``NAND2x1``            1      108                       any two-input term
+``NOR2x1``             1      258
+``AND2x2``             1      663
+``OR2x2``              1      490
+``AO21x1``             1      1,478                     a select or a gated term
+``AO22x1``             1      177
+``OA21x2``             1      246
+``XOR2x2``             1      602                       compares, parity, polarity
+``SDFHx1``             2      3,597                     a state or pipeline bit, the
+                                                        design's own scan flop
+``TIELOx1``            1      493                       the group's own constants
+``TIEHIx1``            1      1
+=====================  =====  ========================  ==================================
+
+A group is 15 cells in three abutting rows, 6.91 um of sites in all (1.87 um²).
+Every spare is an RVT cell, because a threshold change needs new base layers,
+and the RVT cells leak least.
+
+Ties and spare flops
+~~~~~~~~~~~~~~~~~~~~
+
+Every input is tied within its own group so that every gate's output rests
+low: the inverters, the NAND and the NOR take ``TIEHIx1``, and every other
+input, the flops' ``CLK``, ``D``, ``SE`` and ``SI`` included, takes
+``TIELOx1``. A spare flop never sees a clock edge, so its ``QN`` holds an
+unknown value, which is harmless with the output open. The spares thus add no
+sink to a clock tree and no toggling net. The tie cells also give a fix its
+constants.
+
+Gates and ties carry ``dont_touch``, so repair neither sizes nor removes them.
+The flops stay free of it, because the tree builder is known to stop on a
+``dont_touch`` register, and a tied flop has no timing path for repair to
+change. All 68 flops are still free and unsized on the routed base.
+
+A tied flop must not appear as an unconstrained endpoint. The tie cells make
+``D``, ``SE`` and ``SI`` constant, and the timer drops a constant pin as an
+endpoint. The spare stage runs the timer's unconstrained-endpoint check after
+the groups go in and fails on any spare pin. The timer's separate no-clock
+check lists the 68 tied ``CLK`` pins as unclocked register pins, and the
+stage prints that count apart. Sign-off's constraint check passes with them.
+
+The spare flops are outside the scan chains. A chained spare would put its
+``SI`` and ``QN`` on the shift path, so that any later use of it would also
+mean restitching a chain, and its clock pin would have to hang on a tree leaf,
+which makes it a clock sink. A tied flop also holds no fault to test. The
+flush of every chain in the final-netlist checks is unchanged.
+
+Domains
+~~~~~~~
+
+Each group belongs to one domain. Switched groups are created inside
+``u_core`` (``u_core.spare_gNN_*``) and strip groups outside it
+(``spare_gNN_*``), so the UPF puts each one in the domain of the rows that it
+stands on. Cells that are created after placement join no region group and
+take the first supply rule, so the spare stage sets both by script. Strip
+spares join the ``PD_AO`` group and take ``VDD_AO``, and switched spares stay
+out of it and take ``VDD_SW``. The stage then checks every spare's name,
+group, rows and supply pin, and prints the counts for each domain.
+
+Coverage
+~~~~~~~~
+
+Groups are placed by coverage, so that no placed standard cell, taps and end
+caps included, lies more than 25 um (Manhattan) from the centre of a group of
+its own domain:
+
+- The switched rows get a grid of 7 by 5 points at about 25 um a step.
+- The strip is about 12.4 um high, so a group at mid-height reaches 25 um only
+  within about 19 um along it. Its points are one line at mid-height, 34.6 um
+  apart, under the 37.6 um that the reach allows (5 points).
+- A point under a macro or in a channel blockage of the floorplan is dropped,
+  not moved. The channels hold the macros' hold and repair buffers.
+- Groups are then added one at a time where they reach the most of the cells
+  that are still out of reach, until none is left.
+
+Each group takes three adjacent rows of its region, in the free span nearest
+its point, clear of taps, end caps and blockages. The spares are placed as
+fixed cells, and the legalizer moves the cells that they cover aside.
+
+==============================  ===========  ===========  ===========
+item                            switched     strip        total
+==============================  ===========  ===========  ===========
+grid points                     35           5            40
+dropped (macro or channel)      29           0            29
+groups on the grid              6            5            11
+groups added for coverage       23           0            23
+groups                          29           5            34
+spare cells                     435          75           510
+spare flops                     58           10           68
+worst reach (um), placed        24.70        23.60
+worst reach (um), routed        24.70        23.60
+==============================  ===========  ===========  ===========
+
+The centre of a group is the centre of the box around its cells, in the stage
+and in the check alike. The routed figure is measured again over every cell
+but the fill, since the tree, repair and hold cells come after the groups.
+
+The macros cover most of the switched grid, and the channels between them
+hold long columns of cells that the grid points around them cannot reach, so
+most switched groups are placed by coverage. 16 of the 23 stand in a channel,
+because nothing outside it reaches the cells along it. Each takes 1.87 um² of
+a channel of over 1,000 um², so the channels keep their room for hold and
+repair buffers.
+
+Cost
+~~~~
+
+- Sites: 34 groups of 1.87 um² take 63.5 um², 0.29% of the core.
+- Placement: the legalizer moved 135.2 um of cells in all, 1.8 um at most.
+- Leakage: the 510 spares draw 0.070 uW in their tied state at TT (run 35),
+  which the idle power figure includes. The base's idle standard-cell power is
+  0.465 mW, 4.9% of full load, against 5.1% on 1.2. Both figures rest on the
+  macros' stated power and typical-only views.
+- Wire: each group has two short tie nets. A fix 25 um from its cone adds
+  about 50 um of wire, about 30 ps at SS.
+
+Timing of the base
+~~~~~~~~~~~~~~~~~~
+
+The base meets every limit of the grade, with less margin than 1.2 (run 35
+against run 31):
+
+==============================  ==============  ==============
+item                            1.2             1.3
+==============================  ==============  ==============
+setup at SS                     +122.7 ps       +77.2 ps
+hold at FF                      +8.8 ps         +5.8 ps
+port registers from the mean    22.5 ps         26.3 ps
+``clk`` skew at SS              31.6 ps         34.4 ps
+==============================  ==============  ==============
+
+The worst paths are stage 1 (``read_cost`` to ``match_cost``). Their cells
+stand where they stood in 1.2, and the nearest group is 7.6 um away. The
+difference lies in the course of repair after the clock tree. Repair works
+only on paths below its 10 ps margin, and in 1.2 the worst path dipped to
++3.6 ps at global route, so repair went over the whole core there. In the base
+it stood at +14.7 ps. A fix at about 30 ps of wire leaves about 47 ps of setup
+on the base, so a fix on a path within 50 ps of its limit must be timed before
+it is taken.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix on this base is a script on the routed database. It follows these rules:
+
+- The changed cone is synthesized and mapped onto free spares of its own
+  domain only, nearest first. A strip fix never takes a switched spare, and a
+  switched fix never takes a strip spare. A switched cell in always-on logic
+  loses power with the rail, and a path from ``u_core`` through a strip spare
+  and back is a crossing without a clamp.
+- A used spare flop takes its clock from a leaf net of the same gated branch,
+  driven from the same domain, as the registers that the new bit works with.
+  A bit that feeds a clock-gate enable goes on the ungated branch, since
+  behind its own gate it could never reopen it. A strip flop never takes a
+  switched leaf, which stops with the rail.
+- A used flop joins a scan chain of its own domain and clock. A synchronizer
+  stage is the exception: it keeps its scan pins tied like the existing
+  synchronizers and gets its own crossing entry, because a stage whose output
+  also drives the next flop's scan input fails the crossing check.
+- The router moves neighbouring nets and clock trunks when it routes a change.
+  A fix therefore holds every other net as a special net, routes only the
+  changed nets and splices their wiring into the patched layout. Its sign-off
+  configuration has a ``[frozen]`` table with ``base_layers``, ``clock_tree``
+  (the added flops under ``except``, with the reason), ports, pins, pin order
+  and outline, and names the layers that the fix leaves alone.
+
+The routed base carries a listing of its free spares by type, place and
+domain (``spares.txt``, written by ``flow/spare_list.tcl`` from the routed
+database). For each spare flop it gives the nearest leaf net of every clock
+gate, of the ungated part of ``clk`` and of ``reg_clk``, among the leaves
+driven from its own domain.
+
+Flow
+~~~~
+
+The spare stage (``flow/spares.tcl``) reads the grade's placed database, which
+holds global placement, the stitched chains, the port buffers, the first repair
+and the legalized cells, and adds the groups before the clock tree. The
+grade's clock-tree, routing and ECO scripts then run unchanged in a work folder
+of their own. The stage goes after the grade's placement script rather than
+inside it, so the grade's build keeps its inputs and its layout.
