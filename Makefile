@@ -27,11 +27,12 @@ LAYOUT_CELL_LIBS := $(call cell_libs,RVT LVT SLVT)
 MACRO_LIBS := $(MACRO_LIB_NAMES:%=$(LIB_DIR)/%.lib)
 
 # A stamp holds the hashes of its inputs and is rewritten only when one of them changes,
-# so a stage runs again on new content and not on a new date.
+# so a stage runs again on new content and not on a new date. Each make writes its own
+# temporary file, so that two makes in one build folder do not take each other's.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; echo "inputs of $(@D) changed"; fi
 endef
 
 .PHONY: all model formal synth floorplan place cts route eco final views picture equiv equiv-synth equiv-place early check bench ci signoff clean print-tools FORCE
