@@ -14,6 +14,7 @@ of the release commit that the README names, followed by ``make views``,
 ``make check-views`` and the sign-off command's release run. Release 1.1 is the
 layout of run 26, the same sequence for both releases on its own release
 commit, and release 1.2 the layout of run 32, the same sequence for all three.
+Release 1.3 is the layout of the release run of all four, given in the README.
 Runs are named by their number in the run table. Port
 behaviour is defined in the interface specification and is not repeated here.
 
@@ -84,6 +85,55 @@ static drop, ``VDD_SW`` and ``VDD_AO``   1.20%, 0.28%                    1.49% (
 * The grade was built from the same RTL as 1.1. Its power-up, reset lengths
   in cycles, power handshake and scan chains behave as those of 1.1, and the
   reset lengths in time are a fifth shorter at the faster clock.
+
+Release 1.3, the spare-cell base
+--------------------------------
+
+Release 1.3 is release 1.2 with 34 groups of spare cells built into its
+layout, so that a logic fix found after tapeout can be made in metal alone. It
+is the tapeout base of the 1 GHz grade. Its synthesized netlist, constraints,
+clock, die, pins with their shapes, layers and places, pin order, strip, bumps
+and straps are those of 1.2, and its sign-off configuration
+(``signoff/bop_engine_1ghz_spares.toml``) holds the ports, pins, pin order and
+outline to the 1.2 layout. It drops into the chip floorplan in place of 1.2 or
+of the 800 MHz part. Its views are built by ``make spares-views`` into
+``build/1ghz_spares/views``, with the same files and names as those of 1.0.
+
+Nothing changes at the pins, the register port or in the cycles of any
+transfer. What the chip team sees:
+
+=======================================  ==============================  ===============================
+item                                     release 1.2                     release 1.3
+=======================================  ==============================  ===============================
+spare groups                             none                            29 switched, 5 in the strip
+spare cells                              none                            510 (68 flops), all free
+setup at SS, hold at FF                  +122.7 ps, +8.8 ps              +77.2 ps, +5.8 ps
+port registers from the mean             22.5 ps                         26.3 ps
+workload power at TT                     56.46 mW                        56.40 mW
+idle cell power, both streams idle       0.484 mW, 5.1% of full load     0.465 mW, 4.9% of full load
+static drop, ``VDD_SW`` and ``VDD_AO``   1.49%, 0.35%                    1.49% (10.41 mV), 0.25%
+=======================================  ==============================  ===============================
+
+* The spares are RVT cells tied within their group, with every output open.
+  They add no clock sink and no toggling net. Switched spares are named in
+  ``u_core`` (``u_core.spare_gNN_*``) and strip spares at the top
+  (``spare_gNN_*``), so the flat-netlist UPF of the views puts each in the
+  domain of its rows. The spare flops are in no scan chain, and their
+  ``QN`` is unknown in any simulation.
+* Every placed cell lies within 25 um (Manhattan) of a group of its own
+  domain. ``build/1ghz_spares/pnr/build/final/spares.txt`` lists every spare
+  by type, place and domain, and for each spare flop the nearest clock leaf
+  of every clock gate, of the ungated ``clk`` and of ``reg_clk`` in its own
+  domain.
+* A metal-only fix on this base will be a script on the routed database that
+  maps the changed cone onto free spares of the cone's own domain, clocks a
+  used flop from a leaf of its registers' own gated branch, stitches it into
+  a chain of its domain and clock, and routes only the changed nets with
+  every other net held. It will be signed off under a configuration of its
+  own whose ``[frozen]`` table keeps the base layers, the clock tree (with
+  the added flops listed), the ports, pins, pin order and outline. The chip
+  team then receives new views and a GDS whose base layers equal those of
+  1.3. No such fix has been made yet.
 
 Outline and placement
 ---------------------
@@ -525,7 +575,8 @@ The chip team should also note the following:
 * No metal fill is inserted. The DRC deck that the sign-off command runs has
   its density rules off, and only filler cells fill the rows. That deck ran on
   191 of the die's 234 windows of 10 um of the 1.1 layout, in 24 draws, and on
-  134 of the 1.2 layout in 7 draws, with no judged marker (``runs/drc_coverage.rst``).
+  134 of the 1.2 layout in 7 draws, and on 131 of the 1.3 layout in 6 draws,
+  with no judged marker (``runs/drc_coverage.rst``).
 * The ``VDD_SW`` drop leaves 1.2% of margin on the macros' estimated power,
   and the chip's own package and bump drop adds to it.
 * The UPF of the final netlist has been read by Tcl and checked name by name

@@ -200,8 +200,8 @@ The deck ran on the spare-cell base of run 35 in further draws, each with its ow
     signoff run signoff/bop_engine_1ghz_spares.toml --only drc --seed N -j 3 --out build/1ghz_spares/drc/seed_N
 
 All read the layout of run 35 (final DEF ``5b667e927502``, GDS ``0849eb8a6ffe``). Every run
-passed with no judged marker. Runs 1 and 2 shared the machine with the recorded sign-off, so
-their times are long.
+passed with no judged marker. Runs 1, 2, 5 and 6 shared the machine with the recorded sign-off, the
+final checks or CI, so their times are long.
 
 ====  ==  =======  ===  ========  ======  =============  =======
 seed  -j  windows  new  drc (s)   judged  stock markers  covered
@@ -210,10 +210,12 @@ seed  -j  windows  new  drc (s)   judged  stock markers  covered
 2     3   47       29   1448      0       72,571         76
 3     3   47       21   964       0       73,022         97
 4     3   47       12   920       0       73,958         109
+5     3   47       10   1280      0       73,169         119
+6     3   47       12   1538      0       71,350         131
 ====  ==  =======  ===  ========  ======  =============  =======
 
-The four draws cover 109 of the 234 windows of the base. The grade's layout, which the base
+The six draws cover 131 of the 234 windows of the base. The grade's layout, which the base
 keeps apart from the groups and the cells that they moved, has 134 windows covered by its
 own draws (section Release 1.2). The windows of one layout are not counted for the other,
 since the groups change the cells and wiring in every window that holds one. The list of the
-windows not reached is the last line of ``scripts/drc_windows.py`` on the four seed folders.
+windows not reached is the last line of ``scripts/drc_windows.py`` on the six seed folders.

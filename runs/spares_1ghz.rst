@@ -108,6 +108,14 @@ routed, extracted              +116.6 / +9.3   +71.6 / +6.3
 sign-off                       +122.7 / +8.8   +77.2 / +5.8
 =============================  ==============  ==============
 
+The project's final-netlist checks passed 9 of 9 on the base at a 1.0 ns clock (scan shift
+through every chain, reset, rail off, restore, domains and clamps, BIST, power, drop, SLVT).
+The equivalence tool proved the placed and final netlists equal to the grade's RTL, with the
+spares as extra cells that reach no output. ``make spares-check-views`` passed: 1,818 port
+lines of both modes within 5 ps of flat timing (largest 3.4 ps), the supply views matching
+the layout, and the abstract's outline and 303 signal pins equal to those of 1.1. Six DRC
+draws on this layout passed with no judged marker (``drc_coverage.rst``).
+
 Comparison with 1.2
 -------------------
 

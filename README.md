@@ -9,7 +9,9 @@ a 200 MHz register clock, 12 SRAM macros at the chosen size (`LANES` = 5) and
 its core on an externally switched rail behind always-on clamps. Releases 1.0
 and 1.1 run the core clock at 800 MHz. Release 1.2 is the 1 GHz grade of
 release 1.1, with the same function on the same die and pins, so that it drops
-into the chip floorplan in place of the 800 MHz part.
+into the chip floorplan in place of the 800 MHz part. Release 1.3 is release 1.2
+with 34 groups of spare cells in its layout, the tapeout base on which later
+logic fixes can be made in metal alone.
 
 ![Placed cells of bop_engine, coloured by unit](doc/images/bop_engine_units.png)
 
@@ -28,7 +30,10 @@ static drop maps of both rails are
 release 1.1 ECO added are drawn over the same picture in
 [doc/images/bop_engine_eco.png](doc/images/bop_engine_eco.png). The 1 GHz grade keeps the
 macro places and the strip, and its placed cells are drawn the same way in
-[doc/images/bop_engine_1ghz_units.png](doc/images/bop_engine_1ghz_units.png).
+[doc/images/bop_engine_1ghz_units.png](doc/images/bop_engine_1ghz_units.png),
+and the spare groups of 1.3 are drawn over its faded units in
+[doc/images/bop_engine_1ghz_spares.png](doc/images/bop_engine_1ghz_spares.png)
+(red in the switched region, green in the strip).
 
 ## Status
 
@@ -49,6 +54,18 @@ pin order, strip and bumps of 1.1, with its own cells, clock tree and routing.
 The plan's section 1 GHz grade gives the targets and the budget of each path
 class, and the integration notes say what the chip team sees differently.
 
+Release 1.3 is release 1.2 with spare cells, the tapeout base of the grade. A
+stage of its own after the grade's placement adds 34 groups of 15 tied spares
+(29 switched inside `u_core`, 5 in the strip outside it, 510 cells with 68
+flops) until every placed cell lies within 25 um of a group of its own domain,
+and the grade's clock-tree, routing and ECO scripts then run unchanged. Its
+synthesized netlist, constraints, die, pins and pin order are those of 1.2,
+and releases 1.0 to 1.2 rebuild as they were. The plan's section Spare cells
+gives the group, the coverage rule, the costs and the rules of a metal-only
+fix, and [runs/spares_1ghz.rst](runs/spares_1ghz.rst) gives the runs. The base
+keeps +77.2 ps of setup against +122.7 ps on 1.2, which the record traces to
+the course of repair after the clock tree and not to the sites of the groups.
+
 All three releases are signed off. Release 1.0 is commit `9511035` (run 22)
 and release 1.1 is commit `8d46254` (run 26), see
 [runs/release.rst](runs/release.rst). Release 1.2 is commit `65e49f2`
@@ -66,33 +83,34 @@ changes only the design description (the clock period and the constraints);
 `make` applies both to copies of the sources. Run numbers refer to
 [runs/README.rst](runs/README.rst).
 
-| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | source |
-|---|---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns (1.0 ns for 1.2), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | sign-off slack check |
-| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | sign-off slack check |
-| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
-| port budgets | 500 ps in, 560 ps out (400 and 448 ps for 1.2), 2.5 ns register port | met in both modes | met in both modes | met in both modes | sign-off slack check |
-| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | 516 | bench `+test=workload` |
-| table load stall | derived in the plan | 818 cycles | 818 cycles | 818 cycles | bench `+test=workload` |
-| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps for 1.2) | 34.7 ps | 34.5 ps | 22.5 ps | sign-off clocks check |
-| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | 26.1 ps | sign-off clocks check |
-| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | 19,999 synthesized, 23,315 placed | sign-off size and placement checks |
-| outline | 1.4:1, wider east-west; 1.2 on the die and pins of 1.1 | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | floorplan check, sign-off frozen check |
-| die area | at most 22,500 um² | 22,250 um² | 22,250 um² | 22,250 um² | sign-off goals check |
-| starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | floorplan check, sign-off placement |
-| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | floorplan check |
-| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | sign-off routing check |
-| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | `make check-vt` |
-| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | sign-off drop check |
-| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | `make check-power` |
-| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
-| LVS | every pin on its net | passes | passes | passes | sign-off LVS check |
-| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
-| equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | sign-off equiv and rtl checks, `make grade-equiv-release` |
-| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | `make check-final`, `make eco-check-final`, `make grade-check-final` |
-| ECO limits | no start cell moved | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | sign-off frozen and goals checks |
-| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | `make check-views`, `make eco-check-views`, `make grade-check-views` |
+| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 35) | source |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS | 1.25 ns (1.0 ns for 1.2 and 1.3), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | +77.2 ps, TNS 0 | sign-off slack check |
+| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | +5.8 ps (FF) | sign-off slack check |
+| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
+| port budgets | 500 ps in, 560 ps out (400 and 448 ps for 1.2 and 1.3), 2.5 ns register port | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack check |
+| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | 516 | 516 | bench `+test=workload` |
+| table load stall | derived in the plan | 818 cycles | 818 cycles | 818 cycles | 818 cycles | bench `+test=workload` |
+| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps for 1.2 and 1.3) | 34.7 ps | 34.5 ps | 22.5 ps | 26.3 ps | sign-off clocks check |
+| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | 26.1 ps | 26.4 ps | sign-off clocks check |
+| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | 19,999 synthesized, 23,315 placed | 19,999 synthesized, 23,870 placed (510 spares) | sign-off size and placement checks |
+| outline | 1.4:1, wider east-west; 1.2 and 1.3 on the die and pins of 1.1 | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the same; ports, pins, pin order and outline equal to 1.2 | floorplan check, sign-off frozen check |
+| die area | at most 22,500 um² | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | sign-off goals check |
+| starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | the grade's placement, 55.7% routed | floorplan check, sign-off placement |
+| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | the same | floorplan check |
+| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | sign-off routing check |
+| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | 1.58% (378 of 23,882) | `make check-vt` |
+| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | sign-off drop check |
+| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | 4.9% (0.465 of 9.462 mW) | `make check-power` |
+| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 131 of 234 windows in 6 draws | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| LVS | every pin on its net | passes | passes | passes | passes | sign-off LVS check |
+| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
+| equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | passes, placed and final netlists equal to the grade's RTL | sign-off equiv and rtl checks, `make grade-equiv-release`, `make spares-equiv-final` |
+| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock | `make check-final`, `make eco-check-final`, `make grade-check-final`, `make spares-check-final` |
+| ECO limits | no start cell moved | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | n/a | sign-off frozen and goals checks |
+| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views` |
+| spare cells | every placed cell within 25 um of a group of its own domain | none | none | none | 34 groups (29 switched, 5 strip), 510 cells with 68 flops, all free; worst reach 24.70 um switched, 23.60 um strip; 0.070 uW at TT of leakage | stage log, `make spares-check`, `spares.txt` |
 
 Every figure that rests on the macros' typical-only timing views or on their
 stated power is an estimate, as the sign-off command notes: every path that
@@ -100,6 +118,9 @@ touches a macro, the workload and idle power, and both drop figures.
 
 ## Open items and known weaknesses
 
+- On the spare base of 1.3 the DRC deck has been through 131 of the 234
+  windows in six draws, and on the grade's layout through 134 in seven, with
+  no judged marker ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - The DRC deck has been through 191 of the die's 234 windows of 10 um on the
   1.1 layout, in 24 draws of the sign-off command, with no judged marker. The
   other 43 lie under SRAM macros or in rows of filler cells, which the command
@@ -150,6 +171,18 @@ touches a macro, the workload and idle power, and both drop figures.
   timing and the layout of the block alone, not in a chip-level run, and the
   UPF and power and ground netlist were not tried in a power-aware simulation
   or a chip LVS.
+- No metal-only fix has been made on the spare base of 1.3, so its fix rules
+  (the clock leaf of a used flop, the domain of the spares it takes, routing
+  only the changed nets with every other net held, and the frozen clock tree)
+  have not been tried in a run. The spare flops are in no scan chain and are
+  never clocked, so their `QN` is unknown in every simulation.
+- The base of 1.3 keeps +77.2 ps of setup and +5.8 ps of hold, against
+  +122.7 ps and +8.8 ps on 1.2. Its worst paths (stage 1) stand where they
+  stood in 1.2, and the difference comes from the course of repair after the
+  clock tree ([runs/spares_1ghz.rst](runs/spares_1ghz.rst)). A fix 25 um from
+  its cone costs about 30 ps of wire at SS.
+- 16 of the 29 switched spare groups stand in the channels between macros,
+  because nothing outside a channel reaches the cells along it.
 - The final-netlist simulations have no delays, so glitches are not covered,
   and scan capture is not simulated.
 
@@ -164,22 +197,28 @@ description, the testbench, coverage and mutants of all three releases (the
 1.1 and 1.2 benches on patched copies of the sources), synthesis, floorplan
 and global placement of 1.0 and of the grade, equivalence of their placed
 netlists with the RTL, the early sign-off on both placed layouts, and the
-floorplan, scan and SLVT checks on both. `make final` continues through the clock tree, routing, the hold ECO
+floorplan, scan and SLVT checks on both, and on the grade's placed layout the
+spare stage of 1.3, its floorplan check (and the same check on a copy with a
+strip group moved into the switched rows, which must fail), the equivalence
+of its netlist with the RTL and its early sign-off. `make final` continues through the clock tree, routing, the hold ECO
 and the GDS of 1.0, and `make eco-final` applies `eco/bad_index.patch` to a
 copy of the sources, synthesizes it and runs the ECO on the 1.0 layout.
 `make grade-final` applies both patches to a copy of the sources,
 synthesizes it for 1.0 ns and lays it out inside the die and pins of 1.1.
-`make signoff` rebuilds all three, runs the whole sign-off command on
-`signoff/bop_engine.toml`, `signoff/bop_engine_bad_index.toml` and
-`signoff/bop_engine_1ghz.toml`, the equivalence tool on the ECO layout, on
-the grade's layout and between the grade's netlist and the RTL of 1.1, and
-the project's own final-netlist checks on all three layouts (`make
-check-final`, `make eco-check-final`, `make grade-check-final`), and prints
-the hashes of the three final DEFs.
-`make views`, `make eco-views` and `make grade-views` write the hand-off
-views, and `make check-views`, `make eco-check-views` and `make
-grade-check-views` check them; the last also holds the grade's abstract
-pins and outline equal to those of 1.1. `make formal`,
+`make spares-final` adds the spare groups to the grade's placed database and
+runs the grade's later stages on it, and writes the listing of free spares.
+`make signoff` rebuilds all four, runs the whole sign-off command on
+`signoff/bop_engine.toml`, `signoff/bop_engine_bad_index.toml`,
+`signoff/bop_engine_1ghz.toml` and `signoff/bop_engine_1ghz_spares.toml`, the
+equivalence tool on the ECO layout, on the grade's layout, between the grade's
+netlist and the RTL of 1.1 and on the spare base, the floorplan check of the
+spare base, and the project's own final-netlist checks on all four layouts
+(`make check-final`, `make eco-check-final`, `make grade-check-final`, `make
+spares-check-final`), and prints the hashes of the four final DEFs.
+`make views`, `make eco-views`, `make grade-views` and `make spares-views`
+write the hand-off views, and `make check-views`, `make eco-check-views`,
+`make grade-check-views` and `make spares-check-views` check them; the last
+two also hold the abstract's pins and outline equal to those of 1.1. `make formal`,
 outside CI, runs the SBY proof of mutant draw 15 and its two runs that must
 fail. Results land under `build/`, which is best made a link to a cache
 folder outside the checkout. The release runs used `THREADS=8`, and a build
@@ -202,7 +241,9 @@ each mode with supply pins and each pin's related supply (one corner a
 session, without the ports' driving cells), the SPEF of each corner, the SDC
 of the `func` and `shift` modes, and the static drop maps of both rails with
 each pin's voltage. `make eco-views` writes the same for release 1.1 into
-`build/bad_index/views/`. None of them is committed. The integration notes in
+`build/bad_index/views/`, `make grade-views` for release 1.2 into
+`build/1ghz/views/` and `make spares-views` for release 1.3 into
+`build/1ghz_spares/views/`. None of them is committed. The integration notes in
 [doc/integration.rst](doc/integration.rst) give the chip team the ECO, the
 views and their supplies, the power intent and bump assignment, the clocks
 and resets, the power handshake, the port budgets and pins, the scan chains
