@@ -14,7 +14,7 @@ of the release commit that the README names, followed by ``make views``,
 ``make check-views`` and the sign-off command's release run. Release 1.1 is the
 layout of run 26, the same sequence for both releases on its own release
 commit, and release 1.2 the layout of run 32, the same sequence for all three.
-Release 1.3 is the layout of the release run of all four, given in the README.
+Release 1.3 is the layout of run 36, the same sequence for all four.
 Runs are named by their number in the run table. Port
 behaviour is defined in the interface specification and is not repeated here.
 
@@ -575,7 +575,7 @@ The chip team should also note the following:
 * No metal fill is inserted. The DRC deck that the sign-off command runs has
   its density rules off, and only filler cells fill the rows. That deck ran on
   191 of the die's 234 windows of 10 um of the 1.1 layout, in 24 draws, and on
-  134 of the 1.2 layout in 7 draws, and on 131 of the 1.3 layout in 6 draws,
+  134 of the 1.2 layout in 7 draws, and on 136 of the 1.3 layout in 7 draws,
   with no judged marker (``runs/drc_coverage.rst``).
 * The ``VDD_SW`` drop leaves 1.2% of margin on the macros' estimated power,
   and the chip's own package and bump drop adds to it.

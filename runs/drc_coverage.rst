@@ -214,7 +214,10 @@ seed  -j  windows  new  drc (s)   judged  stock markers  covered
 6     3   47       12   1538      0       71,350         131
 ====  ==  =======  ===  ========  ======  =============  =======
 
-The six draws cover 131 of the 234 windows of the base. The grade's layout, which the base
+The six draws cover 131 of the 234 windows of the base. The release run's own draw (run 36)
+read a GDS that differs from the one above only in its header (``strmcmp`` found no
+difference), so it is counted apart. It adds 5 windows, for 136 of 234 with no judged
+marker. The grade's layout, which the base
 keeps apart from the groups and the cells that they moved, has 134 windows covered by its
 own draws (section Release 1.2). The windows of one layout are not counted for the other,
 since the groups change the cells and wiring in every window that holds one. The list of the

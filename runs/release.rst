@@ -1,6 +1,84 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``bop_engine`` is commit ``57b3646``: the spare-cell base of the 1 GHz grade
+(``runs/spares_1ghz.rst``). The release run (run 36) started from a clean clone of that commit,
+beside the lock folder, with an empty build folder, and ran::
+
+    make signoff THREADS=8
+    signoff run signoff/NAME.toml --release --out build/release/NAME    (all four levels, in turn)
+    make views check-views eco-views eco-check-views THREADS=8
+    make grade-views grade-check-views spares-views spares-check-views THREADS=8
+
+The ``--release`` runs and the views ran beside ``make signoff`` once it had built the four
+layouts, which took 8.5 minutes. Each wrote to its own folder, and each make wrote its own
+stamp files, so that the makes in one build folder did not collide.
+
+``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 byte for byte, and the base equals the
+layout of run 35:
+
+======================================  ====================  ==========================
+final DEF                               sha256, first digits  as in
+======================================  ====================  ==========================
+``build/final``                         ``9cfbf1da8fa4``      runs 22, 26 and 32
+``build/bad_index/final``               ``0bb0e5e6d144``      runs 25, 26 and 32
+``build/1ghz/pnr/build/final``          ``50999c01c15c``      runs 30 to 32
+``build/1ghz_spares/pnr/build/final``   ``5b667e927502``      run 35
+======================================  ====================  ==========================
+
+The four sign-off runs of ``make signoff`` and the four ``--release`` runs each gave
+``SIGNOFF PASS``, with the lock compared, and every record check found its 20 figures within
+2% (the base's row from run 35)::
+
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_bad_index: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The equivalence tool ended ``Verdict: EQUIVALENT (exit 0)`` on the ECO netlist, on the
+grade's final netlist, on the grade's synthesized netlist against the RTL of 1.1 and on the
+base's final netlist. The floorplan check of the base passed with the reach of run 35
+(24.70 um switched, 23.60 um strip), the grade's pins were written again from the rebuilt 1.1
+layout and found equal, and the final-netlist checks passed 9 of 9 on each of the four
+layouts. ``make signoff`` took 173 minutes, most of it beside the release runs and the views,
+and ended with exit 0.
+
+The view checks passed on all four layouts, and the abstracts of 1.2 and 1.3 have the outline
+and the 303 signal pins of 1.1::
+
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.4 ps (cand_table func TT) ...
+    PASS supply views: 0 failures, 24 s
+    PASS  outline 175.338 x 126.9 um and 303 signal pins equal to build/bad_index/views/bop_engine.lef
+
+These lines are the base's. The GDS that the release run streamed for the base differs from
+that of run 35 only in its header (``strmcmp`` found no difference), and the release run's own
+DRC draw adds 5 windows to the six draws of ``drc_coverage.rst``, for 136 of 234.
+
+=========================================  ===========================================
+figure                                     release 1.3, run 36
+=========================================  ===========================================
+setup WNS (func, SS), TNS                  +77.2 ps, 0
+hold WNS (FF)                              +5.8 ps (func and shift)
+shift mode, setup at SS                    +557.2 ps
+clock skew, port registers, clock slew     34.4 ps, 26.3 ps from the mean, 26.4 ps (TT)
+workload power                             56.40 mW (macros 46.94 mW)
+static drop                                ``VDD_SW`` 1.49%, ``VDD_AO`` 0.25%
+DRC                                        0 judged, 73,171 in rules that stock blocks
+                                           break, 47 of 234 windows
+LVS, router markers, antenna               pass, 0, not applicable to the kit
+cells                                      19,999 synthesized, 23,870 placed (510 spares)
+die, core, utilization                     22,250 um², 21,602 um², 55.7% routed
+coverage, mutants                          98.6% and 97.5%, 27 of 30 and 19 of 20
+throughput                                 516 cycles a segment, table load 818
+=========================================  ===========================================
+
+Not checked in this run: the DRC deck beyond its own draws, a metal-only fix on the base, the
+views in a chip-level run, and the UPF in a power-aware simulator. Every figure that rests on
+the macros' typical-only timing views or on their stated power is an estimate.
+
 Release 1.2
 -----------
 

@@ -66,7 +66,16 @@ fix, and [runs/spares_1ghz.rst](runs/spares_1ghz.rst) gives the runs. The base
 keeps +77.2 ps of setup against +122.7 ps on 1.2, which the record traces to
 the course of repair after the clock tree and not to the sites of the groups.
 
-All three releases are signed off. Release 1.0 is commit `9511035` (run 22)
+All four releases are signed off. Release 1.3 is commit `57b3646` (run 36):
+a `make signoff` from a clean checkout beside the lock folder with an empty
+build folder rebuilt 1.0, 1.1 and 1.2 byte for byte and the base as in run 35,
+gave `SIGNOFF PASS` with the lock compared on all four sign-off
+configurations, and was followed by the views of all four, their checks, and
+the sign-off command's release runs on all four. The figures of the 1.3 column
+are those of run 36, which equal run 35's. The commits after `57b3646` change
+only documents and run records.
+
+Release 1.0 is commit `9511035` (run 22)
 and release 1.1 is commit `8d46254` (run 26), see
 [runs/release.rst](runs/release.rst). Release 1.2 is commit `65e49f2`
 (run 32): a `make signoff` from a clean checkout with an empty build folder,
@@ -83,7 +92,7 @@ changes only the design description (the clock period and the constraints);
 `make` applies both to copies of the sources. Run numbers refer to
 [runs/README.rst](runs/README.rst).
 
-| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 35) | source |
+| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 36, `57b3646`) | source |
 |---|---|---|---|---|---|---|
 | core clock, setup at SS | 1.25 ns (1.0 ns for 1.2 and 1.3), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | +77.2 ps, TNS 0 | sign-off slack check |
 | hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | +5.8 ps (FF) | sign-off slack check |
@@ -102,7 +111,7 @@ changes only the design description (the clock period and the constraints);
 | SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | 1.58% (378 of 23,882) | `make check-vt` |
 | static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | sign-off drop check |
 | idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | 4.9% (0.465 of 9.462 mW) | `make check-power` |
-| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 131 of 234 windows in 6 draws | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 136 of 234 windows in 7 draws | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | LVS | every pin on its net | passes | passes | passes | passes | sign-off LVS check |
 | coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
@@ -118,8 +127,8 @@ touches a macro, the workload and idle power, and both drop figures.
 
 ## Open items and known weaknesses
 
-- On the spare base of 1.3 the DRC deck has been through 131 of the 234
-  windows in six draws, and on the grade's layout through 134 in seven, with
+- On the spare base of 1.3 the DRC deck has been through 136 of the 234
+  windows in seven draws, and on the grade's layout through 134 in seven, with
   no judged marker ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - The DRC deck has been through 191 of the die's 234 windows of 10 um on the
   1.1 layout, in 24 draws of the sign-off command, with no judged marker. The
