@@ -22,3 +22,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 EQUIV_SETUP := tools/equiv_job.py
 EQUIV_PREPARE = $(PYTHON) $(EQUIV_SETUP)
 EQUIV_RUN = $(EQUIV) --config
+
+# SPARE MAPPING
+# Maps each patch of a metal-only fix onto the spare masters.
+SPARE_MAP := tools/spare_map.sh
