@@ -122,6 +122,13 @@ that arrives while the segment holds at least one record, and by a power-off
 request (see Power handshake). Positions are numbered from 0 in each segment.
 Only a segment closed by ``cand_last`` ends a frame.
 
+From release 1.4 a segment closed by a table beat sets ``ERROR.table_cut``: a
+load in mid-frame cuts the frame's parse at that point and prices the rest of
+the frame with the new tables, which is a fault of the driver. A table beat
+that follows a segment's 512th record, or a record with ``cand_last``, finds the
+segment already closed and empty, cuts nothing and is not reported, even where
+the frame goes on after it.
+
 A table beat never enters a segment. Once taken, it is held and
 ``cand_ready`` stays low until every earlier segment has been priced (its
 backward walk is finished), and the entry has been written. Beats of one load
@@ -234,14 +241,16 @@ Registers
 ========  ===========  ======  ===========================================
 address   name         access  fields
 ========  ===========  ======  ===========================================
-0x00      ID           RO      31:16 0xB0E0, 15:8 LANES, 7:0 0x01
+0x00      ID           RO      31:16 0xB0E0, 15:8 LANES, 7:0 revision:
+                               0x01, 0x02 from release 1.4
 0x01      CONFIG       RW      LANES-1:0 lane_enable, reset all ones;
                                higher bits read 0
 0x02      STATUS       RO      0 core_on, 1 idle, 2 tables_loaded,
                                3 bist_running, 4 config_pending
 0x03      ERROR        RW1C    0 no_tables, 1 bist_refused,
                                2 bist_aborted, 3 frame_cut,
-                               4 bad_index (from release 1.1)
+                               4 bad_index (from release 1.1),
+                               5 table_cut (from release 1.4)
 0x04      BIST_CTRL    WO      0 start (write 1); reads 0
 0x05      BIST_RESULT  RO      3:0 code, 22+LANES:16 fail mask
 ========  ===========  ======  ===========================================
@@ -277,6 +286,17 @@ wait for earlier segments. ``no_tables``, ``frame_cut`` and ``bad_index`` reach
 ``bad_index``, the transfer of the beat), and the status copies in ``STATUS``
 follow the core within the same time.
 
+``table_cut`` (from release 1.4) is set when a table beat closes a segment that
+holds records (see Segments). Its event is the close, one ``clk`` cycle after the
+beat's transfer. Only the first beat of a load can close a segment, since the
+segment is empty after it. It follows ``frame_cut`` and ``bad_index`` in every
+rule of this section: sticky, cleared by writing 1, in ``ERROR`` within 16
+``reg_clk`` cycles of the event, kept through a power-down, cleared by
+``reg_rst_n`` and set by no core reset.
+
+The revision in ``ID`` bits 7:0 tells releases apart: 0x01 up to release 1.3,
+0x02 from release 1.4.
+
 An event more than 16 ``reg_clk`` cycles before ``rst_n`` falls is in
 ``ERROR``. A later event may reach ``ERROR`` or be lost with the rest of the
 core's work. Apart from ``bist_aborted`` (see Memory BIST), a core reset sets no
@@ -284,7 +304,9 @@ core's work. Apart from ``bist_aborted`` (see Memory BIST), a core reset sets no
 
 From release 1.1 a power-down loses no event. When ``pwr_ack`` falls,
 ``ERROR`` holds ``no_tables`` and ``bad_index`` for every beat taken before it,
-and ``frame_cut`` if the drain closed a segment without ``cand_last``. A
+and ``frame_cut`` if the drain closed a segment without ``cand_last``. From
+release 1.4 it also holds ``table_cut`` for every segment closed by a table beat
+before it. A
 ``BIST_CTRL.start`` written during a power-down ends either as code 0xC with
 ``bist_refused``, or, where the core was already in reset when the start
 reached it, as 0x3 with ``bist_aborted``.

@@ -237,6 +237,7 @@ class Engine:
         self.no_tables = 0
         self.frame_cut = 0
         self.bad_index = 0
+        self.table_cut = 0
         self.reset()
 
     def reset(self) -> None:
@@ -246,7 +247,9 @@ class Engine:
 
     def take(self, data: int, table: bool = False, last: bool = False) -> None:
         if table:
+            # A beat that finds records in the open segment cuts it (release 1.4 reports it).
             if self.filling:
+                self.table_cut += 1
                 self.close(frame_end=False)
             entry = decode_table_beat(data)
             # An entry out of range is not written, but its done bit counts (release 1.1 reports it).
