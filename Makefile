@@ -775,9 +775,162 @@ spares-check-views: spares-views eco-views
 	    || status=1; \
 	exit $$status
 
-# Release 1.0, the bad_index ECO on it, the 1 GHz grade and its spare-cell base, each with the
-# sign-off command and the final checks, and the grade's proof against the RTL of 1.1.
-signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS)
+# RELEASE 1.4: ERROR.TABLE_CUT AS A METAL-ONLY FIX ON THE SPARE BASE
+# A copy of the sources takes the bad_index patch, the grade's patch and then the table_cut
+# patch. The copy is synthesized on its own, for the equivalence check and for the fix's
+# comparison with the base's netlist, never to replace that netlist. The fix maps the changed
+# cones onto free spares of the routed 1.3 database and routes only the changed nets.
+TC := build/1ghz_table_cut
+TC_SRC := $(TC)/src
+TC_PATCH := eco/table_cut.patch
+TC_CONFIG := signoff/$(TOP)_1ghz_table_cut.toml
+TC_DESIGN := $(TC)/design.json
+TC_SYNTH_DIR := $(TC)/synth
+TC_SYNTH_NETLIST := $(TC_SYNTH_DIR)/$(TOP).v
+
+$(TC)/src.sha256: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(TC_PATCH) scripts/eco_design.py,)
+
+$(TC_DESIGN): $(TC)/src.sha256
+	rm -rf $(TC_SRC)
+	mkdir -p $(TC_SRC)
+	cp --parents $(ECO_SOURCES) $(TC_SRC)/
+	patch -p1 -s -d $(TC_SRC) < $(ECO_PATCH)
+	patch -p1 -s -d $(TC_SRC) < $(GRADE_PATCH)
+	patch -p1 -s -d $(TC_SRC) < $(TC_PATCH)
+	$(PYTHON) scripts/eco_design.py --design $(TC_SRC)/design.json --root $(TC_SRC) --out $@
+
+TC_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TC_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(TC_SYNTH_DIR)/inputs.sha256: FORCE $(TC_DESIGN) $(CELL_LIBS) $(MACRO_LIBS)
+	$(call stamp,$(TC_DESIGN) $(TC_RTL_FILES) $(GRADE_SDC) $(GRADE_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+	    $(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS))
+
+$(TC_SYNTH_NETLIST): $(TC_SYNTH_DIR)/inputs.sha256
+	SYNTH_OUT=$(TC_SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(GRADE_SYNTH_SDC) THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(TC_RTL_FILES)" \
+	$(SYNTH_RUN) > $(TC_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(TC_SYNTH_DIR)/synth.log; exit 1; }
+
+# The plan compares the changed RTL's synthesis with the base's netlist and maps each changed
+# cone onto free spares. The fix then changes pins only, routes the changed nets with every
+# other net held, and splices them into the base.
+TC_PLAN_DIR := $(TC)/plan
+TC_FINAL_DIR := $(TC)/final
+TC_FINAL_DEF := $(TC_FINAL_DIR)/$(TOP).def
+TC_FINAL_GDS := $(TC_FINAL_DIR)/$(TOP).gds
+
+$(TC_PLAN_DIR)/edits.tcl: $(TC_SYNTH_NETLIST) $(GRADE_SYNTH_NETLIST) $(SPARES_FINAL_GDS) flow/spare_fix.py flow/eco_cones.py \
+	    scripts/layout_db.py $(SPARE_MAP) $(LAYOUT_CELL_LIBS) $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/spare_fix.py --new $(TC_SYNTH_NETLIST) --old $(GRADE_SYNTH_NETLIST) --layout $(SPARES_FINAL_DIR)/$(TOP).v \
+	    --def $(SPARES_FINAL_DEF) --chains $(SPARES_STAGES)/place/scan_chains.txt --libs $(LAYOUT_CELL_LIBS) $(MACRO_LIBS) \
+	    --map-command $(SPARE_MAP) --work $(@D)/map --tcl $@.tmp --chains-out $(@D)/scan_chains.txt \
+	    --report $(@D)/plan.txt --nets $(@D)/nets.txt > $(@D)/plan.log 2>&1 || { tail -20 $(@D)/plan.log; exit 1; }
+	mv $@.tmp $@
+
+$(TC)/layout.sha256: FORCE $(TC_PLAN_DIR)/edits.tcl
+	$(call stamp,$(SPARES_FINAL_DIR)/$(TOP).odb $(TC_PLAN_DIR)/edits.tcl flow/spare_fix.tcl flow/spare_route.tcl \
+	    flow/splice_def.py flow/spare_final.tcl,$(PNR_VERSION) $(THREADS))
+
+$(TC_FINAL_DEF): $(TC)/layout.sha256
+	@mkdir -p $(TC_FINAL_DIR)
+	FIX_START=$(SPARES_FINAL_DIR)/$(TOP).odb FIX_EDITS=$(TC_PLAN_DIR)/edits.tcl FIX_OUT=$(TC_FINAL_DIR) THREADS=$(THREADS) \
+	    $(PNR_RUN) -log $(TC)/fix.log flow/spare_fix.tcl
+	FIX_OUT=$(TC_FINAL_DIR) THREADS=$(THREADS) $(PNR_RUN) -log $(TC)/route.log flow/spare_route.tcl
+	$(PYTHON) flow/splice_def.py --patched $(TC_FINAL_DIR)/patched.def --routed $(TC_FINAL_DIR)/routed_scratch.def \
+	    --nets $(TC_FINAL_DIR)/changed_nets.txt --out $(TC_FINAL_DIR)/spliced.def
+	FIX_OUT=$(TC_FINAL_DIR) THREADS=$(THREADS) $(PNR_RUN) -log $(TC)/final.log flow/spare_final.tcl
+	cp $(TC_PLAN_DIR)/scan_chains.txt $(TC_PLAN_DIR)/nets.txt $(TC_PLAN_DIR)/plan.txt $(TC_FINAL_DIR)/
+
+$(TC_FINAL_DIR)/inputs.sha256: FORCE $(TC_FINAL_DEF)
+	$(call stamp,$(TC_FINAL_DEF) flow/gds.py flow/picture.tcl flow/spare_list.tcl,$(LAYOUT_PYTHON) $(PNR_VERSION))
+
+$(TC_FINAL_GDS): $(TC_FINAL_DIR)/inputs.sha256
+	$(LAYOUT_PYTHON) flow/gds.py --def $(TC_FINAL_DEF) --out $@ > $(TC_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(TC_FINAL_DIR)/gds.log; exit 1; }
+	LAYOUT_DEF=$(TC_FINAL_DEF) LAYOUT_IMAGE=$(TC_FINAL_DIR)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(TC_FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(TC_FINAL_DIR)/picture.log; exit 1; }
+	mkdir -p $(TC)/list/build
+	ln -sfn $(CURDIR)/flow $(TC)/list/flow
+	ln -sfn $(CURDIR)/$(TC_FINAL_DIR) $(TC)/list/build/final
+	cd $(TC)/list && THREADS=$(THREADS) $(PNR_RUN) -log spare_list.log flow/spare_list.tcl
+
+.PHONY: tc-plan tc-fix tc-final tc-goal tc-layers tc-layers-bad tc-picture tc-equiv tc-check-final tc-views \
+	tc-check-views
+tc-plan: $(TC_PLAN_DIR)/edits.tcl
+tc-fix: $(TC_FINAL_DEF)
+tc-final: $(TC_FINAL_GDS)
+
+# The rerouted-net goal of the configuration must be the count of the fix's own listing.
+tc-goal:
+	@listed=$$(sed -n 's/^changed nets //p' $(TC_FINAL_DIR)/nets.txt); \
+	goal=$$(grep -A1 'figure = "nets_rerouted"' $(TC_CONFIG) | sed -n 's/^max = //p'); \
+	echo "changed nets listed $$listed, goal $$goal"; test -n "$$listed" && test "$$listed" = "$$goal"
+
+# Wiring on M1 to M5 may move only on the fix's changed nets, and on V5 to M7 only at the pin
+# of reg_wdata[5], which lies on M7. The check must fail once an M6 wire of another net moves.
+TC_HIGH_PIN_NETS := reg_wdata[5]
+TC_LAYER_ARGS = --base $(SPARES_FINAL_DEF) --metals M6 M7 --cuts V5 V6 --allow "$(TC_HIGH_PIN_NETS)"
+
+tc-layers:
+	$(PYTHON) scripts/check_layers.py --base $(SPARES_FINAL_DEF) --fixed $(TC_FINAL_DEF) --metals M1 M2 M3 M4 M5 \
+	    --cuts V1 V2 V3 V4 --allow $$(sed -n 's/^net [a-z_]* //p' $(TC_FINAL_DIR)/nets.txt) | tail -3
+	$(PYTHON) scripts/check_layers.py $(TC_LAYER_ARGS) --fixed $(TC_FINAL_DEF)
+
+tc-layers-bad:
+	@mkdir -p $(TC)/bad
+	perl -pe 'if (!$$done && /NEW M6 \( (\d+) /) { s/NEW M6 \( (\d+) /"NEW M6 ( " . ($$1 + 40) . " "/e; $$done = 1 }' \
+	    $(TC_FINAL_DEF) > $(TC)/bad/$(TOP).def
+	@if $(PYTHON) scripts/check_layers.py $(TC_LAYER_ARGS) --fixed $(TC)/bad/$(TOP).def > $(TC)/bad/layers.log 2>&1; then \
+	    echo "the layer check passed a moved M6 wire"; exit 1; fi
+	grep '^FAIL' $(TC)/bad/layers.log
+
+tc-picture: $(TC_FINAL_GDS)
+	@mkdir -p doc/images
+	$(PYTHON) scripts/unit_picture.py --def $(TC_FINAL_DEF) --spares --fix $(TC_FINAL_DIR)/nets.txt \
+	    --out doc/images/bop_engine_1ghz_table_cut.png
+
+# The final netlist against the patched RTL, and the final-netlist checks with the patched bench.
+TC_EQUIV_DIR := $(TC)/equiv
+$(TC_EQUIV_DIR)/final/pass: $(TC_FINAL_GDS) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) --top $(TOP) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) --stages $(TC_SYNTH_DIR)/stages \
+	    --threads $(THREADS) --rtl $(TC_RTL_FILES) --netlist $(TC_FINAL_DIR)/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+tc-equiv: $(TC_EQUIV_DIR)/final/pass
+
+tc-check-final: $(TC_FINAL_GDS) $(CHECK_DIR)/cells.v
+	$(MAKE) --no-print-directory check-final CHECK_NETLIST=$(TC_FINAL_DIR)/$(TOP).v CHECK_DEF=$(TC_FINAL_DEF) \
+	    SCAN_CHAINS=$(TC_FINAL_DIR)/scan_chains.txt SIM_SITES=$(TC)/final_checks/sites.svh \
+	    CHECK_DIR=$(TC)/final_checks CELL_MODELS="$(CELL_MODELS)" CONFIG=$(TC_CONFIG) SDC=$(GRADE_SDC) \
+	    CHECK_CLOCK=clk_ns=1.0 FINAL_BENCH=$(TC_SRC)/tests/final/final_tb.sv SIGNOFF_OUT=$(TC)/signoff \
+	    IR_IMAGES=$(TC)/images
+
+TC_VIEW_VARS = VIEW_LAYOUT=$(TC_FINAL_DIR) VIEW_DIR=$(TC)/views VIEW_CONFIG=$(TC_CONFIG) SDC=$(GRADE_SDC)
+
+tc-views: $(TC_FINAL_GDS)
+	$(MAKE) --no-print-directory views $(TC_VIEW_VARS)
+
+tc-check-views: tc-views eco-views
+	@status=0; $(MAKE) --no-print-directory check-views $(TC_VIEW_VARS) || status=1; \
+	$(PYTHON) scripts/compare_abstracts.py --reference $(ECO_BUILD)/views/$(TOP).lef --lef $(TC)/views/$(TOP).lef \
+	    || status=1; \
+	exit $$status
+
+.PHONY: tc-src tc-synth tc-bench
+tc-src: $(TC_DESIGN)
+tc-synth: $(TC_SYNTH_NETLIST)
+
+tc-bench: $(TC_DESIGN)
+	$(SIGNOFF) run $(TC_CONFIG) --only lock,design,bench,coverage,mutants --out $(TC)/signoff_bench | tee $(TC)/bench.log
+	grep -q '^SIGNOFF PARTIAL' $(TC)/bench.log
+
+# Release 1.0, the bad_index ECO on it, the 1 GHz grade, its spare-cell base and the metal-only
+# fix on that base, each with the sign-off command and the final checks, and the grade's proof
+# against the RTL of 1.1.
+signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(TC_FINAL_GDS)
 	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
@@ -790,14 +943,17 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS)
 	$(SIGNOFF) run $(SPARES_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory spares-check spares-equiv-final || status=1; \
 	$(MAKE) --no-print-directory spares-check-final || status=1; \
-	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF); \
+	$(SIGNOFF) run $(TC_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory tc-goal tc-layers tc-layers-bad tc-equiv || status=1; \
+	$(MAKE) --no-print-directory tc-check-final || status=1; \
+	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF) $(TC_FINAL_DEF); \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.
 CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place early check \
 	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check spares-place spares-check \
-	spares-check-bad spares-equiv-place spares-early
+	spares-check-bad spares-equiv-place spares-early tc-bench tc-synth
 
 ci:
 	@passed=0; failed=0; \

@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--eco-plan", help="plan of an ECO, whose added cells are drawn over a faded picture")
     parser.add_argument("--spares", action="store_true", help="draw the spare groups over a faded picture")
+    parser.add_argument("--fix", help="changed-net listing of a metal-only fix, drawn with its used spares")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
@@ -82,6 +83,12 @@ def main():
     lefs += [platform / f"{macro}.lef" for macro in ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32",
                                                     "fakeregfile_64x64")]
     sizes = lef_sizes(lefs)
+
+    fix_nets = None
+    if args.fix:
+        fix_nets = {line.split()[2]: None for line in Path(args.fix).read_text().splitlines() if line.startswith("net ")}
+        if not fix_nets:
+            sys.exit(f"FAIL  {args.fix} lists no changed net")
 
     # LAYOUT
     units = None
@@ -100,7 +107,7 @@ def main():
             elif words[0] == "DIEAREA":
                 numbers = [float(value) for value in re.findall(r"-?\d+", line)]
                 die = (max(numbers[0::2]) / units, max(numbers[1::2]) / units)
-            elif words[0] in ("COMPONENTS", "REGIONS"):
+            elif words[0] in ("COMPONENTS", "REGIONS", "NETS"):
                 section = words[0]
                 text = ""
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -110,7 +117,13 @@ def main():
                 if not line.rstrip().endswith(";"):
                     continue
                 statement, text = text, ""
-                if section == "REGIONS" and "PD_AO" in statement:
+                if section == "NETS":
+                    head = re.match(r"\s*- (\S+)", statement)
+                    if head and fix_nets is not None and head.group(1).replace("\\", "") in fix_nets:
+                        pins = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+                        fix_nets[head.group(1).replace("\\", "")] = [(i.replace("\\", ""), p) for i, p in pins
+                                                                    if i != "PIN"]
+                elif section == "REGIONS" and "PD_AO" in statement:
                     numbers = [float(value) / units for value in re.findall(r"-?\d+", statement)]
                     strip = numbers[:4]
                 elif section == "COMPONENTS":
@@ -192,6 +205,39 @@ def main():
             fill(centre_x - 2.3, centre_y - 2.3, centre_x + 2.3, centre_y + 2.3, (0, 0, 0))
             fill(centre_x - 2.0, centre_y - 2.0, centre_x + 2.0, centre_y + 2.0, colour)
         print(f"spare groups drawn: {len(groups)}")
+
+    # METAL FIX
+    # Each changed net is drawn as a star from its first pin in blue, and each used spare as a
+    # 2 um blue square, over the spare groups.
+    if args.fix:
+        missing = [name for name, pins in fix_nets.items() if pins is None]
+        if missing:
+            sys.exit(f"FAIL  changed nets missing from the layout: {missing[:5]}")
+        centres = {}
+        for name, master, x, y, orient in cells:
+            size_x, size_y = sizes[master]
+            centres[name.replace("\\", "")] = (x + size_x / 2, y + size_y / 2)
+
+        def line(a, b):
+            steps = int(max(abs(b[0] - a[0]), abs(b[1] - a[1])) * SCALE * 2) + 1
+            for step in range(steps + 1):
+                px = a[0] + (b[0] - a[0]) * step / steps
+                py = a[1] + (b[1] - a[1]) * step / steps
+                fill(px - 0.15, py - 0.15, px + 0.15, py + 0.15, (0, 60, 230))
+
+        used = set()
+        for net, pins in sorted(fix_nets.items()):
+            points = [centres[instance] for instance, _ in pins if instance in centres]
+            for point in points[1:]:
+                line(points[0], point)
+            for instance, _ in pins:
+                if SPARE.match(instance) and not re.search(r"_(low|high)$", net):
+                    used.add(instance)
+        for instance in sorted(used):
+            centre_x, centre_y = centres[instance]
+            fill(centre_x - 1.3, centre_y - 1.3, centre_x + 1.3, centre_y + 1.3, (0, 0, 0))
+            fill(centre_x - 1.0, centre_y - 1.0, centre_x + 1.0, centre_y + 1.0, (0, 60, 230))
+        print(f"changed nets drawn: {len(fix_nets)}, used spares: {len(used)}")
 
     # OUTLINES
     x0, y0, x1, y1 = strip
