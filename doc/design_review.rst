@@ -635,3 +635,130 @@ which gave the rest.
      - minor
      - A flop is offered the leaves of its own domain only.
      - ``spares.txt`` on the routed base of run 35
+
+Review of the metal-only fix of release 1.4
+-------------------------------------------
+
+The plan of the fix was reviewed before the fix script was written, which gave F1
+to F3. F4 to F6 came from the fix's own runs (run 37). R1 to R8 came from a
+reviewer with no part in the fix, who read the plan section, the specification's
+changes, the RTL hunks and the fix's listing against the requirements and the
+rest of the plan, and checked the layout and netlist against the base by script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The rerouted-net goal was the plan's "about 20 changed nets", while a
+       correct fix changes new spare outputs, base nets that gain or change a
+       pin, clock leaves and scan nets, and tie nets that lose pins.
+     - serious
+     - The goal is the count of the fix's own listing (76), by class, and
+       ``make tc-goal`` fails where the two differ.
+     - ``tc-goal``, the sign-off ``goals`` check
+   * - F2
+     - A table beat right after a segment's 512th record finds the segment
+       closed and empty, so ``table_cut`` stays clear while the rest of the
+       frame is priced with the new tables.
+     - minor
+     - The bit reports a segment cut by a table beat, and the specification
+       states that a load on a segment end cuts nothing and is not reported.
+     - the bench's ``bad_index`` run (beats after 511 and 512 records), the
+       model tests
+   * - F3
+     - Tying a freed base gate like a spare needs a tie of another group, a
+       long net to a base tie or a new cell.
+     - minor
+     - A freed base gate stays on its input nets with its output open.
+     - the sign-off ``frozen`` and ``structure`` checks
+   * - F4
+     - The first fix built ``error[5]`` from nets that matched under the
+       random patterns, which never wrote the ERROR address, so its clear
+       ignored ``reg_wdata[5]``. The equivalence check found it at
+       ``reg_rdata[5]``.
+     - serious
+     - New registers and changed endpoints are rebuilt from their own cones,
+       cut only at base nets that read the same registers and ports.
+     - sign-off ``equiv`` and ``rtl``
+   * - F5
+     - ``drained`` reads the new pending bit only when every other idle
+       condition holds, so the patterns showed no change and the fix left it
+       alone, and a power-down could clamp with the event pending.
+     - serious
+     - Every endpoint that a new register reaches in the patched RTL is
+       rebuilt, unless a replaced net already feeds it.
+     - sign-off ``equiv`` and ``rtl``
+   * - F6
+     - ``reg_wdata[5]`` was unread in the base, so it had no input buffer,
+       and its pin lies on M7.
+     - minor
+     - A spare buffer of the strip drives the port's new loads. The via
+       stack to the pin changes V5 to M7 at that point only, which the plan
+       states, and ``make tc-layers`` holds every other net there.
+     - sign-off ``electrical``, ``tc-layers``
+   * - R1
+     - The plan claimed proofs that had not passed: the equivalence tool had
+       ended without a verdict, and sign-off failed ``record``.
+     - serious
+     - The sign-off run of 1.4 is recorded (run 38). The equivalence tool
+       still ends without a verdict on the final netlist, with its reset
+       named, with the spare flops given their RTL names, and with the base's
+       synthesis as its hints; the record and the README list this, and the
+       sign-off command's ``equiv`` and ``rtl`` checks stand in.
+     - run 38, ``make tc-equiv``
+   * - R2
+     - The pin of ``reg_wdata[5]`` lies on M7, so the fix changes the V5, M6,
+       V6 and M7 masks, four more than the plan's M1 to M5.
+     - serious
+     - Taken as the cost of the function: the clear of bit 5 needs that port.
+       The plan, the integration notes and the README state the masks that
+       change (M1 to M7, V1 to V6) and those reused (M8, M9, V7 up).
+     - sign-off ``frozen``, ``tc-layers``
+   * - R3
+     - The port's buffer stood 85 um from its pin while a free one stood
+       16 um away.
+     - minor
+     - The buffer's place is anchored at the port's pin, and the fix takes
+       the buffer of the group nearest it.
+     - ``plan.txt`` of run 38
+   * - R4
+     - The plan's counts (spares, strip gates, groups of the bit 5 read,
+       freed gates) disagreed with the listing.
+     - minor
+     - The plan gives the counts of run 38's listing.
+     - none (documents)
+   * - R5
+     - The mapping built one inverter twice, took cells far from their cone
+       and used up the strip's AND2 spares.
+     - minor
+     - Equal gates are shared, and a patch goes whole into the nearest group
+       that holds every master it needs. The six-input read of bit 5 still
+       spans three strip groups, and the plan states that no strip AND2 is
+       left.
+     - ``plan.txt`` of run 38
+   * - R6
+     - The plan gave no timing of the new paths, and did not mention that the
+       changed clock leaves are routed again whole or the long close-by-table
+       net.
+     - minor
+     - The plan gives run 38's figures for each new endpoint, the leaves'
+       hold and the clock-pin slew, and the unbuffered net's slack.
+     - run 38
+   * - R7
+     - The integration notes' scan table gave the chains of 1.1.
+     - minor
+     - The notes give the chains of 1.4.
+     - ``make tc-check-final`` (scan shift)
+   * - R8
+     - The review's introduction named an independent review that its table
+       did not hold.
+     - minor
+     - The introduction says where each row came from, and R1 to R8 are in
+       the table.
+     - none (documents)

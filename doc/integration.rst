@@ -14,7 +14,8 @@ of the release commit that the README names, followed by ``make views``,
 ``make check-views`` and the sign-off command's release run. Release 1.1 is the
 layout of run 26, the same sequence for both releases on its own release
 commit, and release 1.2 the layout of run 32, the same sequence for all three.
-Release 1.3 is the layout of run 36, the same sequence for all four.
+Release 1.3 is the layout of run 36, the same sequence for all four, and
+release 1.4 the layout of run 39, the same sequence for all five.
 Runs are named by their number in the run table. Port
 behaviour is defined in the interface specification and is not repeated here.
 
@@ -134,6 +135,61 @@ static drop, ``VDD_SW`` and ``VDD_AO``   1.49%, 0.35%                    1.49% (
   the added flops listed), the ports, pins, pin order and outline. The chip
   team then receives new views and a GDS whose base layers equal those of
   1.3. No such fix has been made yet.
+
+Release 1.4, the table_cut fix
+------------------------------
+
+Release 1.4 is release 1.3 with one logic fix made in metal alone: ``ERROR``
+bit 5, ``table_cut``, and the revision 0x02 in ``ID`` bits 7:0. Every cell of
+1.3 keeps its place and master, and only wiring changes. The die, the pins
+with their shapes, layers and places, the pin order, the strip, the bumps, the
+supply grid and the clock tree's cells are those of 1.3, and the sign-off
+configuration (``signoff/bop_engine_1ghz_table_cut.toml``) holds them so. Its
+views are built by ``make tc-views`` into ``build/1ghz_table_cut/views``, with
+the same files and names as those of 1.0.
+
+At the register port:
+
+* ``ERROR`` bit 5 (``table_cut``) is set when a table beat closes a segment
+  that holds records, that is, a price-table load in mid-frame. It reads,
+  clears and survives a power-down like the other bits. Firmware that writes
+  ``0x1F`` to clear ``ERROR`` should now write ``0x3F``. A load right after a
+  segment's 512th record, or after a record with ``cand_last``, cuts nothing
+  and is not reported.
+* ``ID`` reads 0x02 in bits 7:0 (0x01 up to 1.3), so software can tell the
+  releases apart.
+* ``reg_wdata[5]``, which no release before 1.4 read, now clears bit 5. Its
+  pin keeps its place and layer.
+
+Masks. The fix changes the wiring on M1 to M5 and the vias V1 to V4, and one
+via stack from M5 up to the pin of ``reg_wdata[5]``, which lies on M7. The
+masks that change are therefore M1 to M7 and V1 to V6. The base layers, M8,
+M9 and V7 to V9 are those of 1.3 and can be reused. Apart from that pin, no
+net of 1.3 moved on M6 or M7.
+
+==========================================  ===============================  ===============================
+item                                        release 1.3                      release 1.4
+==========================================  ===============================  ===============================
+spare cells used                            none                             27 of 510 (3 flops)
+nets changed                                none                             75
+setup at SS, hold at FF                     +77.2 ps, +5.8 ps                +77.0 ps, +5.8 ps
+port registers from the mean                26.3 ps                          25.7 ps
+slowest clock pin at TT                     26.4 ps                          28.6 ps
+workload power at TT                        56.40 mW                         56.40 mW
+==========================================  ===============================  ===============================
+
+The scan chains keep their ports. Chain 0 gains the pending flop of
+``table_cut`` and chain 8 the shell's two new flops:
+
+=======  ======  ===========  =====================  =========================
+chain    domain  clock        flops in 1.4           end to end in 1.4
+=======  ======  ===========  =====================  =========================
+0        PD_SW   ``clk``      477                    inverts
+1 to 6   PD_SW   ``clk``      476                    does not invert
+7        PD_SW   ``clk``      477                    inverts
+8        PD_AO   ``reg_clk``  108                    does not invert
+9        PD_AO   ``clk``      13                     inverts
+=======  ======  ===========  =====================  =========================
 
 Outline and placement
 ---------------------
@@ -533,7 +589,8 @@ chain    domain  clock        flops               end to end
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has only a QN
 output, so every link inverts, and a chain of odd length hands out the
-complement of what went in. The figures come from the chain file of run 22.
+complement of what went in. The figures come from the chain file of run 22;
+release 1.4 changes chains 0 and 8 (see Release 1.4).
 
 * ``scan_mode`` is held high for the whole test and low in operation. It holds
   every clock gate open, takes both resets straight from their pins and keeps

@@ -1092,3 +1092,173 @@ and the legalized cells, and adds the groups before the clock tree. The
 grade's clock-tree, routing and ECO scripts then run unchanged in a work folder
 of their own. The stage goes after the grade's placement script rather than
 inside it, so the grade's build keeps its inputs and its layout.
+
+Metal-only fix of release 1.4
+-----------------------------
+
+Release 1.4 adds ``ERROR.table_cut`` and the revision 0x02 to the spare base of
+release 1.3 in metal alone. Every cell of 1.3 keeps its place and master, and only
+pins change nets. Clock, limits, die, pins, pin order, strip, bumps and grid are
+those of 1.3, and the sign-off configuration is
+``signoff/bop_engine_1ghz_table_cut.toml`` under the grade's locked limits.
+
+RTL
+~~~
+
+The patch ``eco/table_cut.patch`` goes on a copy of the sources after the 1.1 patch
+and the grade's patch. It was written with the fix in view:
+
+- The ingress exports its close-by-table condition (``table_cut``, a table beat
+  in the in-stage while the open segment holds records). It is high for exactly
+  one ``clk`` edge, since the ingress gate is open while ``in_valid`` is high and
+  ``fill_count`` is 0 after that edge. No event register is added in the
+  ingress.
+- The control unit takes it into ``pending_table_cut``, on the ungated ``clk``
+  like the other pending flags, sends it as snapshot bit 24 and counts it in
+  ``events_pending``. That one term holds both the snapshot load and the drain.
+  The ingress counts as held work while the condition is high, so the drain
+  needs no term for the pulse itself.
+- The shell holds snapshot bit 24 in ``held[24]`` and sets ``error[5]`` from it
+  as it sets ``error[4]``. ``ID`` bits 7:0 read 0x02.
+
+No clock-gate enable changes. The patched RTL is synthesized on its own
+(``make tc-synth``) for the equivalence check and for the fix's comparison, and
+never replaces the base's netlist.
+
+Changed cones
+~~~~~~~~~~~~~
+
+``flow/spare_fix.py`` compares the patched RTL's synthesis with the routed
+netlist of 1.3 under random patterns on registers and ports, as the 1.1 ECO did.
+Registers keep their names, and three are new. The comparison found 33 changed
+register inputs, and one more (``drained``) that the patterns cannot show, as
+below. Two base nets of the control unit are replaced at their loads, because
+with the new registers at rest the patched RTL equals the base there:
+
+- the base's load-enable term of the snapshot register, which mends 28 snapshot
+  bits and ``armed`` at once;
+- the data input of ``stat_data[24]``, which now loads the pending bit.
+
+The other endpoints are rebuilt one by one. Patterns seldom reach a state such
+as a write to one register address, so the fix rebuilds each new register and
+each remaining endpoint from its own cone in the patched RTL, cut at nets that
+the base already has and that read the same registers and ports. The truth
+table over the cut is then exact. ``drained`` reads the new pending bit only
+when every other idle condition holds, which the patterns never show. It is
+found because the new register reaches it in the patched RTL, and it becomes its
+base input ANDed with the pending bit at rest. A replaced base net is rebuilt
+from nets chosen by the patterns, with rows that they do not reach left free.
+The equivalence checks prove every result.
+
+Spares used
+~~~~~~~~~~~
+
+Each patch is mapped by synthesis onto a Liberty file that holds only the spare
+masters, and a domain that runs short of a master is mapped again without it.
+Each cell then takes the nearest free spare of its master and domain to the mean
+place of what it connects to. The fix uses 27 of the base's 510 spares
+(``build/1ghz_table_cut/final/plan.txt``). Two patches that build the same gate
+share it, and a patch goes whole into the nearest group that still holds every
+master it needs, or cell by cell where none does:
+
+==========  =====  =====================================================
+domain      cells  what
+==========  =====  =====================================================
+switched    1      ``pending_table_cut`` (``u_core.spare_g26_flop_0``)
+            9      its set and clear, the snapshot load term, bit 24's
+                   load and ``drained``
+strip       2      ``held[24]`` (``spare_g32_flop_1``), ``error[5]``
+                   (``spare_g33_flop_0``)
+            15     ``held[24]``'s load, ``error[5]``'s set, clear and
+                   reset, the read of bit 5, ``ID`` bits 0 and 1, and the
+                   buffer of ``reg_wdata[5]``
+==========  =====  =====================================================
+
+The strip holds five groups along 175 um, so the read of bit 5, a six-input AND,
+takes the AND gates of three groups and about 200 um of wire, on ``reg_clk``
+with +1.74 ns to spare. After the fix no strip group has a free ``AND2x2``, and
+the next strip fix must build an AND from the NAND, NOR and inverters that are
+left. ``reg_wdata[5]`` was unread in the base and had no input buffer, so the
+spare ``BUFx4`` of the group nearest its pin takes that place. The base gates
+that the fix leaves driving nothing (the OR3 of the old snapshot load term, the
+AND2 of the old data input of bit 24, and the tie that held the read of bit 5
+low) stay on their input nets with their outputs open, and their only cost is
+leakage. The
+listing of free spares is written again for 1.4
+(``build/1ghz_table_cut/final/spares.txt``), so the next fix starts from it.
+
+Clock leaves and chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each used flop takes the nearest leaf net of the branch that clocks its RTL
+register, driven from its own domain:
+
+=======================  ======================  =========  =============  ==========================
+register                 spare                   leaf       distance       chain
+=======================  ======================  =========  =============  ==========================
+``pending_table_cut``    ``u_core.spare_g26_``   ``clk``    22.1 um        0, ahead of
+                         ``flop_0``              leaf 11                   ``stat_data[19]``
+``held[24]``             ``spare_g32_flop_1``    ``reg_clk``  14.3 um      8, ahead of ``held[2]``
+                                                 leaf 0
+``error[5]``             ``spare_g33_flop_0``    ``reg_clk``  3.2 um       8, ahead of
+                                                 leaf 4                    ``reg_rdata[25]``
+=======================  ======================  =========  =============  ==========================
+
+None of them feeds a clock-gate enable, and none is a synchronizer stage. Chain 0
+grows to 477 flops and now inverts, and chain 8 grows to 108. A neighbour whose
+scan nets are wired above M5 is passed over, so the scan nets stay on the lower
+layers.
+
+Changed nets and layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix lists 75 changed nets (``nets.txt``), and this count is the
+configuration's ``nets_rerouted`` goal:
+
+=========================================  =====
+class                                      nets
+=========================================  =====
+new outputs of used spares                 27
+base nets that gain or lose a pin          27
+clock leaves that gain a flop              3
+scan enables and chain nets                6
+tie nets that lose pins                    12
+=========================================  =====
+
+Every other net is held as a special net in a scratch session, the changed nets
+are routed on M2 to M5, and their wiring is spliced into the base's DEF. The nets
+that a patch reads are chosen among those wired on M5 or below. One net cannot
+follow that aim: the pin of ``reg_wdata[5]``, which the clear of bit 5 needs,
+lies on M7, and the base had no wire to it. The fix therefore adds one via
+stack from M5 to that pin, which changes V5, M6, V6 and M7 at that point. The
+masks of M8, M9 and V7 up are unchanged and frozen in the configuration, and
+``make tc-layers`` holds every other net to the base on M1 to M7.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new path meets the grade's limits with room (run 38, setup at SS and hold
+at FF, the worst pin of each flop; macro paths rest on the macros' typical-only
+views):
+
+=====================================  ===========  ==========
+endpoint                               setup, SS    hold, FF
+=====================================  ===========  ==========
+``drained``                            +169.6 ps    +23.1 ps
+``stat_data[24]``                      +342.4 ps    +22.6 ps
+``armed``, ``fresh``                   +375.7 ps    +14.4 ps
+``pending_table_cut``                  +379.7 ps    +28.0 ps
+``held[24]``                           +689.9 ps    +25.3 ps
+``error[5]``                           +1.64 ns     +24.0 ps
+``reg_rdata[0]``, ``[1]``, ``[5]``     +1.74 ns     +20.7 ps
+=====================================  ===========  ==========
+
+The worst setup path of the block is still the base's (+77.0 ps against
++77.2 ps on 1.3), and so is the worst hold path (+5.8 ps). Each used flop adds
+a sink to an existing leaf, and the router draws each changed leaf again as a
+whole. The leaves' other flops lost at most 1.8 ps of hold (leaf 11 of
+``clk``: +14.8 to +13.0 ps). The new flop of ``clk`` hangs 22 um from its leaf
+and has the block's slowest clock pin at TT, 28.6 ps against 26.4 ps on 1.3 and
+a limit of 60 ps. The close-by-table net runs about 77 um from the ingress to
+the pending flop's cone without a buffer, with +379.7 ps to spare, so no spare
+buffer was taken for it.

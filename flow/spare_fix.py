@@ -216,6 +216,13 @@ def main():
             for layer in re.findall(r"\bM(\d)\b", line):
                 top_layer[current] = max(top_layer.get(current, 0), int(layer))
 
+    # Places of the ports' pins, which anchor the nets that a fix takes from them.
+    port_places = {}
+    pins_text = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", Path(args.def_path).read_text(), re.M | re.S)
+    for match in re.finditer(r"^\s*- (\S+) \+ NET.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", pins_text.group(1),
+                             re.M | re.S):
+        port_places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+
     # SPARES
     spares = {}
     for name, (master, x, y) in components.items():
@@ -879,6 +886,35 @@ def main():
             masters_of[domain] = [m for m in masters_of[domain] if rvt(m) != master]
     else:
         raise SystemExit("no mapping fits the free spares")
+    # SHARED GATES
+    # Patches mapped one by one can build the same gate twice, such as an inverter of one
+    # flop's output. The copies are merged.
+    merged = {}
+    while True:
+        seen = {}
+        duplicate = None
+        for gate in gates:
+            inputs = tuple(sorted((pin, net) for pin, net in gate["pins"].items()
+                                  if directions[gate["master"]][pin] != "output"))
+            key = (gate["master"], gate["domain"], inputs)
+            if key in seen:
+                duplicate = (seen[key], gate)
+                break
+            seen[key] = gate
+        if duplicate is None:
+            break
+        kept, gone = duplicate
+        output = next(n for p, n in gone["pins"].items() if directions[gone["master"]][p] == "output")
+        keep_output = next(n for p, n in kept["pins"].items() if directions[kept["master"]][p] == "output")
+        gates.remove(gone)
+        merged[output] = keep_output
+        for gate in gates:
+            gate["pins"] = {pin: keep_output if net == output else net for pin, net in gate["pins"].items()}
+        for plan in plans:
+            if plan["output"] == output:
+                plan["output"] = keep_output
+        print(f"a copy of {kept['master']} on {[n for _, n in kept['pins'].items()]} is shared")
+
     # PORT BUFFERS
     # A port that the base left unread has no input buffer, so a spare buffer of the reading
     # domain takes that place.
@@ -989,6 +1025,8 @@ def main():
         for pin, net in item["pins"].items():
             if not net.startswith("fix") and net in layout.driver:
                 points.append(place(layout.driver[net][0]))
+            if net in port_places:
+                points.append(port_places[net])
             for user in users.get(net, []):
                 if isinstance(user, tuple):
                     points.append(place(user[1]))
@@ -996,8 +1034,59 @@ def main():
                     points.append(chosen[user][1:3])
         return points
 
+    def group_of(name):
+        return re.match(r"^(u_core\.)?spare_g\d+", name).group(0)
+
+    def take(item, best):
+        free.discard(best)
+        chosen[item["id"]] = (item["master"], spares[best][1], spares[best][2], best)
+
+    # The flops go first, each to the nearest free flop. A patch then goes whole into the
+    # nearest group that still holds every master it needs, and cell by cell where none does.
     chosen = {}
-    order = sorted(items, key=lambda item: -len(anchors(item, {})))
+    for _ in range(2):
+        for item in flops:
+            # A flop connects only to new gates at first, so it also takes the places that the
+            # gates of its own input cone and of its readers connect to.
+            points = anchors(item, chosen)
+            for gate in gates:
+                if gate["plan"] == item["plan"] or item["pins"]["QN"] in gate["pins"].values():
+                    points.extend(anchors(gate, chosen))
+            x = sum(p[0] for p in points) / len(points)
+            y = sum(p[1] for p in points) / len(points)
+            if item["id"] in chosen:
+                free.add(chosen[item["id"]][3])
+            options = [name for name in free if spares[name][0] == item["master"] and spares[name][3] == item["domain"]]
+            if not options:
+                raise SystemExit(f"no free {item['master']} left in the {item['domain']} domain")
+            take(item, min(options, key=lambda name: (abs(spares[name][1] - x) + abs(spares[name][2] - y), name)))
+    patches = defaultdict(list)
+    for item in gates:
+        patches[item["plan"]].append(item)
+    for label in sorted(patches, key=lambda label: -sum(len(anchors(i, chosen)) for i in patches[label])):
+        members = patches[label]
+        points = [point for item in members for point in anchors(item, chosen)]
+        if not points:
+            continue
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        needed = defaultdict(int)
+        for item in members:
+            needed[item["master"]] += 1
+        groups = defaultdict(list)
+        for name in free:
+            if spares[name][3] == members[0]["domain"]:
+                groups[group_of(name)].append(name)
+        fitting = [group for group, names in groups.items()
+                   if all(sum(1 for n in names if spares[n][0] == master) >= count for master, count in needed.items())]
+        if fitting:
+            def centre(group):
+                cells = [spares[n] for n in groups[group]]
+                return (sum(c[1] for c in cells) / len(cells), sum(c[2] for c in cells) / len(cells))
+            group = min(fitting, key=lambda g: (abs(centre(g)[0] - x) + abs(centre(g)[1] - y), g))
+            for item in members:
+                take(item, min(n for n in groups[group] if spares[n][0] == item["master"] and n in free))
+    order = sorted((item for item in gates if item["id"] not in chosen), key=lambda item: -len(anchors(item, {})))
     for _ in range(2):
         for item in order:
             points = anchors(item, chosen)

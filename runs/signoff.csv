@@ -53,6 +53,24 @@ bop_engine_1ghz_spares,setup_slack_ns,0.077207
 bop_engine_1ghz_spares,synth_cells,19999
 bop_engine_1ghz_spares,timed_endpoints,22835
 bop_engine_1ghz_spares,wire_length_um,227092
+bop_engine_1ghz_table_cut,bench_segment_cycles,516
+bop_engine_1ghz_table_cut,bench_table_load_cycles,818
+bop_engine_1ghz_table_cut,bench_workload_end_ns,8577
+bop_engine_1ghz_table_cut,bench_workload_start_ns,596
+bop_engine_1ghz_table_cut,cell_area_um2,3392.01
+bop_engine_1ghz_table_cut,core_area_um2,21602.2
+bop_engine_1ghz_table_cut,die_area_um2,22250.4
+bop_engine_1ghz_table_cut,excepted_endpoints,788
+bop_engine_1ghz_table_cut,exceptions,14
+bop_engine_1ghz_table_cut,hold_slack_ns,0.005853
+bop_engine_1ghz_table_cut,max_delays_ns,6
+bop_engine_1ghz_table_cut,multicycles,7
+bop_engine_1ghz_table_cut,period_ns,1
+bop_engine_1ghz_table_cut,power_mw,56.4028
+bop_engine_1ghz_table_cut,setup_slack_ns,0.077001
+bop_engine_1ghz_table_cut,synth_cells,19908
+bop_engine_1ghz_table_cut,timed_endpoints,22852
+bop_engine_1ghz_table_cut,wire_length_um,228399
 bop_engine_bad_index,bench_segment_cycles,516
 bop_engine_bad_index,bench_table_load_cycles,818
 bop_engine_bad_index,bench_workload_end_ns,10688

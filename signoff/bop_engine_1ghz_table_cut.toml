@@ -24,7 +24,7 @@ gds = "$layout/bop_engine.gds"
 start = "$base/bop_engine.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8", "V9"]
-except = ["u_core.spare_g26_flop_0", "spare_g32_flop_1", "spare_g33_flop_1"]
+except = ["u_core.spare_g26_flop_0", "spare_g32_flop_1", "spare_g33_flop_0"]
 reason = "the spare flops that take the table_cut pending bit, the shell's held bit 24 and ERROR bit 5 are clocked from existing leaves of their own branches"
 
 [[goal]]
@@ -47,7 +47,7 @@ max = 0
 # lose a pin, the clock leaves and scan nets of the used flops, and the tie nets that lose pins.
 [[goal]]
 figure = "nets_rerouted"
-max = 76
+max = 75
 
 # MODES
 [[mode]]

@@ -11,7 +11,9 @@ and 1.1 run the core clock at 800 MHz. Release 1.2 is the 1 GHz grade of
 release 1.1, with the same function on the same die and pins, so that it drops
 into the chip floorplan in place of the 800 MHz part. Release 1.3 is release 1.2
 with 34 groups of spare cells in its layout, the tapeout base on which later
-logic fixes can be made in metal alone.
+logic fixes can be made in metal alone. Release 1.4 is the first such fix:
+`ERROR` bit 5, `table_cut`, and the revision 0x02, made on the routed base of
+1.3 with 27 of its spares, every cell in its place and only wiring changed.
 
 ![Placed cells of bop_engine, coloured by unit](doc/images/bop_engine_units.png)
 
@@ -33,7 +35,10 @@ macro places and the strip, and its placed cells are drawn the same way in
 [doc/images/bop_engine_1ghz_units.png](doc/images/bop_engine_1ghz_units.png),
 and the spare groups of 1.3 are drawn over its faded units in
 [doc/images/bop_engine_1ghz_spares.png](doc/images/bop_engine_1ghz_spares.png)
-(red in the switched region, green in the strip).
+(red in the switched region, green in the strip). The spares that release 1.4
+uses (blue squares) and its 75 changed nets (blue lines, each from its first
+pin to the others) are drawn over the same picture in
+[doc/images/bop_engine_1ghz_table_cut.png](doc/images/bop_engine_1ghz_table_cut.png).
 
 ## Status
 
