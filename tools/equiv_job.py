@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--golden-netlist", help="a synthesized netlist of the RTL, compared in the RTL's place")
     args = parser.parse_args()
 
     root = Path.cwd()
@@ -76,19 +77,29 @@ def main():
     (inputs / "net.v").write_text(netlist)
     shutil.copytree(Path(args.stages).resolve(), inputs / "st", symlinks=False)
 
+    # A metal-only fix keeps the base's gates, so its netlist is compared with the patched RTL's
+    # own synthesis, which gatesyn proves equal to that RTL, with gate-level cells on both sides.
+    golden = "in/ref.v"
+    if args.golden_netlist:
+        text = Path(args.golden_netlist).read_text()
+        for port in SCAN_OUTPUTS:
+            text = strip_output(text, port)
+        (inputs / "syn.v").write_text(text)
+        golden = "in/syn.v"
+
     # JOB
     libs = ", ".join(f"'{(root / lib).resolve()}'" for lib in args.libs + args.macro_libs)
     constants = ", ".join(f"{name}: {value}" for name, value in CONSTANTS.items())
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: [{libs}]",
         "mode: replace",
         f"golden_x: {'dont_care' if loose else 'free'}",
-        "coarse_cells: true",
+        f"coarse_cells: {'false' if args.golden_netlist else 'true'}",
         f"clock: [{', '.join(CLOCKS)}]",
         "control_rule: off",
         f"constants: {{{constants}}}",
