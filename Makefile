@@ -891,15 +891,28 @@ tc-picture: $(TC_FINAL_GDS)
 	$(PYTHON) scripts/unit_picture.py --def $(TC_FINAL_DEF) --spares --fix $(TC_FINAL_DIR)/nets.txt \
 	    --out doc/images/bop_engine_1ghz_table_cut.png
 
-# The final netlist against the patched RTL, and the final-netlist checks with the patched bench.
+# The final netlist against the patched RTL, in two proofs: the patched RTL's own synthesis
+# against the RTL, and the final netlist against that synthesis. Against the RTL directly the
+# tool finds no relation between the registers and gives no verdict. The used spare flops take
+# their RTL registers' names in a copy of the netlist, which changes no connection.
 TC_EQUIV_DIR := $(TC)/equiv
-$(TC_EQUIV_DIR)/final/pass: $(TC_FINAL_GDS) $(LAYOUT_CELL_LIBS)
-	$(EQUIV_PREPARE) --top $(TOP) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) --stages $(TC_SYNTH_DIR)/stages \
-	    --threads $(THREADS) --rtl $(TC_RTL_FILES) --netlist $(TC_FINAL_DIR)/$(TOP).v --dir $(@D)
+TC_EQUIV_ARGS = --top $(TOP) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) --stages $(TC_SYNTH_DIR)/stages \
+	--threads $(THREADS) --rtl $(TC_RTL_FILES)
+
+$(TC_EQUIV_DIR)/synth/pass: $(TC_SYNTH_NETLIST) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(TC_EQUIV_ARGS) --netlist $(TC_SYNTH_NETLIST) --dir $(@D)
 	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 	touch $@
 
-tc-equiv: $(TC_EQUIV_DIR)/final/pass
+$(TC_EQUIV_DIR)/final/pass: $(TC_FINAL_GDS) $(LAYOUT_CELL_LIBS) scripts/register_names.py
+	@mkdir -p $(TC_EQUIV_DIR)
+	$(PYTHON) scripts/register_names.py --netlist $(TC_FINAL_DIR)/$(TOP).v --plan $(TC_FINAL_DIR)/plan.txt \
+	    --out $(TC_EQUIV_DIR)/named.v
+	$(EQUIV_PREPARE) $(TC_EQUIV_ARGS) --golden-netlist $(TC_SYNTH_NETLIST) --netlist $(TC_EQUIV_DIR)/named.v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+tc-equiv: $(TC_EQUIV_DIR)/synth/pass $(TC_EQUIV_DIR)/final/pass
 
 tc-check-final: $(TC_FINAL_GDS) $(CHECK_DIR)/cells.v
 	$(MAKE) --no-print-directory check-final CHECK_NETLIST=$(TC_FINAL_DIR)/$(TOP).v CHECK_DEF=$(TC_FINAL_DEF) \

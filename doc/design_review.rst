@@ -706,11 +706,12 @@ rest of the plan, and checked the layout and netlist against the base by script.
      - The plan claimed proofs that had not passed: the equivalence tool had
        ended without a verdict, and sign-off failed ``record``.
      - serious
-     - The sign-off run of 1.4 is recorded (run 38). The equivalence tool
-       still ends without a verdict on the final netlist, with its reset
-       named, with the spare flops given their RTL names, and with the base's
-       synthesis as its hints; the record and the README list this, and the
-       sign-off command's ``equiv`` and ``rtl`` checks stand in.
+     - The sign-off run of 1.4 is recorded (run 38). Against the patched RTL
+       directly the equivalence tool gives no verdict, also with the resets
+       named, the spare flops given their RTL names or the base's synthesis
+       as hints. It proves the final netlist against the patched RTL's own
+       synthesis, and that synthesis against the RTL, which ``make
+       tc-equiv`` now runs.
      - run 38, ``make tc-equiv``
    * - R2
      - The pin of ``reg_wdata[5]`` lies on M7, so the fix changes the V5, M6,

@@ -95,8 +95,16 @@ On the three clock leaves that gained a flop, the other flops' worst hold moved 
 leaf 4 of ``reg_clk``: +15.6 to +14.8 ps). The new flop of ``clk`` hangs 22 um from its leaf
 and has the block's slowest clock pin at TT.
 
-What was not run or does not pass:
+The equivalence tool ended without a verdict four times on the final netlist against the
+patched RTL directly: as the job stood, with the resets named, with the used spare flops named
+as their RTL registers, and with the grade's synthesis as hints. It found no relation between
+the registers, though no run it made differed at a port. Against the patched RTL's own
+synthesis, with the spare flops named as their registers in a copy of the netlist, it proved
+the netlist, and it proved that synthesis against the RTL. ``make tc-equiv`` runs both::
 
-- The equivalence tool did not reach a verdict on the final netlist against the patched RTL
-  (``make tc-equiv``, below). The sign-off command's ``equiv`` and ``rtl`` checks pass.
-- No DRC draw beyond the sign-off run's own was made on this layout at this point.
+    synth: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+    final: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+The project's final-netlist checks pass 9 of 9 on this layout (``make tc-check-final``),
+with the scan shift through chains 0 and 8 that hold the new flops, and the rail-off and
+restore runs of the patched final bench, which keep ``table_cut`` in ``ERROR``.

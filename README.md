@@ -71,6 +71,23 @@ fix, and [runs/spares_1ghz.rst](runs/spares_1ghz.rst) gives the runs. The base
 keeps +77.2 ps of setup against +122.7 ps on 1.2, which the record traces to
 the course of repair after the clock tree and not to the sites of the groups.
 
+Release 1.4 is the first metal-only fix on that base: `ERROR` bit 5,
+`table_cut`, set when a table beat closes a segment that holds records, and the
+revision 0x02 in `ID`. The change is the patch `eco/table_cut.patch` on a
+copy of the grade's sources, and the fix is a script on the routed database of
+1.3 (`flow/spare_fix.py` and the layout scripts that it feeds). It compares the
+patched RTL's own synthesis with the base's netlist, maps each changed cone onto
+free spares of its own domain, nearest first, clocks each used flop from a leaf
+of its register's own branch, stitches it into a chain of its domain and clock,
+and routes only the 75 changed nets on M2 to M5 with every other net held. It
+uses 27 of the 510 spares (3 flops, 24 gates), adds, removes, moves and resizes
+no cell, and keeps the clock tree's cells, the pins and the outline. The pin of
+`reg_wdata[5]`, which the clear of bit 5 needs and no earlier release read,
+lies on M7, so one via stack there changes V5 to M7; the masks of M8, M9 and
+V7 up are those of 1.3. The plan's section Metal-only fix of release 1.4 gives
+the cones, the spares, the leaves, the chains and the new paths' timing, and
+[runs/table_cut_1ghz.rst](runs/table_cut_1ghz.rst) the runs.
+
 All four releases are signed off. Release 1.3 is commit `57b3646` (run 36):
 a `make signoff` from a clean checkout beside the lock folder with an empty
 build folder rebuilt 1.0, 1.1 and 1.2 byte for byte and the base as in run 35,
@@ -185,11 +202,18 @@ touches a macro, the workload and idle power, and both drop figures.
   timing and the layout of the block alone, not in a chip-level run, and the
   UPF and power and ground netlist were not tried in a power-aware simulation
   or a chip LVS.
-- No metal-only fix has been made on the spare base of 1.3, so its fix rules
-  (the clock leaf of a used flop, the domain of the spares it takes, routing
-  only the changed nets with every other net held, and the frozen clock tree)
-  have not been tried in a run. The spare flops are in no scan chain and are
-  never clocked, so their `QN` is unknown in every simulation.
+- The equivalence tool gives no verdict on the final netlist of 1.4 against
+  the patched RTL directly: it finds no relation between the registers. It
+  proves the netlist against the patched RTL's own synthesis, and that
+  synthesis against the RTL (`make tc-equiv`), and the sign-off command's
+  `equiv` and `rtl` checks pass ([tools/README.rst](tools/README.rst)).
+- The fix of 1.4 finds its changed cones under random patterns. Two replaced
+  base nets and two changed endpoints are rebuilt from nets that the patterns
+  chose, and so rest on the sign-off proofs rather than on the script.
+- After 1.4 no strip group has a free `AND2x2`, and the six-input read of
+  `ERROR` bit 5 spans three strip groups with about 200 um of wire. The spare
+  flops that no fix uses are in no scan chain and are never clocked, so their
+  `QN` is unknown in every simulation.
 - The base of 1.3 keeps +77.2 ps of setup and +5.8 ps of hold, against
   +122.7 ps and +8.8 ps on 1.2. Its worst paths (stage 1) stand where they
   stood in 1.2, and the difference comes from the course of repair after the
@@ -207,8 +231,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the sign-off command on the design
-description, the testbench, coverage and mutants of all three releases (the
-1.1 and 1.2 benches on patched copies of the sources), synthesis, floorplan
+description, the testbench, coverage and mutants of 1.0, 1.1, 1.2 and 1.4 (the
+later benches on patched copies of the sources), the synthesis of the patched
+RTL of 1.4, synthesis, floorplan
 and global placement of 1.0 and of the grade, equivalence of their placed
 netlists with the RTL, the early sign-off on both placed layouts, and the
 floorplan, scan and SLVT checks on both, and on the grade's placed layout the
@@ -221,18 +246,24 @@ copy of the sources, synthesizes it and runs the ECO on the 1.0 layout.
 synthesizes it for 1.0 ns and lays it out inside the die and pins of 1.1.
 `make spares-final` adds the spare groups to the grade's placed database and
 runs the grade's later stages on it, and writes the listing of free spares.
-`make signoff` rebuilds all four, runs the whole sign-off command on
-`signoff/bop_engine.toml`, `signoff/bop_engine_bad_index.toml`,
-`signoff/bop_engine_1ghz.toml` and `signoff/bop_engine_1ghz_spares.toml`, the
-equivalence tool on the ECO layout, on the grade's layout, between the grade's
-netlist and the RTL of 1.1 and on the spare base, the floorplan check of the
-spare base, and the project's own final-netlist checks on all four layouts
-(`make check-final`, `make eco-check-final`, `make grade-check-final`, `make
-spares-check-final`), and prints the hashes of the four final DEFs.
-`make views`, `make eco-views`, `make grade-views` and `make spares-views`
-write the hand-off views, and `make check-views`, `make eco-check-views`,
-`make grade-check-views` and `make spares-check-views` check them; the last
-two also hold the abstract's pins and outline equal to those of 1.1. `make formal`,
+`make tc-final` applies `eco/table_cut.patch` as well, synthesizes the patched
+RTL, plans the metal-only fix on the routed base of 1.3, routes the changed
+nets and writes the fixed layout with its listings. `make signoff` rebuilds
+all five, runs the whole sign-off command on `signoff/bop_engine.toml`,
+`signoff/bop_engine_bad_index.toml`, `signoff/bop_engine_1ghz.toml`,
+`signoff/bop_engine_1ghz_spares.toml` and
+`signoff/bop_engine_1ghz_table_cut.toml`, the equivalence tool on the ECO
+layout, on the grade's layout, between the grade's netlist and the RTL of 1.1,
+on the spare base and on the fix, the floorplan check of the spare base, the
+fix's goal and layer checks (`make tc-goal tc-layers tc-layers-bad`), and the
+project's own final-netlist checks on all five layouts (`make check-final`,
+`make eco-check-final`, `make grade-check-final`, `make spares-check-final`,
+`make tc-check-final`), and prints the hashes of the five final DEFs.
+`make views`, `make eco-views`, `make grade-views`, `make spares-views` and
+`make tc-views` write the hand-off views, and `make check-views`, `make
+eco-check-views`, `make grade-check-views`, `make spares-check-views` and
+`make tc-check-views` check them; the last three also hold the abstract's pins
+and outline equal to those of 1.1. `make formal`,
 outside CI, runs the SBY proof of mutant draw 15 and its two runs that must
 fail. Results land under `build/`, which is best made a link to a cache
 folder outside the checkout. The release runs used `THREADS=8`, and a build
@@ -256,8 +287,9 @@ session, without the ports' driving cells), the SPEF of each corner, the SDC
 of the `func` and `shift` modes, and the static drop maps of both rails with
 each pin's voltage. `make eco-views` writes the same for release 1.1 into
 `build/bad_index/views/`, `make grade-views` for release 1.2 into
-`build/1ghz/views/` and `make spares-views` for release 1.3 into
-`build/1ghz_spares/views/`. None of them is committed. The integration notes in
+`build/1ghz/views/`, `make spares-views` for release 1.3 into
+`build/1ghz_spares/views/` and `make tc-views` for release 1.4 into
+`build/1ghz_table_cut/views/`. None of them is committed. The integration notes in
 [doc/integration.rst](doc/integration.rst) give the chip team the ECO, the
 views and their supplies, the power intent and bump assignment, the clocks
 and resets, the power handshake, the port budgets and pins, the scan chains
