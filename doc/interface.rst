@@ -288,8 +288,10 @@ follow the core within the same time.
 
 ``table_cut`` (from release 1.4) is set when a table beat closes a segment that
 holds records (see Segments). Its event is the close, one ``clk`` cycle after the
-beat's transfer. Only the first beat of a load can close a segment, since the
-segment is empty after it. It follows ``frame_cut`` and ``bad_index`` in every
+beat's transfer. Of table beats with no record between them, only the first
+can close a segment, since the segment is empty after it. A segment that a
+power-off request closes sets ``frame_cut`` and not ``table_cut``, also where a
+table beat is taken at the edge of that close. It follows ``frame_cut`` and ``bad_index`` in every
 rule of this section: sticky, cleared by writing 1, in ``ERROR`` within 16
 ``reg_clk`` cycles of the event, kept through a power-down, cleared by
 ``reg_rst_n`` and set by no core reset.

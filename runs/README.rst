@@ -15,7 +15,10 @@ Run 27 times the 1.1 layout at 1.0 ns, and run 28 is a synthesis only, whose sla
 estimate's and whose area is the cell area. From run 29 on the rows are the 1 GHz grade,
 with the sign-off command's figures. Runs 33 to 35 are the spare-cell base of release 1.3,
 which keeps the grade's placement and its overflow. Run 33 gives the flow's own figures on
-the extracted layout, because its sign-off stopped on a naming fault.
+the extracted layout, because its sign-off stopped on a naming fault. Runs 37 and 38 are the
+metal-only fix of release 1.4 on the routed base, which places no cell, so they have no
+placement overflow; run 37 gives the last of its layouts, and its DRC column is the router's
+count on the changed nets.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -56,6 +59,8 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 34   spares, full sign-off      +67.2     0           +5.7   0.098 / 0  0    21,602 core, 11,932
 35   spares, recorded sign-off  +77.2     0           +5.8   0.098 / 0  0    21,602 core, 11,936
 36   release 1.3 (all four)     +77.2     0           +5.8   0.098 / 0  0    21,602 core, 11,936
+37   metal fix, first layouts   +77.0     0           +5.8   n/a        0    21,602 core, 11,936
+38   metal fix, recorded        +77.0     0           +5.8   n/a        0    21,602 core, 11,936
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -92,6 +97,9 @@ Records:
 * ``grade_1ghz.rst``: runs 27 to 31, the 1 GHz grade: the 1.1 layout at 1.0 ns, the
   synthesis that aimed past the clock, the grade's layout with the 1.1 RTL, the repair of
   the ``scan_mode`` net, and the RTL changes that were tried and not taken.
+* ``table_cut_1ghz.rst``: runs 37 and 38, the metal-only fix of release 1.4: the plan's
+  comparison and patches, the faults that the proofs found in the first fixes, the masks
+  that the pin of ``reg_wdata[5]`` changes, the review's changes, and the recorded sign-off.
 * ``spares_1ghz.rst``: runs 33 to 35, the spare-cell base of release 1.3: the spare stage,
   the naming fault of the tie nets, the review's changes to the stage, the recorded sign-off
   and why the base keeps less setup margin than 1.2.

@@ -222,3 +222,31 @@ keeps apart from the groups and the cells that they moved, has 134 windows cover
 own draws (section Release 1.2). The windows of one layout are not counted for the other,
 since the groups change the cells and wiring in every window that holds one. The list of the
 windows not reached is the last line of ``scripts/drc_windows.py`` on the six seed folders.
+
+Release 1.4
+-----------
+
+The deck ran on the fixed layout of run 38 in further draws, each with its own ``--out``::
+
+    signoff run signoff/bop_engine_1ghz_table_cut.toml --only drc --seed N -j 3 --out build/1ghz_table_cut/drc/seed_N
+
+Both read the layout of run 38 (final DEF ``9cbb3ccccb33``, GDS ``67d7dc7fb79e``) and passed
+with no judged marker. Two further draws (seeds 3 and 4) were stopped before they finished,
+when the release run needed the cores, and are not counted.
+
+====  ==  =======  ===  ========  ======  =============  =======
+seed  -j  windows  new  drc (s)   judged  stock markers  covered
+====  ==  =======  ===  ========  ======  =============  =======
+1     3   47       47   1087      0       75,029         47
+2     3   47       29   977       0       72,571         76
+====  ==  =======  ===  ========  ======  =============  =======
+
+The two draws cover 76 of the 234 windows. The release run's own draw (run 39) read a GDS
+that ``strmcmp`` found equal to the one above, so it is counted apart. It adds 21 windows, for
+97 of 234 with no judged marker.
+
+The fix changes wiring in 73 windows only, those that its 75 changed nets cross (their routed
+points, read from the DEF, on the same grid). The three draws reached 41 of them. The other 32
+lie mostly in the strip's row of windows along the south edge, which the draw reaches least,
+the window ``c17r00`` of the via stack to the pin of ``reg_wdata[5]`` among them. The
+windows of 1.3 are not counted for 1.4, although only the changed nets differ between them.

@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``bop_engine`` is commit ``9fe4ed9``: the table_cut fix, made in metal alone on
+the spare base of release 1.3 (``runs/table_cut_1ghz.rst``). The release run (run 39) started
+from a clean clone of that commit, beside the lock folder, with an empty build folder, and
+ran::
+
+    make signoff THREADS=8
+    signoff run signoff/NAME.toml --release --out build/release/NAME    (all five levels)
+    make views check-views eco-views eco-check-views grade-views grade-check-views THREADS=8
+    make spares-views spares-check-views tc-views tc-check-views THREADS=8
+
+The ``--release`` runs, in two streams, and the views ran beside ``make signoff`` once it had
+built the five layouts. Each wrote to its own folder. With ``make signoff``, its sign-off runs
+and the two streams side by side, the machine ran at a load of up to 41 on 15 cores for half
+an hour, so the times of this run are long.
+
+``make signoff`` rebuilt releases 1.0 to 1.3 byte for byte, and the fix equals the layout of
+run 38:
+
+=========================================  ====================  ==========================
+final DEF                                  sha256, first digits  as in
+=========================================  ====================  ==========================
+``build/final``                            ``9cfbf1da8fa4``      runs 22, 26, 32 and 36
+``build/bad_index/final``                  ``0bb0e5e6d144``      runs 25, 26, 32 and 36
+``build/1ghz/pnr/build/final``             ``50999c01c15c``      runs 30 to 32 and 36
+``build/1ghz_spares/pnr/build/final``      ``5b667e927502``      runs 35 and 36
+``build/1ghz_table_cut/final``             ``9cbb3ccccb33``      run 38
+=========================================  ====================  ==========================
+
+The five ``--release`` runs each gave ``SIGNOFF PASS`` with the lock compared, and every
+record check found its 20 figures within 2% (the fix's row from run 38)::
+
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_bad_index: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_table_cut: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+MAKESIGNOFF
+
+VIEWSLINES
+
+=========================================  ===========================================
+figure                                     release 1.4, run 39
+=========================================  ===========================================
+setup WNS (func, SS), TNS                  +77.0 ps, 0
+hold WNS (FF)                              +5.8 ps (func and shift)
+shift mode, setup at SS                    +358.0 ps
+clock skew, port registers, clock slew     25.7 ps from the mean, 28.6 ps (TT)
+workload power                             56.40 mW (macros 46.94 mW)
+static drop                                ``VDD_SW`` 1.49%, ``VDD_AO`` 0.25%
+DRC                                        0 judged, 73,173 in rules that stock blocks
+                                           break, 47 of 234 windows
+LVS, router markers, antenna               pass, 0, not applicable to the kit
+cells                                      the base's 23,870 placed, 27 spares used
+fix                                        0 cells added, removed, moved or resized,
+                                           75 nets routed again (goal 75)
+coverage, mutants                          98.6% and 97.5%, 27 of 30 and 19 of 20
+throughput                                 516 cycles a segment, table load 818
+=========================================  ===========================================
+
+Not checked in this run: the DRC deck beyond its own draws, the views in a chip-level run, and
+the UPF in a power-aware simulator. Every figure that rests on the macros' typical-only timing
+views or on their stated power is an estimate.
+
 Release 1.3
 -----------
 

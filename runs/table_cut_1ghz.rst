@@ -108,3 +108,7 @@ the netlist, and it proved that synthesis against the RTL. ``make tc-equiv`` run
 The project's final-netlist checks pass 9 of 9 on this layout (``make tc-check-final``),
 with the scan shift through chains 0 and 8 that hold the new flops, and the rail-off and
 restore runs of the patched final bench, which keep ``table_cut`` in ``ERROR``.
+
+The idle-power check gives 5.0% of full load for the standard cells (0.469 of 9.467 mW,
+4.9% on 1.3). Its line for the spares, which it still labels as their tied state, reads
+1.765 uW for the 510 spares, the 27 used ones included, against 0.070 uW on 1.3.

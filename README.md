@@ -114,34 +114,34 @@ changes only the design description (the clock period and the constraints);
 `make` applies both to copies of the sources. Run numbers refer to
 [runs/README.rst](runs/README.rst).
 
-| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 36, `57b3646`) | source |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns (1.0 ns for 1.2 and 1.3), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | +77.2 ps, TNS 0 | sign-off slack check |
-| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | +5.8 ps (FF) | sign-off slack check |
-| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
-| port budgets | 500 ps in, 560 ps out (400 and 448 ps for 1.2 and 1.3), 2.5 ns register port | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack check |
-| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | 516 | 516 | bench `+test=workload` |
-| table load stall | derived in the plan | 818 cycles | 818 cycles | 818 cycles | 818 cycles | bench `+test=workload` |
-| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps for 1.2 and 1.3) | 34.7 ps | 34.5 ps | 22.5 ps | 26.3 ps | sign-off clocks check |
-| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | 26.1 ps | 26.4 ps | sign-off clocks check |
-| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | 19,999 synthesized, 23,315 placed | 19,999 synthesized, 23,870 placed (510 spares) | sign-off size and placement checks |
-| outline | 1.4:1, wider east-west; 1.2 and 1.3 on the die and pins of 1.1 | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the same; ports, pins, pin order and outline equal to 1.2 | floorplan check, sign-off frozen check |
-| die area | at most 22,500 um² | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | sign-off goals check |
-| starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | the grade's placement, 55.7% routed | floorplan check, sign-off placement |
-| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | the same | floorplan check |
-| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | sign-off routing check |
-| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | 1.58% (378 of 23,882) | `make check-vt` |
-| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | sign-off drop check |
-| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | 4.9% (0.465 of 9.462 mW) | `make check-power` |
-| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 136 of 234 windows in 7 draws | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
-| LVS | every pin on its net | passes | passes | passes | passes | sign-off LVS check |
-| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
-| equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | passes, placed and final netlists equal to the grade's RTL | sign-off equiv and rtl checks, `make grade-equiv-release`, `make spares-equiv-final` |
-| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock | `make check-final`, `make eco-check-final`, `make grade-check-final`, `make spares-check-final` |
-| ECO limits | no start cell moved | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | n/a | sign-off frozen and goals checks |
-| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views` |
-| spare cells | every placed cell within 25 um of a group of its own domain | none | none | none | 34 groups (29 switched, 5 strip), 510 cells with 68 flops, all free; worst reach 24.70 um switched, 23.60 um strip; 0.070 uW at TT of leakage | stage log, `make spares-check`, `spares.txt` |
+| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 36, `57b3646`) | release 1.4 (run 38) | source |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at SS | 1.25 ns (1.0 ns for 1.2 to 1.4), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | +77.2 ps, TNS 0 | +77.0 ps, TNS 0 | sign-off slack check |
+| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | +5.8 ps (FF) | +5.8 ps (FF) | sign-off slack check |
+| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
+| port budgets | 500 ps in, 560 ps out (400 and 448 ps for 1.2 to 1.4), 2.5 ns register port | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack check |
+| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | 516 | 516 | 516 | bench `+test=workload` |
+| table load stall | derived in the plan | 818 cycles | 818 cycles | 818 cycles | 818 cycles | 818 cycles | bench `+test=workload` |
+| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps for 1.2 to 1.4) | 34.7 ps | 34.5 ps | 22.5 ps | 26.3 ps | 25.7 ps | sign-off clocks check |
+| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | 26.1 ps | 26.4 ps | 28.6 ps | sign-off clocks check |
+| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | 19,999 synthesized, 23,315 placed | 19,999 synthesized, 23,870 placed (510 spares) | 19,908 synthesized from the patched RTL for the proofs; the base's 23,870 placed cells, 27 spares used | sign-off size and placement checks |
+| outline | 1.4:1, wider east-west; 1.2 to 1.4 on the die and pins of 1.1 | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the same; ports, pins, pin order and outline equal to 1.2 | the same; every cell, port, pin, pin order and the outline equal to 1.3 | floorplan check, sign-off frozen check |
+| die area | at most 22,500 um² | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | sign-off goals check |
+| starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | the grade's placement, 55.7% routed | the base's, 55.7% routed | floorplan check, sign-off placement |
+| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | the same | the same | floorplan check |
+| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker; the fix routes on M2 to M5, and on V5 to M7 only at the pin of `reg_wdata[5]` | sign-off routing check |
+| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | 1.58% (378 of 23,882) | 1.58% (378 of 23,882) | `make check-vt` |
+| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | sign-off drop check |
+| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | 4.9% (0.465 of 9.462 mW) | 5.0% (0.469 of 9.467 mW) | `make check-power` |
+| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 136 of 234 windows in 7 draws | 0 judged markers, 97 of 234 windows in 3 draws, 41 of the 73 windows that the fix changes | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| LVS | every pin on its net | passes | passes | passes | passes | passes | sign-off LVS check |
+| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
+| equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | passes, placed and final netlists equal to the grade's RTL | passes; the final netlist equal to the patched RTL's synthesis, and that synthesis to the RTL | sign-off equiv and rtl checks, `make grade-equiv-release`, `make spares-equiv-final`, `make tc-equiv` |
+| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock, `ERROR.table_cut` kept with the rail off | `make check-final`, `make eco-check-final`, `make grade-check-final`, `make spares-check-final`, `make tc-check-final` |
+| ECO limits | no start cell moved; 1.4 in metal alone | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | n/a | 0 cells added, removed, moved or resized; 75 nets rerouted (goal 75, the fix's listing) | sign-off frozen and goals checks, `make tc-goal tc-layers` |
+| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | VIEWS | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views` |
+| spare cells | every placed cell within 25 um of a group of its own domain | none | none | none | 34 groups (29 switched, 5 strip), 510 cells with 68 flops, all free; worst reach 24.70 um switched, 23.60 um strip; 0.070 uW at TT of leakage | 27 used (3 flops, 24 gates), 483 free; no strip AND2 left | stage log, `make spares-check`, `spares.txt`, the fix's `plan.txt` |
 
 Every figure that rests on the macros' typical-only timing views or on their
 stated power is an estimate, as the sign-off command notes: every path that
