@@ -61,6 +61,7 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 36   release 1.3 (all four)     +77.2     0           +5.8   0.098 / 0  0    21,602 core, 11,936
 37   metal fix, first layouts   +77.0     0           +5.8   n/a        0    21,602 core, 11,936
 38   metal fix, recorded        +77.0     0           +5.8   n/a        0    21,602 core, 11,936
+39   release 1.4 (all five)     +77.0     0           +5.8   n/a        0    21,602 core, 11,936
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -87,8 +88,9 @@ Records:
 * ``views.rst``: the hand-off views checked against flat timing and the routed DEF.
 * ``release.rst``: runs 21 and 22, the release sequence, and release 1.0 at commit
   ``9511035``, run 26, release 1.1 at commit ``8d46254``, which rebuilt 1.0 as well, and
-  run 32, release 1.2 at commit ``65e49f2``, which rebuilt 1.0 and 1.1 as well, and run 36,
-  release 1.3 at commit ``57b3646``, which rebuilt 1.0 to 1.2 as well.
+  run 32, release 1.2 at commit ``65e49f2``, which rebuilt 1.0 and 1.1 as well, run 36,
+  release 1.3 at commit ``57b3646``, which rebuilt 1.0 to 1.2 as well, and run 39, release
+  1.4 at commit ``9fe4ed9``, which rebuilt 1.0 to 1.3 as well.
 * ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
   reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.
 * ``eco_bad_index.rst``: runs 23 to 25, the bad_index ECO of release 1.1: how the plan finds

@@ -41,9 +41,28 @@ record check found its 20 figures within 2% (the fix's row from run 38)::
     SIGNOFF PASS bop_engine_1ghz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS bop_engine_1ghz_table_cut: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-MAKESIGNOFF
+The five sign-off runs of ``make signoff`` gave the same five lines. The equivalence tool ended
+``Verdict: EQUIVALENT (exit 0)`` on the ECO netlist, on the grade's final netlist, on the
+grade's synthesized netlist against the RTL of 1.1, on the base's final netlist, on the
+patched RTL's synthesis against that RTL, and on the fix's final netlist against that
+synthesis. The floorplan check of the base passed, the grade's pins were written again and
+found equal, the fix's listing gave 75 changed nets against a goal of 75, the layer check held
+every other net to the base on M1 to M7 and failed, as it must, on the copy with one M6 wire
+moved, and the final-netlist checks passed 9 of 9 on each of the five layouts. ``make
+signoff`` took 177 minutes, most of it beside the release runs and the views, and ended with
+exit 0.
 
-VIEWSLINES
+The view checks passed on all five layouts, and the abstracts of 1.2, 1.3 and 1.4 have the
+outline and the 303 signal pins of 1.1. These lines are the fix's::
+
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.4 ps (cand_table func TT), tolerance 5 ps, 0 failures
+    PASS supply views: 0 failures, 22 s
+    PASS  outline 175.338 x 126.9 um and 303 signal pins equal to build/bad_index/views/bop_engine.lef
+
+The release streams and the views took 84 minutes. The GDS that the release run streamed for
+the fix differs from that of run 38 only in its header (``strmcmp`` found no difference), and
+the release run's own DRC draw adds 21 windows to the two draws of ``drc_coverage.rst``, for
+97 of 234.
 
 =========================================  ===========================================
 figure                                     release 1.4, run 39

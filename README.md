@@ -88,14 +88,23 @@ V7 up are those of 1.3. The plan's section Metal-only fix of release 1.4 gives
 the cones, the spares, the leaves, the chains and the new paths' timing, and
 [runs/table_cut_1ghz.rst](runs/table_cut_1ghz.rst) the runs.
 
-All four releases are signed off. Release 1.3 is commit `57b3646` (run 36):
+All five releases are signed off. Release 1.4 is commit `9fe4ed9` (run 39):
+a `make signoff` from a clean checkout beside the lock folder with an empty
+build folder rebuilt 1.0 to 1.3 byte for byte and the fix as in run 38, gave
+`SIGNOFF PASS` with the lock compared on all five sign-off configurations,
+passed the fix's goal, layer and equivalence checks and the final-netlist
+checks of all five layouts, and was followed by the views of all five, their
+checks, and the sign-off command's release runs on all five. The figures of
+the 1.4 column are those of run 39, which equal run 38's. The commits after
+`9fe4ed9` change only documents and run records.
+
+Release 1.3 is commit `57b3646` (run 36):
 a `make signoff` from a clean checkout beside the lock folder with an empty
 build folder rebuilt 1.0, 1.1 and 1.2 byte for byte and the base as in run 35,
 gave `SIGNOFF PASS` with the lock compared on all four sign-off
 configurations, and was followed by the views of all four, their checks, and
 the sign-off command's release runs on all four. The figures of the 1.3 column
-are those of run 36, which equal run 35's. The commits after `57b3646` change
-only documents and run records.
+are those of run 36, which equal run 35's.
 
 Release 1.0 is commit `9511035` (run 22)
 and release 1.1 is commit `8d46254` (run 26), see
@@ -114,7 +123,7 @@ changes only the design description (the clock period and the constraints);
 `make` applies both to copies of the sources. Run numbers refer to
 [runs/README.rst](runs/README.rst).
 
-| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 36, `57b3646`) | release 1.4 (run 38) | source |
+| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 36, `57b3646`) | release 1.4 (run 39, `9fe4ed9`) | source |
 |---|---|---|---|---|---|---|---|
 | core clock, setup at SS | 1.25 ns (1.0 ns for 1.2 to 1.4), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | +77.2 ps, TNS 0 | +77.0 ps, TNS 0 | sign-off slack check |
 | hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | +5.8 ps (FF) | +5.8 ps (FF) | sign-off slack check |
@@ -140,7 +149,7 @@ changes only the design description (the clock period and the constraints);
 | equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | passes, placed and final netlists equal to the grade's RTL | passes; the final netlist equal to the patched RTL's synthesis, and that synthesis to the RTL | sign-off equiv and rtl checks, `make grade-equiv-release`, `make spares-equiv-final`, `make tc-equiv` |
 | scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock, `ERROR.table_cut` kept with the rail off | `make check-final`, `make eco-check-final`, `make grade-check-final`, `make spares-check-final`, `make tc-check-final` |
 | ECO limits | no start cell moved; 1.4 in metal alone | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | n/a | 0 cells added, removed, moved or resized; 75 nets rerouted (goal 75, the fix's listing) | sign-off frozen and goals checks, `make tc-goal tc-layers` |
-| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | VIEWS | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views` |
+| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views`, `make tc-check-views` |
 | spare cells | every placed cell within 25 um of a group of its own domain | none | none | none | 34 groups (29 switched, 5 strip), 510 cells with 68 flops, all free; worst reach 24.70 um switched, 23.60 um strip; 0.070 uW at TT of leakage | 27 used (3 flops, 24 gates), 483 free; no strip AND2 left | stage log, `make spares-check`, `spares.txt`, the fix's `plan.txt` |
 
 Every figure that rests on the macros' typical-only timing views or on their
