@@ -659,7 +659,7 @@ rest of the plan, and checked the layout and netlist against the base by script.
        correct fix changes new spare outputs, base nets that gain or change a
        pin, clock leaves and scan nets, and tie nets that lose pins.
      - serious
-     - The goal is the count of the fix's own listing (76), by class, and
+     - The goal is the count of the fix's own listing (75), by class, and
        ``make tc-goal`` fails where the two differ.
      - ``tc-goal``, the sign-off ``goals`` check
    * - F2
