@@ -187,7 +187,8 @@ proc span_in_level {y width point_x} {
                 set x [expr {max($x, $piece_low)}]
                 set x [expr {min($x, $piece_high - $width)}]
                 set x [expr {$origin + int(ceil(double($x - $origin) / $site)) * $site}]
-                if {$x + $width > $piece_high} {
+                # A span narrower than the row of the group holds none of it.
+                if {$x < $piece_low || $x + $width > $piece_high} {
                     continue
                 }
                 set distance [expr {abs($x + $width / 2 - $point_x)}]
