@@ -8,7 +8,7 @@ import tomllib
 
 MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64")
 HALO_UM = 1.0
-CHANNEL_UM = 14.0               # shortest row beside a macro that still gets its taps
+CHANNEL_UM = 14.0               # shortest row beside a macro that still gets its taps (1.0 to 1.4)
 SYNCHRONIZER = re.compile(r"[./]stage[12]([^./]*)$")
 SPARE = re.compile(r"^(u_core\.)?spare_g(\d+)_\w+$")
 SPARE_GROUP = {"INVx2": 2, "BUFx4": 1, "NAND2x1": 1, "NOR2x1": 1, "AND2x2": 1, "OR2x2": 1, "AO21x1": 1, "AO22x1": 1,
@@ -246,6 +246,50 @@ def check_spares(failures, placed, group, strip, core, sizes, dbu, spare_names, 
                        f"{worst / dbu:.2f} um over {cells} cells (at most {reach_um:.0f})")
 
 
+
+def pin_sides(pins, width):
+    """Names along each side, in the order of their centres and then of their names."""
+    sides = {}
+    for name, layer, x1, y1, x2, y2 in pins:
+        if x1 <= 0:
+            side, along = "west", (y1 + y2) / 2
+        elif x2 >= width:
+            side, along = "east", (y1 + y2) / 2
+        elif y1 <= 0:
+            side, along = "south", (x1 + x2) / 2
+        else:
+            side, along = "north", (x1 + x2) / 2
+        sides.setdefault(side, []).append((along, name))
+    return {side: [name for _, name in sorted(entries)] for side, entries in sides.items()}
+
+
+def check_pin_order(failures, placed, die, dbu, path):
+    """Each side holds the same pins as in the start-pin file, in the same order."""
+    with open(path) as text:
+        content = text.read()
+    start_die = re.search(r"set start_die \{([\d.]+) ([\d.]+)\}", content)
+    entries = re.findall(r"\{\{?([^\s{}]+)\}? (M\d) ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)\}", content)
+    if start_die is None or not entries:
+        failures.check(False, f"start pins read from {path}")
+        return
+    reference = pin_sides([(name, layer, *map(float, box)) for name, layer, *box in entries], float(start_die.group(1)))
+    sides = {}
+    for name, pin in placed["pins"].items():
+        if pin["at"] is None:
+            continue
+        x, y = pin["at"]
+        side = {x <= die[0] + dbu: "west", x >= die[2] - dbu: "east", y <= die[1] + dbu: "south",
+                y >= die[3] - dbu: "north"}.get(True, "inside")
+        sides.setdefault(side, []).append((y if side in ("west", "east") else x, name))
+    actual = {side: [name for _, name in sorted(entries)] for side, entries in sides.items()}
+    for side in sorted(set(reference) | set(actual)):
+        expected, found = reference.get(side, []), actual.get(side, [])
+        first = next((i for i, (a, b) in enumerate(zip(expected, found)) if a != b), None)
+        failures.check(expected == found, f"{side} edge: {len(found)} pins in the order of the start pins"
+                       + ("" if expected == found else
+                          f" ({len(expected)} expected; first difference at {first}: "
+                          f"{found[first] if first is not None else '-'} for {expected[first] if first is not None else '-'})"))
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", default="build/floorplan/bop_engine.def")
@@ -260,6 +304,10 @@ def main():
     parser.add_argument("--config", default="signoff/bop_engine.toml")
     parser.add_argument("--spares", action="store_true", help="the placed design holds spare-cell groups")
     parser.add_argument("--reach-um", type=float, default=25.0)
+    parser.add_argument("--channel-um", type=float, default=CHANNEL_UM,
+                        help="free width in front of every macro's pin edge")
+    parser.add_argument("--max-die-um2", type=float, help="the outline goal, where the outline is the design's own")
+    parser.add_argument("--pin-order", help="a start-pin file whose order along each side the pins must keep")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -364,10 +412,10 @@ def main():
             continue
         if component["master"] == "fakeram7_256x32":
             failures.check(facing == "west", f"{name} faces west")
-        front = (box[0] - round(CHANNEL_UM * dbu), box[1], box[0], box[3]) if facing == "west" \
-            else (box[2], box[1], box[2] + round(CHANNEL_UM * dbu), box[3])
+        front = (box[0] - round(args.channel_um * dbu), box[1], box[0], box[3]) if facing == "west" \
+            else (box[2], box[1], box[2] + round(args.channel_um * dbu), box[3])
         blocked = [other for other in boxes if other != name and overlaps(front, boxes[other])]
-        failures.check(not blocked, f"{name} pin edge faces {CHANNEL_UM:.0f} um free of other macros"
+        failures.check(not blocked, f"{name} pin edge faces {args.channel_um:g} um free of other macros"
                                     + (f" (not {blocked[0]})" if blocked else ""))
         for other in boxes:
             if other < name and overlaps(box, boxes[other]):
@@ -414,6 +462,13 @@ def main():
         if pin["layer"] not in ("M2", "M3", "M4", "M5", "M6", "M7"):
             failures.check(False, f"pin {name} on {pin['layer']}, above M7")
     failures.check(len(placed["pins"]) > 300, f"{len(placed['pins'])} pins on their sides and layers")
+    if args.max_die_um2 is not None:
+        die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu ** 2
+        failures.check(die_area <= args.max_die_um2,
+                       f"die {(die[2] - die[0]) / dbu:.3f} x {(die[3] - die[1]) / dbu:.3f} um, {die_area:.1f} um2 "
+                       f"(at most {args.max_die_um2:.0f})")
+    if args.pin_order:
+        check_pin_order(failures, placed, die, dbu, args.pin_order)
 
     # SCAN
     plain = [name for name, component in placed["components"].items()
