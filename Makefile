@@ -940,10 +940,235 @@ tc-bench: $(TC_DESIGN)
 	$(SIGNOFF) run $(TC_CONFIG) --only lock,design,bench,coverage,mutants --out $(TC)/signoff_bench | tee $(TC)/bench.log
 	grep -q '^SIGNOFF PARTIAL' $(TC)/bench.log
 
-# Release 1.0, the bad_index ECO on it, the 1 GHz grade, its spare-cell base and the metal-only
-# fix on that base, each with the sign-off command and the final checks, and the grade's proof
-# against the RTL of 1.1.
-signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(TC_FINAL_GDS)
+# RELEASE 1.5: THE COMPACT OUTLINE
+# The function of 1.4 at 800 MHz, laid out again on a die of at most 19,000 um2. A copy of the
+# frozen sources takes the bad_index patch and then the table_cut patch, each with no fuzz, and
+# make fails on any hunk that is rejected or applies at an offset. The copy is synthesized with
+# the 800 MHz constraints of 1.1. The floorplan, macro plan, pins and grid have compact scripts
+# of their own, with the outline as a setting; placement and the spare stage, the clock tree,
+# routing and the ECO are the scripts of 1.0 and 1.3, run unchanged in the compact part's work
+# folders.
+COMPACT := build/compact
+COMPACT_SRC := $(COMPACT)/src
+COMPACT_CONFIG := signoff/$(TOP)_compact.toml
+COMPACT_DESIGN := $(COMPACT)/design.json
+COMPACT_SYNTH_DIR := $(COMPACT)/synth
+COMPACT_SYNTH_NETLIST := $(COMPACT_SYNTH_DIR)/$(TOP).v
+
+$(COMPACT)/src.sha256: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) $(TC_PATCH) scripts/eco_design.py,)
+
+# patch prints an offset or a fuzz factor for a hunk that it applied elsewhere than written.
+define apply_exactly
+rm -rf $(1) && mkdir -p $(1) && cp --parents $(ECO_SOURCES) $(1)/ && \
+	for patch in $(2); do \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch > $(1).log 2>&1 \
+	        || { cat $(1).log; echo "$$patch does not apply"; exit 1; }; \
+	    if grep -E 'offset|fuzz|FAILED|reject' $(1).log; then echo "$$patch applies only with an offset or fuzz"; exit 1; fi; \
+	done
+endef
+
+$(COMPACT_DESIGN): $(COMPACT)/src.sha256
+	$(call apply_exactly,$(COMPACT_SRC),$(ECO_PATCH) $(TC_PATCH))
+	$(PYTHON) scripts/eco_design.py --design $(COMPACT_SRC)/design.json --root $(COMPACT_SRC) --out $@
+
+# The same step must fail on the table_cut patch with its first hunk written three lines low.
+compact-src-bad:
+	@mkdir -p $(COMPACT)/bad
+	perl -pe 'if (!$$done && /^@@ -(\d+),(\d+) \+(\d+),(\d+) @@/) { $$_ = sprintf("@@ -%d,%d +%d,%d @@\n", $$1 + 3, $$2, $$3 + 3, $$4); $$done = 1 }' \
+	    $(TC_PATCH) > $(COMPACT)/bad/table_cut_offset.patch
+	@if ( $(call apply_exactly,$(COMPACT)/bad/src,$(ECO_PATCH) $(COMPACT)/bad/table_cut_offset.patch) ) \
+	    > $(COMPACT)/bad/src_check.log 2>&1; then echo "the source step took a hunk at an offset"; exit 1; fi
+	grep 'offset' $(COMPACT)/bad/src_check.log
+
+COMPACT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(COMPACT_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(COMPACT_SYNTH_DIR)/inputs.sha256: FORCE $(COMPACT_DESIGN) $(CELL_LIBS) $(MACRO_LIBS)
+	$(call stamp,$(COMPACT_DESIGN) $(COMPACT_RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS))
+
+$(COMPACT_SYNTH_NETLIST): $(COMPACT_SYNTH_DIR)/inputs.sha256
+	SYNTH_OUT=$(COMPACT_SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC) THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(COMPACT_RTL_FILES)" \
+	$(SYNTH_RUN) > $(COMPACT_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(COMPACT_SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_report.py --netlist $@ --libs $(CELL_LIBS) $(MACRO_LIBS) --max-slvt-pct 25 \
+	    --out $(COMPACT_SYNTH_DIR)/units.txt
+
+# FLOORPLAN AND PLACEMENT
+# The first work folder holds the floorplan and the placement, the second the spare stage and
+# everything after it, as the grade and its spare base do.
+COMPACT_WORK := $(COMPACT)/pnr
+COMPACT_STAGES := $(COMPACT_WORK)/build
+COMPACT_LAYOUT_WORK := $(COMPACT)/layout
+COMPACT_LAYOUT_STAGES := $(COMPACT_LAYOUT_WORK)/build
+COMPACT_ENV = THREADS=$(THREADS) PYTHON=$(PYTHON) SDC_FILE=$(SDC)
+COMPACT_PNR = cd $(COMPACT_WORK) && $(COMPACT_ENV) $(PNR_RUN)
+COMPACT_LAYOUT_PNR = cd $(COMPACT_LAYOUT_WORK) && $(COMPACT_ENV) $(PNR_RUN)
+COMPACT_START_PINS := grade/start_pins.tcl
+COMPACT_FLOORPLAN_DB := $(COMPACT_STAGES)/floorplan/$(TOP)_pdn.odb
+COMPACT_PLACE_DEF := $(COMPACT_STAGES)/place/$(TOP).def
+COMPACT_SPARES_DEF := $(COMPACT_LAYOUT_STAGES)/place/$(TOP).def
+COMPACT_CTS_DEF := $(COMPACT_LAYOUT_STAGES)/cts/$(TOP).def
+COMPACT_ROUTE_DB := $(COMPACT_LAYOUT_STAGES)/route/$(TOP)_filled.odb
+COMPACT_FINAL_DIR := $(COMPACT_LAYOUT_STAGES)/final
+COMPACT_FINAL_DEF := $(COMPACT_FINAL_DIR)/$(TOP).def
+COMPACT_FINAL_GDS := $(COMPACT_FINAL_DIR)/$(TOP).gds
+COMPACT_FLOORPLAN_SCRIPTS := flow/compact.tcl flow/floorplan_compact.tcl flow/macros_compact.py flow/macros.py \
+	flow/pins_compact.tcl $(COMPACT_START_PINS) flow/scan_swap.tcl flow/pdn_compact.tcl
+
+$(COMPACT_WORK)/.links $(COMPACT_LAYOUT_WORK)/.links:
+	mkdir -p $(@D)/build/floorplan $(@D)/build/place $(@D)/build/cts $(@D)/build/route $(@D)/build/eco $(@D)/build/final
+	for folder in flow scripts constraints; do ln -sfn $(CURDIR)/$$folder $(@D)/$$folder; done
+	touch $@
+
+$(COMPACT_STAGES)/floorplan/inputs.sha256: FORCE $(COMPACT_SYNTH_NETLIST) $(COMPACT_WORK)/.links
+	$(call stamp,$(COMPACT_SYNTH_NETLIST) $(SDC) $(COMPACT_FLOORPLAN_SCRIPTS),$(PNR_VERSION) $(THREADS))
+
+$(COMPACT_FLOORPLAN_DB): $(COMPACT_STAGES)/floorplan/inputs.sha256
+	cd $(COMPACT_WORK) && $(COMPACT_ENV) NETLIST=$(CURDIR)/$(COMPACT_SYNTH_NETLIST) START_PINS=$(CURDIR)/$(COMPACT_START_PINS) \
+	    $(PNR_RUN) -log build/floorplan/floorplan.log flow/floorplan_compact.tcl
+	$(COMPACT_PNR) -log build/floorplan/scan_swap.log flow/scan_swap.tcl
+	$(COMPACT_PNR) -log build/floorplan/pdn.log flow/pdn_compact.tcl
+
+$(COMPACT_STAGES)/place/inputs.sha256: FORCE $(COMPACT_FLOORPLAN_DB)
+	$(call stamp,$(COMPACT_FLOORPLAN_DB) $(SDC) flow/place.tcl flow/domains.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(THREADS))
+
+$(COMPACT_PLACE_DEF): $(COMPACT_STAGES)/place/inputs.sha256
+	$(COMPACT_PNR) -log build/place/place.log flow/place.tcl
+
+# The spare stage of 1.3, on the compact placement.
+$(COMPACT_LAYOUT_STAGES)/place/inputs.sha256: FORCE $(COMPACT_PLACE_DEF) $(COMPACT_LAYOUT_WORK)/.links
+	$(call stamp,$(COMPACT_STAGES)/place/$(TOP).odb $(COMPACT_STAGES)/floorplan/$(TOP)_pdn.def $(SDC) flow/spares.tcl \
+	    flow/domains.tcl,$(PNR_VERSION) $(THREADS))
+
+$(COMPACT_SPARES_DEF): $(COMPACT_LAYOUT_STAGES)/place/inputs.sha256
+	cd $(COMPACT_LAYOUT_WORK) && $(COMPACT_ENV) PLACED_DB=$(CURDIR)/$(COMPACT_STAGES)/place/$(TOP).odb \
+	    FLOORPLAN_DEF=$(CURDIR)/$(COMPACT_STAGES)/floorplan/$(TOP)_pdn.def $(PNR_RUN) -log build/place/spares.log flow/spares.tcl
+	cp $(COMPACT_STAGES)/place/scan_chains.txt $(COMPACT_LAYOUT_STAGES)/place/
+
+# CLOCK TREE, ROUTING, ECO AND LAYOUT
+$(COMPACT_LAYOUT_STAGES)/cts/inputs.sha256: FORCE $(COMPACT_SPARES_DEF)
+	$(call stamp,$(COMPACT_LAYOUT_STAGES)/place/$(TOP).odb $(SDC) flow/cts.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(COMPACT_CTS_DEF): $(COMPACT_LAYOUT_STAGES)/cts/inputs.sha256
+	$(COMPACT_LAYOUT_PNR) -log build/cts/cts.log flow/cts.tcl
+
+$(COMPACT_LAYOUT_STAGES)/route/inputs.sha256: FORCE $(COMPACT_CTS_DEF)
+	$(call stamp,$(COMPACT_LAYOUT_STAGES)/cts/$(TOP).odb $(SDC) flow/route.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(COMPACT_ROUTE_DB): $(COMPACT_LAYOUT_STAGES)/route/inputs.sha256
+	$(COMPACT_LAYOUT_PNR) -log build/route/route.log flow/route.tcl
+
+$(COMPACT_LAYOUT_STAGES)/eco/inputs.sha256: FORCE $(COMPACT_ROUTE_DB)
+	$(call stamp,$(COMPACT_ROUTE_DB) $(SDC) flow/eco.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+
+$(COMPACT_FINAL_DEF): $(COMPACT_LAYOUT_STAGES)/eco/inputs.sha256
+	$(COMPACT_LAYOUT_PNR) -log build/eco/eco.log flow/eco.tcl
+
+$(COMPACT_FINAL_DIR)/inputs.sha256: FORCE $(COMPACT_FINAL_DEF)
+	$(call stamp,$(COMPACT_FINAL_DEF) flow/gds.py flow/picture.tcl flow/spare_list.tcl,$(LAYOUT_PYTHON) $(PNR_VERSION))
+
+$(COMPACT_FINAL_GDS): $(COMPACT_FINAL_DIR)/inputs.sha256
+	$(LAYOUT_PYTHON) flow/gds.py --def $(COMPACT_FINAL_DEF) --out $@ > $(COMPACT_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(COMPACT_FINAL_DIR)/gds.log; exit 1; }
+	LAYOUT_DEF=$(COMPACT_FINAL_DEF) LAYOUT_IMAGE=$(COMPACT_FINAL_DIR)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(COMPACT_FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(COMPACT_FINAL_DIR)/picture.log; exit 1; }
+	$(COMPACT_LAYOUT_PNR) -log build/final/spare_list.log flow/spare_list.tcl
+
+.PHONY: compact-src compact-src-bad compact-synth compact-bench compact-floorplan compact-place compact-spares compact-cts compact-route \
+	compact-final compact-early compact-check compact-check-bad compact-picture
+compact-src: $(COMPACT_DESIGN)
+compact-synth: $(COMPACT_SYNTH_NETLIST)
+compact-floorplan: $(COMPACT_FLOORPLAN_DB)
+compact-place: $(COMPACT_SPARES_DEF)
+compact-cts: $(COMPACT_CTS_DEF)
+compact-route: $(COMPACT_ROUTE_DB)
+compact-final: $(COMPACT_FINAL_GDS)
+
+compact-bench: $(COMPACT_DESIGN)
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench,coverage,mutants --out $(COMPACT)/signoff_bench \
+	    | tee $(COMPACT)/bench.log
+	grep -q '^SIGNOFF PARTIAL' $(COMPACT)/bench.log
+
+compact-early: $(COMPACT_SPARES_DEF)
+	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_SPARES_DEF) --out $(COMPACT)/signoff_early | tee $(COMPACT)/early.log
+	grep -q '^SIGNOFF PARTIAL' $(COMPACT)/early.log
+
+# The floorplan check of 1.0 with the spare items of 1.3, held to the compact outline: its own
+# die goal and starting utilization, the narrower channels in front of the macro pins, and the
+# pin order of 1.1 along each side.
+COMPACT_CHECK_ARGS = --floorplan $(COMPACT_STAGES)/floorplan/$(TOP).def --scan-plan $(COMPACT_STAGES)/floorplan/scan_plan.txt \
+	--chains $(COMPACT_LAYOUT_STAGES)/place/scan_chains.txt --bump-sources $(COMPACT_STAGES)/floorplan/bump_sources.txt \
+	--config $(COMPACT_CONFIG) --spares --utilization 61 --max-placed-utilization 68 --channel-um 12.9 \
+	--max-die-um2 19000 --pin-order $(COMPACT_START_PINS)
+
+compact-check: $(COMPACT_SPARES_DEF)
+	$(PYTHON) scripts/cell_report.py --netlist $(COMPACT_LAYOUT_STAGES)/place/$(TOP).v --libs $(LAYOUT_CELL_LIBS) \
+	    $(MACRO_LIBS) --max-slvt-pct 25 --out $(COMPACT_LAYOUT_STAGES)/place/units.txt
+	$(PYTHON) scripts/check_floorplan.py $(COMPACT_CHECK_ARGS) --placed $(COMPACT_SPARES_DEF)
+
+# The same check must fail on a window macro moved into the strip, and on two candidate-stream
+# pins that trade places.
+compact-check-bad: $(COMPACT_SPARES_DEF)
+	@mkdir -p $(COMPACT)/bad
+	perl -pe 's/^(\s+- u_core\.u_parse\.u_window\.u_macro\\\[0\\\]\S+ fakeregfile_64x64 \+ \w+ \( \d+ )\d+/$${1}2160/' \
+	    $(COMPACT_SPARES_DEF) > $(COMPACT)/bad/macro.def
+	perl -0777 -pe 's/(- cand_last .*?PLACED \( )(\d+ \d+)( \).*?- cand_valid .*?PLACED \( )(\d+ \d+)/$$1$$4$$3$$2/s' \
+	    $(COMPACT_SPARES_DEF) > $(COMPACT)/bad/pins.def
+	@for bad in macro pins; do \
+	    if $(PYTHON) scripts/check_floorplan.py $(COMPACT_CHECK_ARGS) --placed $(COMPACT)/bad/$$bad.def \
+	        > $(COMPACT)/bad/$$bad.log 2>&1; then echo "the check passed the $$bad fault"; exit 1; fi; \
+	    grep '^FAIL' $(COMPACT)/bad/$$bad.log; \
+	done
+
+compact-picture: $(COMPACT_FINAL_GDS)
+	@mkdir -p doc/images
+	$(PYTHON) scripts/unit_picture.py --def $(COMPACT_FINAL_DEF) --spares --out doc/images/bop_engine_compact_units.png
+
+# EQUIVALENCE OF THE COMPACT PART
+# The placed and final netlists against the patched RTL.
+COMPACT_EQUIV_DIR := $(COMPACT)/equiv
+COMPACT_EQUIV_ARGS = --top $(TOP) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) --stages $(COMPACT_SYNTH_DIR)/stages \
+	--threads $(THREADS) --rtl $(COMPACT_RTL_FILES)
+
+$(COMPACT_EQUIV_DIR)/place/pass: $(COMPACT_SPARES_DEF) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(COMPACT_EQUIV_ARGS) --netlist $(COMPACT_LAYOUT_STAGES)/place/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+$(COMPACT_EQUIV_DIR)/final/pass: $(COMPACT_FINAL_GDS) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(COMPACT_EQUIV_ARGS) --netlist $(COMPACT_FINAL_DIR)/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+.PHONY: compact-equiv-place compact-equiv-final compact-check-final compact-views compact-check-views
+compact-equiv-place: $(COMPACT_EQUIV_DIR)/place/pass
+compact-equiv-final: $(COMPACT_EQUIV_DIR)/final/pass
+
+# The final-netlist checks of 1.0 on the compact layout, with the bench of the patched copy.
+compact-check-final: $(COMPACT_FINAL_GDS) $(CHECK_DIR)/cells.v
+	$(MAKE) --no-print-directory check-final CHECK_NETLIST=$(COMPACT_FINAL_DIR)/$(TOP).v CHECK_DEF=$(COMPACT_FINAL_DEF) \
+	    SCAN_CHAINS=$(COMPACT_LAYOUT_STAGES)/place/scan_chains.txt SIM_SITES=$(COMPACT)/final_checks/sites.svh \
+	    CHECK_DIR=$(COMPACT)/final_checks CELL_MODELS="$(CELL_MODELS)" CONFIG=$(COMPACT_CONFIG) \
+	    FINAL_BENCH=$(COMPACT_SRC)/tests/final/final_tb.sv SIGNOFF_OUT=$(COMPACT)/signoff IR_IMAGES=$(COMPACT)/images
+
+# The hand-off views by the targets of 1.0. The abstract has its own outline and pin places, so
+# its check holds the pins of each side to the order of the 1.1 abstract instead.
+COMPACT_VIEW_VARS = VIEW_LAYOUT=$(COMPACT_FINAL_DIR) VIEW_DIR=$(COMPACT)/views VIEW_CONFIG=$(COMPACT_CONFIG)
+
+compact-views: $(COMPACT_FINAL_GDS)
+	$(MAKE) --no-print-directory views $(COMPACT_VIEW_VARS)
+
+compact-check-views: compact-views eco-views
+	@status=0; $(MAKE) --no-print-directory check-views $(COMPACT_VIEW_VARS) || status=1; \
+	$(PYTHON) scripts/compare_abstracts.py --reference $(ECO_BUILD)/views/$(TOP).lef --lef $(COMPACT)/views/$(TOP).lef \
+	    --order-only || status=1; \
+	exit $$status
+
+# Release 1.0, the bad_index ECO on it, the 1 GHz grade, its spare-cell base, the metal-only
+# fix on that base and the compact outline, each with the sign-off command and the final checks,
+# and the grade's proof against the RTL of 1.1.
+signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(TC_FINAL_GDS) $(COMPACT_FINAL_GDS)
 	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
@@ -959,14 +1184,18 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(
 	$(SIGNOFF) run $(TC_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory tc-goal tc-layers tc-layers-bad tc-equiv || status=1; \
 	$(MAKE) --no-print-directory tc-check-final || status=1; \
-	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF) $(TC_FINAL_DEF); \
+	$(SIGNOFF) run $(COMPACT_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory compact-check compact-equiv-final || status=1; \
+	$(MAKE) --no-print-directory compact-check-final || status=1; \
+	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF) $(TC_FINAL_DEF) $(COMPACT_FINAL_DEF); \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after one fails, and the last line counts them.
 CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place early check \
 	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check spares-place spares-check \
-	spares-check-bad spares-equiv-place spares-early tc-bench tc-synth
+	spares-check-bad spares-equiv-place spares-early tc-bench tc-synth compact-src-bad compact-synth compact-place \
+	compact-equiv-place compact-early compact-check compact-check-bad
 
 ci:
 	@passed=0; failed=0; \

@@ -763,3 +763,78 @@ rest of the plan, and checked the layout and netlist against the base by script.
      - The introduction says where each row came from, and R1 to R8 are in
        the table.
      - none (documents)
+
+Review of the compact outline of release 1.5
+--------------------------------------------
+
+The plan of the compact outline was reviewed against the requirements, the rest
+of the plan and the kit's macro and technology views before the floorplan
+scripts were written, which gave C1 to C6. The plan first asked for 18,000 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - 11,232 um² of cells and macros in a 156.5 x 111.2 um core is 64.5%,
+       and no smaller die with the same function and macros can start at the
+       requirements' 52%. The first plan wrote the new figure into the
+       floorplan check without saying that it departs from the requirements.
+     - serious
+     - 1.5 keeps every other target, and its outline sets its starting
+       utilization by design: 61.2% at 18,934 um². Releases 1.0 to 1.4 keep
+       52%. The floorplan check holds 1.5 to its own outline and utilization,
+       and the README and the plan state that 1.5 does not keep 52% and why.
+     - ``make compact-check``, the README's utilization row
+   * - C2
+     - A 158.7 x 113.4 um die holds three columns of whole pads, but the third
+       row's pad would end at 115.3 um, off the die, so a whole-pad rule
+       leaves 3 x 2 bumps with one ``VDD_SW`` bump for about 65 mA, about
+       4.8% of drop. Even with three ``VDD_SW`` bumps the far switched cells
+       lie farther from a bump than on 1.0, so the first drop estimate was low.
+     - serious
+     - The bump rule is stated (whole pads across, rows from the strip's
+       middle while the whole pad lies on the die), and the outline holds
+       3 x 3 bumps with three ``VDD_SW``: at most 19,000 um². The strip row
+       starts with a supply bump, so it holds two ``VDD_AO`` bumps. The drop
+       is read with both maps before the release goes on.
+     - the bump listing of the compact grid, the sign-off ``ir`` check
+   * - C3
+     - The table_cut patch was made on the grade's sources, and a patch that
+       applies with an offset or fuzz to other sources gives RTL that no
+       release has built.
+     - minor
+     - The grade's patch changes only the design description, so the RTL
+       under the patch is that of 1.1. Make applies bad_index and then
+       table_cut to a copy of the frozen RTL with no fuzz, and fails on a
+       rejected or offset hunk.
+     - ``make compact-src``, ``make compact-src-bad``, ``make compact-bench``
+   * - C4
+     - Release 1.4 names its used spare flops in a crossing entry of their
+       own. In 1.5 those bits are synthesized from the RTL and the spare
+       instances are new, so that entry would match nothing or a tied spare.
+     - minor
+     - The compact configuration takes the crossing entries of 1.1 and adds
+       one only where its crossing check asks for it.
+     - the sign-off ``crossings`` check of 1.5
+   * - C5
+     - The plan's unit list said all eleven macros, while ``LANES`` = 5 gives
+       4 + 1 + 5 + 2 = 12.
+     - minor
+     - The plan says every macro, 12 at ``LANES`` = 5, and the final-netlist
+       BIST check reads each of the 12 by instance name, with every address
+       written and read.
+     - ``make compact-check-final`` (BIST)
+   * - C6
+     - The 1.0 scripts are the base of the 1.1 ECO, whose RTL and scripts stay
+       as they are so that make rebuilds its database.
+     - minor
+     - A 1.0 script that reads a setting or finds its objects by query is
+       reused with the compact values. Where a 1.0 script holds a number of
+       the 1.0 outline, the compact part has its own script for that stage.
+     - releases 1.0 to 1.4 rebuilt byte for byte in the release run

@@ -1262,3 +1262,231 @@ and has the block's slowest clock pin at TT, 28.6 ps against 26.4 ps on 1.3 and
 a limit of 60 ps. The close-by-table net runs about 77 um from the ingress to
 the pending flop's cone without a buffer, with +379.7 ps to spare, so no spare
 buffer was taken for it.
+
+Compact outline of release 1.5
+------------------------------
+
+Release 1.5 is the function of release 1.4 (``bad_index``, ``table_cut``,
+``ID`` revision 0x02) at the requirements' 800 MHz, laid out again on a die of
+at most 19,000 um², 15% under the 22,250 um² of releases 1.0 to 1.4. It is a
+tapeout base of its own, with spare groups by the rule of 1.3. Its sign-off
+configuration is ``bop_engine_compact``, under limits that are those of 1.0
+with the outline goal at 19,000 um². Releases 1.0 to 1.4 stay as they are.
+
+Sources
+~~~~~~~
+
+The grade's patch changes only the design description, so the RTL under the
+table_cut patch is that of 1.1. The compact part applies the bad_index patch
+and then the table_cut patch to a copy of the frozen RTL. Make applies each with
+no fuzz, and fails on a hunk that is rejected or lands at an offset
+(``make compact-src``). The constraints are the 800 MHz file of 1.0 and 1.1.
+``ID`` reads 0x02.
+
+Outline and starting utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a setting (``flow/compact.tcl``). The floorplan takes the largest
+die at 1.4:1 whose area stays within the goal, with the core-to-die margin of
+1.0 (1.08 um), an even number of rows and a whole number of sites:
+
+=====================  ===========================  ===========================
+item                   releases 1.0 to 1.4          release 1.5
+=====================  ===========================  ===========================
+die                    175.34 x 126.90 um, 22,250   163.08 x 116.10 um, 18,934
+core                   173.18 x 124.74 um (462      160.92 x 113.94 um (422
+                       rows), 21,602 um²            rows), 18,335 um²
+cells and macros       11,232 um²                   11,227 um²
+starting utilization   52.0%                        61.2% (61.7% with the taps)
+strip                  46 rows, 12.42 um, 10.0%     46 rows, 12.42 um, 10.9%
+=====================  ===========================  ===========================
+
+**Release 1.5 does not keep the requirements' 52% starting utilization.** The
+requirements' 52% fixes the outline of the part as specified, and releases 1.0
+to 1.4 keep it. The twelve macros alone take 8,544 um², and with the same
+function and macros no die under 21,600 um² of core can start at 52%. The
+compact part therefore starts at 61.2% by design, and its floorplan check holds
+it to its own outline and utilization (``--utilization 61``, placed at most 68%).
+Every other target of the requirements holds for it unchanged. Outside the
+macros, their halos and the strip, about 6,400 um² of rows remain, so the
+placed cells (about 3,100 um² with the spares) fill about half of them, against
+under a third on 1.0.
+
+East-west stack
+~~~~~~~~~~~~~~~
+
+x in um from the die's west edge. The macros across the middle take
+4 x 16.72 + 2 x 8.36 + 16.72 = 100.32 um of the 160.92 um core, which leaves
+58.55 um for the channels and the back-to-back gap, against 73 um on 1.0.
+
+========================================  =================  ===========
+object                                    x                  width
+========================================  =================  ===========
+segment buffer A, positions 0-255 (MY)    1.08 to 17.80      16.72
+segment channel A                         17.80 to 30.78     12.98
+segment buffer A, positions 256-511 (R0)  30.78 to 47.50     16.72
+segment buffer B, positions 0-255 (MY)    47.50 to 64.22     16.72
+segment channel B                         64.22 to 77.22     13.00
+segment buffer B, positions 256-511 (R0)  77.22 to 93.94     16.72
+gap, hard blockage                        93.94 to 95.96     2.02
+window lanes 0, 1, 2, west column (MY)    95.96 to 104.32    8.36
+window channel (recurrence)               104.32 to 122.31   17.99
+lanes 3, 4 and literal, east column (R0)  122.31 to 130.67   8.36
+trace channel                             130.67 to 145.28   14.61
+trace stores A and B (R0)                 145.28 to 162.00   16.72
+========================================  =================  ===========
+
+Every macro keeps a 1 um halo, and the channels carry the half-density
+blockages of 1.0 for global placement. The rows in the segment channels are
+about 11 um long and those in the trace channel 12.6 um, under the 14 um that a
+row needs for a tap of its own; the tap-cell step puts an end cap, which is the
+kit's tap cell, at each end of every row, so every row still has its taps
+(3,263 tap cells and end caps in all).
+
+Channel widths
+~~~~~~~~~~~~~~
+
+Each channel's width follows from the pins that it serves, the cells that sit
+in it, and the tracks on M5 and M7 over it. The macros block M1 to M4 only, so
+M5 to M7 also run over them. The grid's M5 straps (two of 0.12 um every 5.4 um)
+take about 13% of the M5 tracks and its M7 straps (two of 0.544 um every
+5.4 um) about 23% of the M7 tracks, which leaves about 18 M5 and 12 M7 tracks a
+um for signals. The cells in each channel of the routed 1.1 layout (run 26)
+give the area that a channel must hold, hold buffers of the macro inputs
+included.
+
+=================  ====================================  ===========================  ==========  ==========================
+channel            pins served                           cells in 1.1                 width       fill of its rows, 1.1 area
+=================  ====================================  ===========================  ==========  ==========================
+segment A          2 x 139 inputs, 2 x 128 outputs: 534  1,846 cells, 246 um² (332    13.0 um     27%
+                                                         hold buffers)
+segment B          534                                   1,517 cells, 195 um² (147)   13.0 um     21%
+window             5 x 144 + 43 inputs, 5 x 64 + 32      3,615 cells, 462 um² (166)   18.0 um     34%
+                   outputs: 1,115
+trace              2 x 75 inputs, 2 x 64 outputs: 278    2,197 cells, 311 um² (130)   14.6 um     29%
+=================  ====================================  ===========================  ==========  ==========================
+
+The fill stays well under the 50% that the half-density blockages allow during
+global placement, which leaves room for more hold buffers than 1.1 needed. The
+nets that run along a segment channel are the pair's 256 read-data nets, which
+go south to the lanes, and about 140 write, address and enable nets from the
+ingress registers, about 400 in all. A 13 um channel has about 390 signal tracks
+on M5 and M7 (234 and 156) over it, and the two macros of the pair add about
+1,000 more, so these nets take about 30% of the vertical tracks over the pair.
+The window channel serves twice the pins of a pair and holds the recurrence,
+the bypass flops and the minimum over the lanes, so it keeps 18 um, 2 um under
+1.0. The trace channel serves the fewest pins and takes what is left (14.6 um).
+The traceback sits below the trace stores, not in their channel.
+
+North-south stacks
+~~~~~~~~~~~~~~~~~~
+
+y in um from the die's south edge. The core runs from 1.08 to 115.02.
+
+=======================  ==========================  ==========================  ==========================
+stack                    lower macro row             middle macro row            upper macro row
+=======================  ==========================  ==========================  ==========================
+west (segment buffers)   31.01 to 115.01             none                        none
+middle, west column      14.35 to 42.35 (lane 0)     42.86 to 70.86 (lane 1)     71.38 to 99.38 (lane 2)
+middle, east column      14.35 to 42.35 (lane 3)     42.86 to 70.86 (lane 4)     71.38 to 113.38 (literal)
+east (trace stores)      30.48 to 72.48              73.01 to 115.01             none
+=======================  ==========================  ==========================  ==========================
+
+The strip takes 1.08 to 13.50 and the two empty rows of the domain gap 13.50 to
+14.04. The window macros stand 0.85 um above the strip with a 0.5 um gap
+between stacked macros (the east column is 99.0 um tall and has 101.9 um above
+the strip, so 1.64 um remain at its top). The band between the strip and the
+segment buffers shrinks from 28.3 um to 17.5 um and holds the pricing lanes
+with the south ends of the segment channels. The traceback corner below the
+trace stores is 17.0 um high (16.0 um outside the halo), and the middle above
+the west window column 15.6 um. Every macro is in R0 or MY with its pins on M4,
+on an M4 track, as in 1.0.
+
+Pins
+~~~~
+
+Every port keeps the side, layer and shape that it has in 1.1, and each side
+keeps the order of 1.1 (``flow/pins_compact.tcl``, from the committed pins of
+1.1). A pin moves along its side linearly to the compact outline and then to
+the nearest track of its layer that keeps the order and at least two tracks
+to the pin before it on its layer, as the pin placer left them on 1.1: 0.096 um
+on M4 and M5, 0.128 um on M6 and M7.
+
+======  =====  ===================================  ===================================
+side    pins   1.1                                  1.5
+======  =====  ===================================  ===================================
+west    132    ``cand_ready`` at 12.97 in the       ``cand_ready`` unchanged; the rest
+               strip; the rest 14.51 to 40.72       14.51 to 29.97 in the 17.5 um band
+south   104    2.03 to 173.29, ``clk`` mid-die      2.03 to 161.05, scaled by 0.930
+east    67     9.36 to 12.97, within the strip      unchanged
+======  =====  ===================================  ===================================
+
+The floorplan check holds each side's order to that of 1.1 (``--pin-order``),
+and the abstract's check holds its pins to the order of the 1.1 abstract
+(``compare_abstracts.py --order-only``).
+
+Bumps and drop
+~~~~~~~~~~~~~~
+
+The bump rule of 1.0 is kept and stated: the block sits on the chip's 50 um
+array of 16 um pads; a column counts where its whole pad lies on the die, and
+the array is centred east-west; rows start at the middle of the strip region
+(7.43 um) and count while the whole pad lies on the die. On 163.08 x 116.10 um
+that is three columns (31.54, 81.54 and 131.54 um) and three rows (7.43, 57.43
+and 107.43 um), the top pad ending at 115.43 um. VSS takes alternate bumps. The
+1.0 script starts the strip row with VSS, which with three columns leaves one
+``VDD_AO`` bump; the compact grid script starts it with a supply bump, so the
+strip row holds two ``VDD_AO`` bumps and one VSS:
+
+===========  ============  ============  ============
+row          x = 31.54     x = 81.54     x = 131.54
+===========  ============  ============  ============
+y = 107.43   ``VDD_SW``    VSS           ``VDD_SW``
+y = 57.43    VSS           ``VDD_SW``    VSS
+y = 7.43     ``VDD_AO``    VSS           ``VDD_AO``
+===========  ============  ============  ============
+
+``VDD_SW`` keeps three bumps (four on 1.0) for about 65 mA. The south-east
+corner above the strip lies about 90 um from the nearest ``VDD_SW`` bump,
+against about 45 um on 1.0, and the lowest window macros, which with the rest of
+the window draw almost half of the rail's current, about 55 um, against about
+38 um. Drop at the workload's power was 1.20% with four bumps, and about 1.9% is
+expected with three, against the locked 2.4%. The grid keeps the layers, widths
+and pitches of 1.0, drawn for the outline. A miss is mended in the grid (strap
+pitch over the window columns, M7 and M8 over the south band), never by moving
+bumps off the array or easing the workload. Each bump feeds the grid at up to
+three points along every M9 strap of its net under its pad; the configuration
+lists the 75 points, and the floorplan check holds that list to the grid.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare stage of 1.3 runs unchanged on the compact placement: groups of 15
+cells on three rows, by coverage, with a 25 um reach in each domain, ties within
+the group and open outputs, and a listing of the free spares from the routed
+database. On the compact placement it places 25 groups (20 switched and 5 in the
+strip), 375 cells with 50 flops. The compact placement showed a fault in the
+stage: a row of a group could be put into a free span shorter than itself,
+over a tap cell; the stage now refuses such a span, which leaves the spare base
+of 1.3 unchanged byte for byte.
+
+Expected timing
+~~~~~~~~~~~~~~~
+
+The die is 12 um narrower and 11 um lower, so the lanes, the window and the
+recurrence sit closer, and the bypass fan-out and the traceback's paths get
+shorter. Setup is expected at least as good as 1.1's +66.7 ps at SS, and hold
+at FF near +7.8 ps. The narrower channels hold the same hold buffers at the
+macro inputs, and the widths above allow for them.
+
+Scripts
+~~~~~~~
+
+The 1.0 scripts are the base of the 1.1 ECO and stay as they are. Placement,
+scan stitching, the spare stage, the clock tree, routing and the hold ECO run
+unchanged in the compact part's work folders. The stages whose 1.0 scripts hold
+numbers of the 1.0 outline have compact scripts that read the outline's
+settings: the floorplan (``flow/floorplan_compact.tcl``), the macro plan
+(``flow/macros_compact.py``, which runs the plan of ``flow/macros.py`` with the
+compact channel widths), the pins (``flow/pins_compact.tcl``) and the grid with
+its bumps (``flow/pdn_compact.tcl``).
