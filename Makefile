@@ -299,8 +299,18 @@ check-railoff: $(SIM_SITES)
 check-restore: $(SIM_SITES)
 	$(FINAL_SIM) --check restore --out $(CHECK_DIR)/restore cases=frame_1001,table_at_100 $(CHECK_CLOCK)
 
+# Every macro at LANES = 5, as the netlist names it. The BIST run must write and read each
+# word of each one at its own pins.
+BIST_MACROS := u_core.u_ingress.g_ram[0].u_ram.g_256x128.u_ram u_core.u_ingress.g_ram[1].u_ram.g_256x128.u_ram \
+	u_core.u_ingress.g_ram[2].u_ram.g_256x128.u_ram u_core.u_ingress.g_ram[3].u_ram.g_256x128.u_ram \
+	u_core.u_parse.u_lit_ram.g_256x32.u_ram \
+	u_core.u_parse.u_window.u_macro[0].g_64x64.u_ram u_core.u_parse.u_window.u_macro[1].g_64x64.u_ram \
+	u_core.u_parse.u_window.u_macro[2].g_64x64.u_ram u_core.u_parse.u_window.u_macro[3].g_64x64.u_ram \
+	u_core.u_parse.u_window.u_macro[4].g_64x64.u_ram \
+	u_core.u_trace.g_ram[0].u_ram.g_256x64.u_ram u_core.u_trace.g_ram[1].u_ram.g_256x64.u_ram
+
 check-bist: $(SIM_SITES)
-	$(FINAL_SIM) --check bist --out $(CHECK_DIR)/bist $(CHECK_CLOCK)
+	$(FINAL_SIM) --check bist --macros $(patsubst %,'%',$(BIST_MACROS)) --out $(CHECK_DIR)/bist $(CHECK_CLOCK)
 
 check-domains: $(CHECK_DIR)/cells.v
 	$(PYTHON) scripts/check_domains.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --upf upf/$(TOP).upf \

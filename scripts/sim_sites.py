@@ -57,6 +57,40 @@ for name, (cell, pins) in sorted(netlist.instances.items()):
 if len(forces) < 1000:
     sys.exit(f"FAIL  only {len(forces)} switched-domain outputs found")
 
+# MACRO ACCESS
+# Each macro's own pins are sampled at its own clock edge, as its model samples them, and a
+# cycle with an unknown enable or address counts for nothing.
+MACROS = {"fakeram_256x128": 256, "fakeram_256x64": 256, "fakeram7_256x32": 256, "fakeregfile_64x64": 64}
+macros = sorted((name, cell) for name, (cell, _) in netlist.instances.items() if cell in MACROS)
+if not macros:
+    sys.exit(f"FAIL  no macro of {', '.join(MACROS)} in {args.netlist}")
+monitors = []
+for index, (name, cell) in enumerate(macros):
+    site = f"dut.{reference(name)}"
+    written = f"macro_written_{index}"
+    read = f"macro_read_{index}"
+    depth = MACROS[cell]
+    monitors += [f"bit [{depth - 1}:0] {written} = '0;",
+                 f"bit [{depth - 1}:0] {read} = '0;"]
+    if cell == "fakeregfile_64x64":
+        monitors += [f"always @(posedge {site}.wclk)",
+                     f"  if ({site}.wen_in === 1'b1 && !$isunknown({site}.waddr_in)) {written}[{site}.waddr_in] = 1'b1;",
+                     f"always @(posedge {site}.rclk)",
+                     f"  if ({site}.ren_in === 1'b1 && !$isunknown({site}.raddr_in)) {read}[{site}.raddr_in] = 1'b1;"]
+    else:
+        monitors += [f"always @(posedge {site}.clk)",
+                     f"  if ({site}.ce_in === 1'b1 && !$isunknown({{{site}.we_in, {site}.addr_in}})) begin",
+                     f"    if ({site}.we_in) {written}[{site}.addr_in] = 1'b1;",
+                     f"    else {read}[{site}.addr_in] = 1'b1;",
+                     "  end"]
+    monitors.append("")
+monitors.append("final begin")
+for index, (name, cell) in enumerate(macros):
+    depth = MACROS[cell]
+    monitors.append(f'  $display("BIST_MACRO {name} {cell} written %0d of {depth} read %0d of {depth}", '
+                    f"$countones(macro_written_{index}), $countones(macro_read_{index}));")
+monitors.append("end")
+
 # INCLUDE FOR THE BENCH
 lines = [f"localparam int CHAIN_LENGTH [10] = '{{{', '.join(str(chains[k][0]) for k in range(10))}}};",
          f"localparam bit CHAIN_INVERTS [10] = '{{{', '.join(str(chains[k][1]) for k in range(10))}}};",
@@ -73,6 +107,8 @@ lines += [f"  release {site};" for site in forces]
 lines += ["endtask", "", "function automatic int unknown_flops();", "  int count = 0;"]
 lines += [f"  count += int'($isunknown({site}));" for site in flops]
 lines += ["  return count;", "endfunction", f"localparam int SWITCHED_FLOPS = {len(flops)};"]
+lines += [""] + monitors
 Path(args.out).parent.mkdir(parents=True, exist_ok=True)
 Path(args.out).write_text("\n".join(lines) + "\n")
-print(f"{len(forces)} switched-domain outputs, isolation flop at chain {iso_site[0]} position {iso_site[1]}")
+print(f"{len(forces)} switched-domain outputs, isolation flop at chain {iso_site[0]} position {iso_site[1]}, "
+      f"{len(macros)} macros monitored")
