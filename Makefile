@@ -955,9 +955,9 @@ tc-bench: $(TC_DESIGN)
 # frozen sources takes the bad_index patch and then the table_cut patch, each with no fuzz, and
 # make fails on any hunk that is rejected or applies at an offset. The copy is synthesized with
 # the 800 MHz constraints of 1.1. The floorplan, macro plan, pins and grid have compact scripts
-# of their own, with the outline as a setting; placement and the spare stage, the clock tree,
-# routing and the ECO are the scripts of 1.0 and 1.3, run unchanged in the compact part's work
-# folders.
+# of their own, with the outline as a setting. Placement, the spare stage, the clock tree,
+# routing and the final ECO are the scripts of 1.0 to 1.3, run unchanged in the compact part's
+# work folders.
 COMPACT := build/compact
 COMPACT_SRC := $(COMPACT)/src
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
@@ -1068,11 +1068,13 @@ $(COMPACT_LAYOUT_STAGES)/route/inputs.sha256: FORCE $(COMPACT_CTS_DEF)
 $(COMPACT_ROUTE_DB): $(COMPACT_LAYOUT_STAGES)/route/inputs.sha256
 	$(COMPACT_LAYOUT_PNR) -log build/route/route.log flow/route.tcl
 
+# The grade's final ECO: the hold ECO of 1.0, then a design-rule repair of the scan_mode net,
+# which every stage holds at 0 and so leaves alone.
 $(COMPACT_LAYOUT_STAGES)/eco/inputs.sha256: FORCE $(COMPACT_ROUTE_DB)
-	$(call stamp,$(COMPACT_ROUTE_DB) $(SDC) flow/eco.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
+	$(call stamp,$(COMPACT_ROUTE_DB) $(SDC) flow/eco.tcl flow/eco_1ghz.tcl flow/domains.tcl flow/clock_report.tcl,$(PNR_VERSION) $(THREADS))
 
 $(COMPACT_FINAL_DEF): $(COMPACT_LAYOUT_STAGES)/eco/inputs.sha256
-	$(COMPACT_LAYOUT_PNR) -log build/eco/eco.log flow/eco.tcl
+	$(COMPACT_LAYOUT_PNR) -log build/eco/eco.log flow/eco_1ghz.tcl
 
 $(COMPACT_FINAL_DIR)/inputs.sha256: FORCE $(COMPACT_FINAL_DEF)
 	$(call stamp,$(COMPACT_FINAL_DEF) flow/gds.py flow/picture.tcl flow/spare_list.tcl,$(LAYOUT_PYTHON) $(PNR_VERSION))

@@ -12,8 +12,9 @@ set compact(strip_rows) 46             ;# always-on strip along the south edge, 
 # trace channel takes what is left between the east window column and the trace stores.
 set compact(segment_channel) 13.0      ;# between the two macros of a segment-buffer pair
 set compact(window_channel) 18.0       ;# between the window columns, around the recurrence
-set compact(strip_gap) 2.0             ;# from the strip's top to the lowest window macros
-set compact(band_min) 16.0             ;# lowest band below a macro stack: lanes, traceback
+set compact(strip_gap) 3.6             ;# strip top to the window columns, before the track snap
+set compact(band_min) 15.0             ;# rows below a macro stack: lanes, traceback
+set compact(channel_density) 75        ;# percent, channel blockages during global placement
 
 # Bumps: the chip's 50 um array of 16 um pads, three columns by three rows over this die. The
 # strip row starts with a supply bump, so that it holds two VDD_AO bumps and one VSS.

@@ -125,6 +125,7 @@ foreach inst [$block getInsts] {
 close $table
 exec $python flow/macros_compact.py --segment-channel $compact(segment_channel) \
     --window-channel $compact(window_channel) --strip-gap $compact(strip_gap) --band-min $compact(band_min) \
+    --channel-density $compact(channel_density) \
     $out/macro_inputs.txt $out/macro_place.tcl >@ stdout 2>@ stderr
 source $out/macro_place.tcl
 
