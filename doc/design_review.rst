@@ -770,6 +770,9 @@ Review of the compact outline of release 1.5
 The plan of the compact outline was reviewed against the requirements, the rest
 of the plan and the kit's macro and technology views before the floorplan
 scripts were written, which gave C1 to C6. The plan first asked for 18,000 um².
+V1 to V9 came from a reviewer with no part in the floorplan, who read the plan's
+section and the placed layout of run 40 against the requirements and the plan
+and recomputed its figures by script.
 
 .. list-table::
    :header-rows: 1
@@ -838,3 +841,77 @@ scripts were written, which gave C1 to C6. The plan first asked for 18,000 um².
        reused with the compact values. Where a 1.0 script holds a number of
        the 1.0 outline, the compact part has its own script for that stage.
      - releases 1.0 to 1.4 rebuilt byte for byte in the release run
+   * - V1
+     - On run 40 the channel blockages held each channel to half of the
+       placer's raised target density (0.5 x 0.65), so every channel sat at
+       about 35% before any hold buffer, the band and corners at 64 to 69%,
+       and a third of the recurrence's selection logic left the window
+       channel for segment channel B and the rows above the west column.
+     - serious
+     - The compact channels take blockages of 75% (a setting). On run 41
+       the channels hold 40 to 46% after placement, the band and corners 53
+       to 55%, and 69% of the selection logic sits in the window channel
+       (62% on 1.0). The plan states the densities.
+     - run 41, the plan's channel section
+   * - V2
+     - Run 40 took 1,677 hold buffers (1,129 at the clock tree, 548 after
+       global route) against 970 on 1.0, and the plan's per-channel counts of
+       hold buffers on 1.1 did not reproduce by name.
+     - minor
+     - The per-channel hold-buffer counts are dropped from the plan, which
+       gives cells and area. Run 41 takes 1,491, with the clock skew at SS
+       down from 58.9 to 48.4 ps; the record gives both runs' counts and
+       skews. The cause of the rest was not traced.
+     - runs 40 and 41
+   * - V3
+     - The plan asked for the drop with both maps at placement, but the
+       sign-off drop check needs extracted wires and stopped on the placed
+       layout, so the expected 1.9% rested on no reading.
+     - minor
+     - The drop is read on the first routed layout, which the flow reaches in
+       about a minute, before any later stage is judged: 1.79% ``VDD_SW``,
+       0.20% ``VDD_AO`` on run 40. The plan says so.
+     - sign-off ``ir`` on run 40
+   * - V4
+     - The macro plan checks its places before the track snap moves every
+       macro down, so on run 40 the window columns stood 0.85 um above the
+       strip, their halos 0.15 um into its top row, and the traceback
+       corner's rows under the plan's own lowest band.
+     - minor
+     - The strip gap is set so that the lowest window macros stand at
+       15.98 um, and ``flow/macros_compact.py`` checks the halos and the
+       lowest bands again on the final places.
+     - ``make compact-floorplan`` (run 41)
+   * - V5
+     - The plan's figures for the room left east-west (58.55 for 60.60 um),
+       the distances to the nearest ``VDD_SW`` bump on 1.0 (45 and 38 for 75
+       and 33 um), the band and corner heights and the bump rule's wording
+       did not match the layout or the scripts.
+     - minor
+     - Corrected in the plan. The strip row's pads reaching 0.57 um past the
+       south edge, as on 1.0, is stated.
+     - none (documents)
+   * - V6
+     - The plan expected shorter paths, but the placement and global-route
+       wire is 7 to 8% longer than on 1.0.
+     - minor
+     - The plan gives the measured wire and timing in place of the claim.
+     - runs 40 and 41
+   * - V7
+     - 12 of 20 switched spare groups of run 40 stood in the channels, four
+       of them at the pin face of the west window column.
+     - minor
+     - Kept as on 1.3, where nothing outside a channel reaches the cells
+       along it, and stated in the plan with the four at the pin face.
+     - ``make compact-check``
+   * - V8
+     - The README did not mention release 1.5 or its starting utilization.
+     - minor
+     - The README has a 1.5 column and states that 1.5 does not keep 52%.
+     - none (documents)
+   * - V9
+     - The plan took the M5 strap share of a channel for the macros too,
+       whose own grid adds M5 straps at a 2.0 um pitch.
+     - minor
+     - Corrected (about 19% over a macro).
+     - none (documents)

@@ -1317,7 +1317,7 @@ East-west stack
 
 x in um from the die's west edge. The macros across the middle take
 4 x 16.72 + 2 x 8.36 + 16.72 = 100.32 um of the 160.92 um core, which leaves
-58.55 um for the channels and the back-to-back gap, against 73 um on 1.0.
+60.60 um for the four channels and the back-to-back gap, against 72.86 um on 1.0.
 
 ========================================  =================  ===========
 object                                    x                  width
@@ -1349,25 +1349,31 @@ Channel widths
 Each channel's width follows from the pins that it serves, the cells that sit
 in it, and the tracks on M5 and M7 over it. The macros block M1 to M4 only, so
 M5 to M7 also run over them. The grid's M5 straps (two of 0.12 um every 5.4 um)
-take about 13% of the M5 tracks and its M7 straps (two of 0.544 um every
+take about 13% of the M5 tracks over a channel, and about 19% over a macro,
+whose own grid adds M5 straps at a 2.0 um pitch. Its M7 straps (two of 0.544 um every
 5.4 um) about 23% of the M7 tracks, which leaves about 18 M5 and 12 M7 tracks a
-um for signals. The cells in each channel of the routed 1.1 layout (run 26)
-give the area that a channel must hold, hold buffers of the macro inputs
-included.
+um for signals over a channel. The cells in each channel of the routed 1.1
+layout (run 26), hold buffers of the macro inputs included, give the area that a
+channel must hold.
 
 =================  ====================================  ===========================  ==========  ==========================
 channel            pins served                           cells in 1.1                 width       fill of its rows, 1.1 area
 =================  ====================================  ===========================  ==========  ==========================
-segment A          2 x 139 inputs, 2 x 128 outputs: 534  1,846 cells, 246 um² (332    13.0 um     27%
-                                                         hold buffers)
-segment B          534                                   1,517 cells, 195 um² (147)   13.0 um     21%
-window             5 x 144 + 43 inputs, 5 x 64 + 32      3,615 cells, 462 um² (166)   18.0 um     34%
+segment A          2 x 139 inputs, 2 x 128 outputs: 534  1,846 cells, 246 um²        13.0 um     27%
+segment B          534                                   1,517 cells, 195 um²        13.0 um     21%
+window             5 x 144 + 43 inputs, 5 x 64 + 32      3,615 cells, 462 um²        18.0 um     34%
                    outputs: 1,115
-trace              2 x 75 inputs, 2 x 64 outputs: 278    2,197 cells, 311 um² (130)   14.6 um     29%
+trace              2 x 75 inputs, 2 x 64 outputs: 278    2,197 cells, 311 um²        14.6 um     29%
 =================  ====================================  ===========================  ==========  ==========================
 
-The fill stays well under the 50% that the half-density blockages allow during
-global placement, which leaves room for more hold buffers than 1.1 needed. The
+The channels carry blockages for global placement, as on 1.0, so that the
+placer leaves room for the hold buffers at the macro inputs. The placer raises
+its target density where free area runs short, and on the first compact layout
+(run 40) a 50% blockage held each channel to about a third of the core's 0.65,
+which pushed logic into the band and the corners (65 to 69%) and split the
+recurrence across segment buffer B. The compact channels take 75% instead
+(``compact(channel_density)``), which leaves the channels at 40 to 46% after
+placement and the band and corners at 53 to 55% (run 41). The
 nets that run along a segment channel are the pair's 256 read-data nets, which
 go south to the lanes, and about 140 write, address and enable nets from the
 ingress registers, about 400 in all. A 13 um channel has about 390 signal tracks
@@ -1387,20 +1393,23 @@ y in um from the die's south edge. The core runs from 1.08 to 115.02.
 stack                    lower macro row             middle macro row            upper macro row
 =======================  ==========================  ==========================  ==========================
 west (segment buffers)   31.01 to 115.01             none                        none
-middle, west column      14.35 to 42.35 (lane 0)     42.86 to 70.86 (lane 1)     71.38 to 99.38 (lane 2)
-middle, east column      14.35 to 42.35 (lane 3)     42.86 to 70.86 (lane 4)     71.38 to 113.38 (literal)
+middle, west column      15.98 to 43.98 (lane 0)     44.50 to 72.50 (lane 1)     73.01 to 101.01 (lane 2)
+middle, east column      15.98 to 43.98 (lane 3)     44.50 to 72.50 (lane 4)     73.01 to 115.01 (literal)
 east (trace stores)      30.48 to 72.48              73.01 to 115.01             none
 =======================  ==========================  ==========================  ==========================
 
 The strip takes 1.08 to 13.50 and the two empty rows of the domain gap 13.50 to
-14.04. The window macros stand 0.85 um above the strip with a 0.5 um gap
-between stacked macros (the east column is 99.0 um tall and has 101.9 um above
-the strip, so 1.64 um remain at its top). The band between the strip and the
-segment buffers shrinks from 28.3 um to 17.5 um and holds the pricing lanes
-with the south ends of the segment channels. The traceback corner below the
-trace stores is 17.0 um high (16.0 um outside the halo), and the middle above
-the west window column 15.6 um. Every macro is in R0 or MY with its pins on M4,
-on an M4 track, as in 1.0.
+14.04; the strip's region reaches 13.77. The window macros stand 2.48 um above
+the strip, so their halos clear the region, with a 0.5 um gap between stacked
+macros (the east column is 99.0 um tall and has 101.5 um above the strip). The
+macro plan is checked again after every macro has moved onto its M4 track
+(``flow/macros_compact.py``), which on run 40 had put the window halos 0.15 um
+into the strip's top row. The rows between the strip and the segment buffers
+shrink from 26.8 um to 16.0 um outside the halo and hold the pricing lanes with
+the south ends of the segment channels. The rows of the traceback corner below
+the trace stores are 15.4 um high, and the middle above the west window column
+13.0 um. Every macro is in R0 or MY with its pins on M4, on an M4 track, as in
+1.0.
 
 Pins
 ~~~~
@@ -1428,10 +1437,12 @@ and the abstract's check holds its pins to the order of the 1.1 abstract
 Bumps and drop
 ~~~~~~~~~~~~~~
 
-The bump rule of 1.0 is kept and stated: the block sits on the chip's 50 um
-array of 16 um pads; a column counts where its whole pad lies on the die, and
-the array is centred east-west; rows start at the middle of the strip region
-(7.43 um) and count while the whole pad lies on the die. On 163.08 x 116.10 um
+The block sits on the chip's 50 um array of 16 um pads. A column counts where
+its whole pad lies on the die, and the array is centred east-west. Rows start at
+the middle of the strip's region (7.43 um) and count while the pad's top lies on
+the die. The 1.0 script counted a row by its centre, which gives the same rows on
+both dies. The strip row's pads reach 0.57 um past the die's south edge, on 1.0
+as here. On 163.08 x 116.10 um
 that is three columns (31.54, 81.54 and 131.54 um) and three rows (7.43, 57.43
 and 107.43 um), the top pad ending at 115.43 um. VSS takes alternate bumps. The
 1.0 script starts the strip row with VSS, which with three columns leaves one
@@ -1447,10 +1458,10 @@ y = 7.43     ``VDD_AO``    VSS           ``VDD_AO``
 ===========  ============  ============  ============
 
 ``VDD_SW`` keeps three bumps (four on 1.0) for about 65 mA. The south-east
-corner above the strip lies about 90 um from the nearest ``VDD_SW`` bump,
-against about 45 um on 1.0, and the lowest window macros, which with the rest of
-the window draw almost half of the rail's current, about 55 um, against about
-38 um. Drop at the workload's power was 1.20% with four bumps, and about 1.9% is
+corner above the strip lies about 91 um from the nearest ``VDD_SW`` bump,
+against about 75 um on 1.0, and the lowest window macro of the east column, the
+window drawing almost half of the rail's current, about 54 um, against about
+33 um. Drop at the workload's power was 1.20% with four bumps, and about 1.9% is
 expected with three, against the locked 2.4%. The grid keeps the layers, widths
 and pitches of 1.0, drawn for the outline. A miss is mended in the grid (strap
 pitch over the window columns, M7 and M8 over the south band), never by moving
@@ -1458,14 +1469,26 @@ bumps off the array or easing the workload. Each bump feeds the grid at up to
 three points along every M9 strap of its net under its pad; the configuration
 lists the 75 points, and the floorplan check holds that list to the grid.
 
+The sign-off drop check needs extracted wires, so the drop could not be read on
+the placed layout (the attempt stopped with no routed net). Since the clock tree,
+routing and the hold ECO take about a minute here, it was read on the first
+routed layout instead, with both maps, before any later stage was judged:
+1.79% on ``VDD_SW`` and 0.20% on ``VDD_AO`` (run 40), inside the 2.4% with the
+grid of 1.0, so the grid was left as it is. The worst ``VDD_SW`` point lies at the
+lane 3 window macro (126.5, 28.3 um).
+
 Spare groups
 ~~~~~~~~~~~~
 
 The spare stage of 1.3 runs unchanged on the compact placement: groups of 15
 cells on three rows, by coverage, with a 25 um reach in each domain, ties within
 the group and open outputs, and a listing of the free spares from the routed
-database. On the compact placement it places 25 groups (20 switched and 5 in the
-strip), 375 cells with 50 flops. The compact placement showed a fault in the
+database. On the compact placement it places 26 groups (21 switched and 5 in the
+strip), 390 cells with 52 flops (run 41). As on 1.3, most switched groups stand
+in the channels (13 of 21), because nothing outside a channel reaches the cells
+along it, and four of them stand at the pin face of the west window column,
+whose grid points fall in the 1.5 um between the column and its channel
+blockage. The compact placement showed a fault in the
 stage: a row of a group could be put into a free span shorter than itself,
 over a tap cell; the stage now refuses such a span, which leaves the spare base
 of 1.3 unchanged byte for byte.
