@@ -89,3 +89,21 @@ bop_engine_bad_index,setup_slack_ns,0.066661
 bop_engine_bad_index,synth_cells,19438
 bop_engine_bad_index,timed_endpoints,22835
 bop_engine_bad_index,wire_length_um,221142
+bop_engine_compact,bench_segment_cycles,516
+bop_engine_compact,bench_table_load_cycles,818
+bop_engine_compact,bench_workload_end_ns,10688
+bop_engine_compact,bench_workload_start_ns,696
+bop_engine_compact,cell_area_um2,3377.78
+bop_engine_compact,core_area_um2,18335.2
+bop_engine_compact,die_area_um2,18933.6
+bop_engine_compact,excepted_endpoints,792
+bop_engine_compact,exceptions,14
+bop_engine_compact,hold_slack_ns,0.007735
+bop_engine_compact,max_delays_ns,6.25
+bop_engine_compact,multicycles,5
+bop_engine_compact,period_ns,1.25
+bop_engine_compact,power_mw,45.7366
+bop_engine_compact,setup_slack_ns,0.126627
+bop_engine_compact,synth_cells,19563
+bop_engine_compact,timed_endpoints,22852
+bop_engine_compact,wire_length_um,233749
