@@ -1135,7 +1135,8 @@ compact-check-bad: $(COMPACT_SPARES_DEF)
 
 compact-picture: $(COMPACT_FINAL_GDS)
 	@mkdir -p doc/images
-	$(PYTHON) scripts/unit_picture.py --def $(COMPACT_FINAL_DEF) --spares --out doc/images/bop_engine_compact_units.png
+	$(PYTHON) scripts/unit_picture.py --def $(COMPACT_FINAL_DEF) --out doc/images/bop_engine_compact_units.png
+	$(PYTHON) scripts/unit_picture.py --def $(COMPACT_FINAL_DEF) --spares --out doc/images/bop_engine_compact_spares.png
 
 # EQUIVALENCE OF THE COMPACT PART
 # The placed and final netlists against the patched RTL.
