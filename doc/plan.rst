@@ -1382,7 +1382,9 @@ on M5 and M7 (234 and 156) over it, and the two macros of the pair add about
 The window channel serves twice the pins of a pair and holds the recurrence,
 the bypass flops and the minimum over the lanes, so it keeps 18 um, 2 um under
 1.0. The trace channel serves the fewest pins and takes what is left (14.6 um).
-The traceback sits below the trace stores, not in their channel.
+The corner below the trace stores is 15.4 um of rows against 27 um on 1.0, so the
+traceback now fills it and reaches up into the trace channel: 40% of its cell
+area lies in the corner and 51% in the channel on run 42.
 
 North-south stacks
 ~~~~~~~~~~~~~~~~~~
@@ -1496,11 +1498,44 @@ of 1.3 unchanged byte for byte.
 Expected timing
 ~~~~~~~~~~~~~~~
 
-The die is 12 um narrower and 11 um lower, so the lanes, the window and the
-recurrence sit closer, and the bypass fan-out and the traceback's paths get
-shorter. Setup is expected at least as good as 1.1's +66.7 ps at SS, and hold
-at FF near +7.8 ps. The narrower channels hold the same hold buffers at the
-macro inputs, and the widths above allow for them.
+The die is 12 um narrower and 11 um lower, so we expected the lanes, the window
+and the recurrence to sit closer and the bypass fan-out and the traceback's
+paths to get shorter, with setup at least as good as 1.1's +66.7 ps at SS and
+hold at FF near +7.8 ps. Setup came out better than expected and hold as
+expected (run 42), but the paths did not get shorter: the routed wire is 5.7%
+longer than on 1.1, and the placement's estimate was 8% longer than on 1.0 on
+run 40, because the lanes spread along a
+band of 16 um instead of 27 um and the traceback climbs into the trace channel.
+The narrower channels took 1,495 hold buffers against about 1,000 on 1.1.
+
+Comparison with 1.1 and 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of the release runs, and the project's own checks on the same
+layouts:
+
+=================================  ======================  ======================  ======================
+item                               1.1 (run 26)            1.4 (run 39)            1.5 (run 43)
+=================================  ======================  ======================  ======================
+core clock                         1.25 ns                 1.0 ns                  1.25 ns
+die                                22,250 um²              22,250 um²              18,934 um²
+core                               21,602 um²              21,602 um²              18,335 um²
+starting utilization               52.5% (1.0's)           52.1% (1.2's)           61.2%
+routed utilization                 55.1%                   55.7%                   65.5%
+routed wire                        221,142 um              228,399 um              233,749 um
+setup at SS                        +66.7 ps                +77.0 ps                +126.6 ps
+hold at FF                         +7.8 ps                 +5.8 ps                 +7.7 ps
+port registers from the mean       34.5 ps                 25.7 ps                 44.6 ps
+workload power at TT               45.40 mW                56.40 mW                45.74 mW
+idle standard-cell share           5.2%                    5.0%                    5.2%
+drop ``VDD_SW``, ``VDD_AO``        1.20%, 0.28%            1.49%, 0.25%            1.79%, 0.28%
+bumps ``VDD_SW``, ``VDD_AO``,      4, 2, 6                 4, 2, 6                 3, 2, 4
+``VSS``
+cells placed                       22,530                  23,870                  23,492
+spares                             none                    510, 27 used            390, all free
+SLVT share                         1.93%                   1.58%                   1.77%
+DRC windows with no judged marker  191 of 234              97 of 234               82 of 204
+=================================  ======================  ======================  ======================
 
 Scripts
 ~~~~~~~

@@ -18,7 +18,9 @@ which keeps the grade's placement and its overflow. Run 33 gives the flow's own 
 the extracted layout, because its sign-off stopped on a naming fault. Runs 37 and 38 are the
 metal-only fix of release 1.4 on the routed base, which places no cell, so they have no
 placement overflow; run 37 gives the last of its layouts, and its DRC column is the router's
-count on the changed nets.
+count on the changed nets. Runs 40 to 42 are the compact outline of release 1.5, laid out anew
+at 800 MHz on its own die, and give the sign-off command's figures; the logs of run 40's
+placement and routing were overwritten by run 41, so its overflow is not recorded (n/r).
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -62,6 +64,9 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 37   metal fix, first layouts   +77.0     0           +5.8   n/a        0    21,602 core, 11,936
 38   metal fix, recorded        +77.0     0           +5.8   n/a        0    21,602 core, 11,936
 39   release 1.4 (all five)     +77.0     0           +5.8   n/a        0    21,602 core, 11,936
+40   compact, first layout      +118.4    0           +6.2   n/r        0    18,335 core, 11,929
+41   compact, channels at 75%   +126.6    0           +7.9   0.100 / 0  0    18,335 core, 11,922
+42   compact, recorded sign-off +126.6    0           +7.7   0.100 / 0  0    18,335 core, 11,922
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -99,6 +104,9 @@ Records:
 * ``grade_1ghz.rst``: runs 27 to 31, the 1 GHz grade: the 1.1 layout at 1.0 ns, the
   synthesis that aimed past the clock, the grade's layout with the 1.1 RTL, the repair of
   the ``scan_mode`` net, and the RTL changes that were tried and not taken.
+* ``compact.rst``: runs 40 to 42, the compact outline of release 1.5: the spare stage's
+  span fault, the first layout and its drop, the floorplan review, the channel density and
+  the track snap, the scan_mode slew repair and the recorded sign-off.
 * ``table_cut_1ghz.rst``: runs 37 and 38, the metal-only fix of release 1.4: the plan's
   comparison and patches, the faults that the proofs found in the first fixes, the masks
   that the pin of ``reg_wdata[5]`` changes, the review's changes, and the recorded sign-off.

@@ -250,3 +250,28 @@ points, read from the DEF, on the same grid). The three draws reached 41 of them
 lie mostly in the strip's row of windows along the south edge, which the draw reaches least,
 the window ``c17r00`` of the via stack to the pin of ``reg_wdata[5]`` among them. The
 windows of 1.3 are not counted for 1.4, although only the changed nets differ between them.
+
+Release 1.5
+-----------
+
+The compact die (163.08 x 116.10 um) is cut into 17 columns of 9.5929 um and 12 rows of
+9.6750 um, 204 windows, of which each draw takes 41. Two draws ran on the layout of run 42
+(final DEF ``8ddfb28204ba``, GDS ``edc46b50db55``)::
+
+    signoff run signoff/bop_engine_compact.toml --only drc --seed N -j 3 --out build/compact/drc/seed_N
+
+Both passed with no judged marker. They ran beside the release run, so their times are long.
+
+====  ==  =======  ===  ========  ======  =============  =======
+seed  -j  windows  new  drc (s)   judged  stock markers  covered
+====  ==  =======  ===  ========  ======  =============  =======
+1     3   41       41   1429      0       67,577         41
+2     3   41       24   1384      0       65,151         65
+====  ==  =======  ===  ========  ======  =============  =======
+
+The sign-off run of run 42 drew its own 41 windows on the same GDS, with no judged marker
+(66,595 stock markers); ``scripts/drc_windows.py`` reads it apart, since that run read the
+RTL as well, and it adds 17 windows, for 82 of the 204. The release run's draws read a GDS
+built from the same DEF and are not counted again. The other 122 windows were not reached in
+the time given: 91 of them have their centre over a macro, 16 lie in the strip's row of
+windows along the south edge, and 15 elsewhere.
