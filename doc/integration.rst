@@ -14,8 +14,9 @@ of the release commit that the README names, followed by ``make views``,
 ``make check-views`` and the sign-off command's release run. Release 1.1 is the
 layout of run 26, the same sequence for both releases on its own release
 commit, and release 1.2 the layout of run 32, the same sequence for all three.
-Release 1.3 is the layout of run 36, the same sequence for all four, and
-release 1.4 the layout of run 39, the same sequence for all five.
+Release 1.3 is the layout of run 36, the same sequence for all four,
+release 1.4 the layout of run 39, the same sequence for all five, and release
+1.5 the layout of run 43, the same sequence for all six.
 Runs are named by their number in the run table. Port
 behaviour is defined in the interface specification and is not repeated here.
 
@@ -186,6 +187,95 @@ chain    domain  clock        flops in 1.4           end to end in 1.4
 =======  ======  ===========  =====================  =========================
 0        PD_SW   ``clk``      477                    inverts
 1 to 6   PD_SW   ``clk``      476                    does not invert
+7        PD_SW   ``clk``      477                    inverts
+8        PD_AO   ``reg_clk``  108                    does not invert
+9        PD_AO   ``clk``      13                     inverts
+=======  ======  ===========  =====================  =========================
+
+Release 1.5, the compact outline
+--------------------------------
+
+Release 1.5 has the function of release 1.4 at 800 MHz on a smaller die. The
+register map is that of 1.4: ``ERROR`` bit 4 (``bad_index``) and bit 5
+(``table_cut``) behave as in 1.4, and ``ID`` reads 0x02 in bits 7:0 in both
+releases, so software tells 1.5 from 1.4 by the part it is fitted to, not by
+the register. The clocks, modes, port budgets, corners and the cycles of every
+port are those of 1.1, and the sign-off configuration is
+``signoff/bop_engine_compact.toml``. Its views are built by ``make
+compact-views`` into ``build/compact/views``, with the same files and names as
+those of 1.0. The layout is its own and carries 26 spare groups (390 cells,
+52 flops) for later fixes in metal, listed with their places in the final
+folder's ``spares.txt``.
+
+==========================================  ===============================  ===============================
+item                                        release 1.4                      release 1.5
+==========================================  ===============================  ===============================
+die (outline)                               175.338 x 126.900 um, 22,250 um² 163.080 x 116.100 um, 18,934 um²
+core, lower-left at (1.08, 1.08)            173.178 x 124.740 um             160.920 x 113.940 um
+always-on strip                             y = 1.08 to 13.77 um             the same, 160.92 um wide
+core clock                                  1.0 ns                           1.25 ns
+setup at SS, hold at FF                     +77.0 ps, +5.8 ps                +126.6 ps, +7.7 ps
+port registers from the mean                25.7 ps                          44.6 ps
+slowest clock pin at TT                     28.6 ps                          27.1 ps
+workload power at TT                        56.40 mW                         45.74 mW
+idle standard-cell share                    5.0%                             5.2%
+drop ``VDD_SW``, ``VDD_AO``                 1.49%, 0.25%                     1.79%, 0.28%
+bumps ``VDD_SW``, ``VDD_AO``, ``VSS``       4, 2, 6                          3, 2, 4
+spare groups                                34 (27 spares used)              26, all free
+==========================================  ===============================  ===============================
+
+Pins. Every port keeps its side, layer and shape, and each side keeps the
+order of 1.1 (and so of 1.2 to 1.4). The places along each side move with the
+outline. Pin centres are in um from the die's south-west corner:
+
+======  =====  ===============================================  ========================================
+side    pins   release 1.1 to 1.4                               release 1.5
+======  =====  ===============================================  ========================================
+west    132    ``cand_ready`` at y = 12.972, the rest 14.508    ``cand_ready`` unchanged, the rest 14.508
+               to 40.720 (M4 and M6)                            to 29.968 (M4 and M6)
+south   104    x = 2.028 to 173.292 (M5 and M7), ``clk`` at     x = 2.028 to 161.052, ``clk`` at 81.516
+               87.660
+east    67     y = 9.360 to 12.972, within the strip            unchanged, at x = 163.080
+======  =====  ===============================================  ========================================
+
+Same-layer pins keep at least two tracks between them (0.096 um on M4 and M5,
+0.128 um on M6 and M7). The chip's routes to the block keep their order along
+each side but not their places, and the block's abstract has its own outline
+and pin places. ``make compact-check-views`` holds the abstract's pins of
+each side to the order of the 1.1 abstract.
+
+Bumps. The same 50 um array of 16 um pads covers the smaller die as 3 x 3
+bumps. The strip row holds two ``VDD_AO`` bumps and one ``VSS``, so ``VDD_SW``
+has three bumps against four on 1.0 to 1.4:
+
+===========  ============  ============  ============
+row          x = 31.540    x = 81.540    x = 131.540
+===========  ============  ============  ============
+y = 107.425  ``VDD_SW``    ``VSS``       ``VDD_SW``
+y = 57.425   ``VSS``       ``VDD_SW``    ``VSS``
+y = 7.425    ``VDD_AO``    ``VSS``       ``VDD_AO``
+===========  ============  ============  ============
+
+Each instance must be placed with a ``VDD_AO`` bump centre at (31.540, 7.425) um
+from its origin. The drop above was taken with the bumps there, each pad
+feeding the M9 straps of its net under it at up to three points. The grid has
+the layers, widths and pitches of 1.0.
+
+What the chip team sees differently from 1.4:
+
+* a smaller outline with other pin places, the same order, and a 3 x 3 bump
+  map with three ``VDD_SW`` bumps;
+* the core clock at 800 MHz, not 1 GHz, with the port budgets of 1.1;
+* a layout of its own, so none of the masks of 1.4 can be reused;
+* 26 free spare groups, where 1.4 has used 27 spares of 1.3's 34 groups;
+* the scan chains of its own layout, ten as before:
+
+=======  ======  ===========  =====================  =========================
+chain    domain  clock        flops in 1.5           end to end in 1.5
+=======  ======  ===========  =====================  =========================
+0 to 2   PD_SW   ``clk``      476                    does not invert
+3        PD_SW   ``clk``      477                    inverts
+4 to 6   PD_SW   ``clk``      476                    does not invert
 7        PD_SW   ``clk``      477                    inverts
 8        PD_AO   ``reg_clk``  108                    does not invert
 9        PD_AO   ``clk``      13                     inverts

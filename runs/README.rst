@@ -67,6 +67,7 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 40   compact, first layout      +118.4    0           +6.2   n/r        0    18,335 core, 11,929
 41   compact, channels at 75%   +126.6    0           +7.9   0.100 / 0  0    18,335 core, 11,922
 42   compact, recorded sign-off +126.6    0           +7.7   0.100 / 0  0    18,335 core, 11,922
+43   release 1.5 (all six)      +126.6    0           +7.7   0.100 / 0  0    18,335 core, 11,922
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -95,7 +96,8 @@ Records:
   ``9511035``, run 26, release 1.1 at commit ``8d46254``, which rebuilt 1.0 as well, and
   run 32, release 1.2 at commit ``65e49f2``, which rebuilt 1.0 and 1.1 as well, run 36,
   release 1.3 at commit ``57b3646``, which rebuilt 1.0 to 1.2 as well, and run 39, release
-  1.4 at commit ``9fe4ed9``, which rebuilt 1.0 to 1.3 as well.
+  1.4 at commit ``9fe4ed9``, which rebuilt 1.0 to 1.3 as well, and run 43, release 1.5 at
+  commit ``49320c5``, which rebuilt 1.0 to 1.4 as well.
 * ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
   reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.
 * ``eco_bad_index.rst``: runs 23 to 25, the bad_index ECO of release 1.1: how the plan finds

@@ -25,9 +25,13 @@ the span's east end and checked only that end, so the row started west of the sp
 tap. The stage now refuses a span shorter than the row; the spare base of 1.3 rebuilt with the
 fix gave the same placed DEF (``de7566f761c9``).
 
-The placed layout met timing after the first repair (+114.4 ps in the flow's own timing) with
+The placed layout met timing after the first repair (+114.4 ps in the flow's own timing, at
+SS with the scan flops, clock gates, 5% OCV and the clocks' uncertainty, ideal clocks) with
 3.5% of the die over the global router's capacity at its tightest (119% at the address pins of
-segment buffer B). Sign-off on the routed layout passed every check but ``record``:
+segment buffer B). The congestion was judged from the global router's report, not from a
+map: the router writes its congestion file only where overflow remains, and the viewer's
+congestion heat map could not be filled in a session without a display. The early sign-off
+on the placed layout passed (``constrained``, ``exceptions``, ``sdc``, ``placement``). Sign-off on the routed layout passed every check but ``record``:
 
 =====================================  ============  ============
 figure                                 run 40        1.1 (run 26)
@@ -74,7 +78,9 @@ rows above the west window column           25.7%         63.7%         49.3%
 selection logic in the window channel       62%           32%           69%
 ==========================================  ============  ============  ============
 
-The global router's share of the die over capacity fell from 3.5% to 1.9%, its wire from
+The flow's timing of the repaired placement read +78.4 ps, against +114.4 ps on run 40,
+which the routed layout did not keep as a loss (sign-off below). The global router's share
+of the die over capacity fell from 3.5% to 1.9%, its wire from
 283,564 to 274,641 um, the flow's clk skew at SS from 58.9 to 48.4 ps, and the hold buffers
 from 1,677 to 1,491. The spare stage placed 26 groups (21 switched, 5 in the strip, 390 cells,
 52 flops), worst reach 24.84 um.
@@ -107,7 +113,19 @@ Sign-off with ``--record`` passed every check::
 
 The ``equiv`` check notes that it compared with ``scan_en`` and ``scan_mode`` at 0 and left
 the ten ``scan_out`` ports out, as for every release, and the crossing check passed with the
-crossing entries of 1.1 alone (C4). The equivalence tool proved the placed and final netlists
+crossing entries of 1.1 alone (C4). The ``rtl`` check's proof is partial, as its note says::
+
+    note: not a full proof: 7 of 13434 compare points rest on 20000 random cycles
+        (u_core.u_ctrl.stat_data[25], u_core.u_ctrl.stat_data[26], u_core.u_ctrl.stat_data[27] and 4 more)
+
+These are the snapshot bits 25 and up, which are always 0 now that bit 24 carries
+``table_cut`` (on 1.0, bits 24 and up, 9 points). The command also notes that the scan
+multicycles of the constraints (lines 119 to 122) need the project's proof: their reason in
+the constraints is the equivalence with ``scan_en`` and ``scan_mode`` at 0, which shows that
+no ``scan_in`` bit reaches a functional register, and it passes on this netlist. The other
+notes are those of 1.1: macro paths, power and drop are estimates on the macros' typical views
+and stated power, the deck ran on 41 of the 204 windows, and the mutant survivors are draws 14,
+15, 19 and 95. The equivalence tool proved the placed and final netlists
 equal to the patched RTL directly (``make compact-equiv-place compact-equiv-final``,
 ``Verdict: EQUIVALENT (exit 0)``), so 1.5 needs no intermediate proof as 1.4 did. The
 final-netlist checks passed 9 of 9, with BIST reading every word of each of the 12 macros by
@@ -165,3 +183,6 @@ shapes of ``cand_last`` and ``cand_valid`` traded::
 
     FAIL  west side: 132 pins against 132, first difference at place 1
     FAIL  1 differences from the pin order of build/bad_index/views/bop_engine.lef
+
+The release run (run 43, ``runs/release.rst``) rebuilt the layout of run 42 byte for byte from a
+clean checkout, and its sign-off, release run, final-netlist checks and views passed.

@@ -1,6 +1,85 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of ``bop_engine`` is commit ``49320c5``: the function of release 1.4 at 800 MHz on
+the compact outline (``runs/compact.rst``). The release run (run 43) started from a clean clone
+of that commit, beside the lock folder, with an empty build folder, and ran::
+
+    make signoff THREADS=8
+    signoff run signoff/NAME.toml --release --out build/release/NAME    (all six levels)
+    make views check-views eco-views eco-check-views grade-views grade-check-views THREADS=8
+    make spares-views spares-check-views tc-views tc-check-views compact-views compact-check-views THREADS=8
+
+The ``--release`` runs, in two streams of three, and the views ran beside ``make signoff`` once
+it had built the six layouts, each into its own folder. With two DRC draws of the compact
+layout and a CI run beside them, the machine ran at a load of up to about 50 on 15 cores, so
+the times of this run are long.
+
+``make signoff`` built the six layouts in its first 20 minutes. Releases 1.0 to 1.4 rebuilt byte
+for byte, and the compact layout equals that of run 42:
+
+=========================================  ====================  ==========================
+final DEF                                  sha256, first digits  as in
+=========================================  ====================  ==========================
+``build/final``                            ``9cfbf1da8fa4``      runs 22, 26, 32, 36 and 39
+``build/bad_index/final``                  ``0bb0e5e6d144``      runs 25, 26, 32, 36 and 39
+``build/1ghz/pnr/build/final``             ``50999c01c15c``      runs 30 to 32, 36 and 39
+``build/1ghz_spares/pnr/build/final``      ``5b667e927502``      runs 35, 36 and 39
+``build/1ghz_table_cut/final``             ``9cbb3ccccb33``      runs 38 and 39
+``build/compact/layout/build/final``       ``8ddfb28204ba``      run 42
+=========================================  ====================  ==========================
+
+``make signoff`` then ran the sign-off command and the checks of 1.0, 1.1 and 1.2 in full: ``SIGNOFF
+PASS`` on each, the equivalence runs of 1.1 and 1.2 (``EQUIVALENT``), the grade's pins written
+again and found equal, and 9 of 9 final-netlist checks on each layout. In the sign-off run of
+1.3 the disk filled, with the build folders of earlier releases and CI runs on it, and that
+run stopped with errors in ``routing``, ``lvs`` and ``drc``, after which ``make signoff`` ended
+without its summary. Space was freed by removing old build folders of this machine, and the
+steps of ``make signoff`` that had not run were run in the same checkout and build folder by
+their own targets, in three streams::
+
+    signoff run signoff/bop_engine_1ghz_spares.toml;    make spares-check spares-equiv-final; make spares-check-final
+    signoff run signoff/bop_engine_1ghz_table_cut.toml; make tc-goal tc-layers tc-layers-bad tc-equiv; make tc-check-final
+    signoff run signoff/bop_engine_compact.toml;        make compact-check compact-equiv-final; make compact-check-final
+
+All three sign-off runs gave ``SIGNOFF PASS``, the run of 1.4 at its second start: the first
+was killed when the three runs together used up the machine's 48 GB of memory, and it ran
+again alone::
+
+    SIGNOFF PASS bop_engine_1ghz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_table_cut: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The equivalence tool ended ``Verdict: EQUIVALENT (exit 0)`` on the base's final netlist, on the
+patched RTL's synthesis against that RTL and the fix's final netlist against that synthesis,
+and on the compact part's final netlist against the patched RTL. With those of 1.1 and 1.2 that
+makes seven proofs. The floorplan checks of the base and of the compact part passed with no
+failure, the fix's listing gave 75 changed nets against a goal of 75, the layer check held
+every other net to the base and failed, as it must, on the copy with one M6 wire moved, and
+the final-netlist checks passed 9 of 9 on each of the three layouts, as on 1.0 to 1.2. The
+BIST check read every word of each of the 12 macros by instance name on all six layouts.
+
+The six ``--release`` runs each gave ``SIGNOFF PASS`` with the lock compared, and every record
+check found its 20 figures within 2% (the compact part's row from run 42)::
+
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_bad_index: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_table_cut: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The view checks passed on all six layouts (1,818 port lines each, largest difference 3.4 ps).
+The abstracts of 1.2, 1.3 and 1.4 have the outline and the 303 signal pins of 1.1, and the
+abstract of 1.5 its own outline with the pins of each side in the order of 1.1::
+
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -2.6 ps (cand_last shift FF), tolerance 5 ps, 0 failures
+    PASS supply views: 0 failures, 13 s
+    PASS  outline 163.08 x 116.1 um; signal pins in the order of build/bad_index/views/bop_engine.lef on each side (east 67, south 104, west 132)
+
 Release 1.4
 -----------
 

@@ -14,8 +14,13 @@ with 34 groups of spare cells in its layout, the tapeout base on which later
 logic fixes can be made in metal alone. Release 1.4 is the first such fix:
 `ERROR` bit 5, `table_cut`, and the revision 0x02, made on the routed base of
 1.3 with 27 of its spares, every cell in its place and only wiring changed.
+Release 1.5 is the function of 1.4 at 800 MHz laid out again on a compact
+outline of 163.08 x 116.10 um (18,934 um², 15% under the 22,250 um² of 1.0 to
+1.4), with spare groups of its own, as a tapeout base of its own.
 
-![Placed cells of bop_engine, coloured by unit](doc/images/bop_engine_units.png)
+| release 1.0 (175.34 x 126.90 um) | release 1.5 (163.08 x 116.10 um) |
+|---|---|
+| ![Placed cells of release 1.0, coloured by unit](doc/images/bop_engine_units.png) | ![Placed cells of release 1.5, coloured by unit](doc/images/bop_engine_compact_units.png) |
 
 Records enter on the west edge and are written into the segment buffers
 (blue, north-west). The pricing lanes (orange) and their price tables (yellow)
@@ -39,6 +44,11 @@ and the spare groups of 1.3 are drawn over its faded units in
 uses (blue squares) and its 75 changed nets (blue lines, each from its first
 pin to the others) are drawn over the same picture in
 [doc/images/bop_engine_1ghz_table_cut.png](doc/images/bop_engine_1ghz_table_cut.png).
+Release 1.5 keeps the data flow of 1.0 on its smaller die: the channels are
+narrower, the band below the segment buffers is lower, and the traceback
+reaches from the corner below the trace stores up into their channel. Its
+spare groups are drawn in
+[doc/images/bop_engine_compact_spares.png](doc/images/bop_engine_compact_spares.png).
 
 ## Status
 
@@ -88,7 +98,37 @@ V7 up are those of 1.3. The plan's section Metal-only fix of release 1.4 gives
 the cones, the spares, the leaves, the chains and the new paths' timing, and
 [runs/table_cut_1ghz.rst](runs/table_cut_1ghz.rst) the runs.
 
-All five releases are signed off. Release 1.4 is commit `9fe4ed9` (run 39):
+Release 1.5 is the function of 1.4 (`bad_index`, `table_cut`, `ID` revision
+0x02) at 800 MHz on a compact outline, a new tapeout base for a chip that wants
+the engine smaller. Make applies `eco/bad_index.patch` and then
+`eco/table_cut.patch` to a copy of the frozen RTL with no fuzz, synthesizes it
+with the 800 MHz constraints and lays it out anew on a die of 163.08 x
+116.10 um, with the macros, data flow and strip of 1.0, the pins of 1.1 on the
+same sides and in the same order, 3 x 3 bumps, and 26 spare groups by the rule
+of 1.3. **Release 1.5 does not keep the requirements' 52% starting
+utilization.** The 52% fixes the outline of the part as specified; the twelve
+macros alone take 8,544 um², so no die of this size with the same function and
+macros can start at 52%. Release 1.5 starts at 61.2% by design (61.7% with the
+tap cells) and is held to that and its own outline by its floorplan check.
+Every other target of the requirements holds for it. The plan's section
+Compact outline of release 1.5 gives the outline, the stacks, the channel
+widths, the pins, the bumps and the spares, the review table gives C1 to C6 and
+V1 to V9, and [runs/compact.rst](runs/compact.rst) the runs.
+
+All six releases are signed off. Release 1.5 is commit `49320c5` (run 43):
+from a clean checkout beside the lock folder with an empty build folder,
+`make signoff` rebuilt 1.0 to 1.4 byte for byte and the compact layout as in
+run 42, and gave `SIGNOFF PASS` on 1.0 to 1.2 with their checks. It stopped in
+the sign-off run of 1.3 when the machine's disk filled; its remaining steps
+(the sign-off command, the equivalence, floorplan, goal and layer checks and
+the final-netlist checks of 1.3, 1.4 and 1.5) then ran by their own targets in
+the same checkout, and passed ([runs/release.rst](runs/release.rst)). The views
+of all six, their checks, and the sign-off command's release runs on all six
+passed. The figures of the 1.5 column are those of run 43, which equal run
+42's. The commits after `49320c5` change only documents, run records, the
+pictures and the target that draws them.
+
+Release 1.4 is commit `9fe4ed9` (run 39):
 a `make signoff` from a clean checkout beside the lock folder with an empty
 build folder rebuilt 1.0 to 1.3 byte for byte and the fix as in run 38, gave
 `SIGNOFF PASS` with the lock compared on all five sign-off configurations,
@@ -123,34 +163,34 @@ changes only the design description (the clock period and the constraints);
 `make` applies both to copies of the sources. Run numbers refer to
 [runs/README.rst](runs/README.rst).
 
-| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 36, `57b3646`) | release 1.4 (run 39, `9fe4ed9`) | source |
-|---|---|---|---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns (1.0 ns for 1.2 to 1.4), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | +77.2 ps, TNS 0 | +77.0 ps, TNS 0 | sign-off slack check |
-| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | +5.8 ps (FF) | +5.8 ps (FF) | sign-off slack check |
-| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
-| port budgets | 500 ps in, 560 ps out (400 and 448 ps for 1.2 to 1.4), 2.5 ns register port | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack check |
-| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | 516 | 516 | 516 | bench `+test=workload` |
-| table load stall | derived in the plan | 818 cycles | 818 cycles | 818 cycles | 818 cycles | 818 cycles | bench `+test=workload` |
-| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps for 1.2 to 1.4) | 34.7 ps | 34.5 ps | 22.5 ps | 26.3 ps | 25.7 ps | sign-off clocks check |
-| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | 26.1 ps | 26.4 ps | 28.6 ps | sign-off clocks check |
-| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | 19,999 synthesized, 23,315 placed | 19,999 synthesized, 23,870 placed (510 spares) | 19,908 synthesized from the patched RTL for the proofs; the base's 23,870 placed cells, 27 spares used | sign-off size and placement checks |
-| outline | 1.4:1, wider east-west; 1.2 to 1.4 on the die and pins of 1.1 | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the same; ports, pins, pin order and outline equal to 1.2 | the same; every cell, port, pin, pin order and the outline equal to 1.3 | floorplan check, sign-off frozen check |
-| die area | at most 22,500 um² | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | sign-off goals check |
-| starting utilization | 52% | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | the grade's placement, 55.7% routed | the base's, 55.7% routed | floorplan check, sign-off placement |
-| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | the same | the same | floorplan check |
-| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker; the fix routes on M2 to M5, and on V5 to M7 only at the pin of `reg_wdata[5]` | sign-off routing check |
-| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | 1.58% (378 of 23,882) | 1.58% (378 of 23,882) | `make check-vt` |
-| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | sign-off drop check |
-| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | 4.9% (0.465 of 9.462 mW) | 5.0% (0.469 of 9.467 mW) | `make check-power` |
-| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 136 of 234 windows in 7 draws | 0 judged markers, 97 of 234 windows in 3 draws, 41 of the 73 windows that the fix changes | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
-| LVS | every pin on its net | passes | passes | passes | passes | passes | sign-off LVS check |
-| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
-| equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | passes, placed and final netlists equal to the grade's RTL | passes; the final netlist equal to the patched RTL's synthesis, and that synthesis to the RTL | sign-off equiv and rtl checks, `make grade-equiv-release`, `make spares-equiv-final`, `make tc-equiv` |
-| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock, `ERROR.table_cut` kept with the rail off | `make check-final`, `make eco-check-final`, `make grade-check-final`, `make spares-check-final`, `make tc-check-final` |
-| ECO limits | no start cell moved; 1.4 in metal alone | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | n/a | 0 cells added, removed, moved or resized; 75 nets rerouted (goal 75, the fix's listing) | sign-off frozen and goals checks, `make tc-goal tc-layers` |
-| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views`, `make tc-check-views` |
-| spare cells | every placed cell within 25 um of a group of its own domain | none | none | none | 34 groups (29 switched, 5 strip), 510 cells with 68 flops, all free; worst reach 24.70 um switched, 23.60 um strip; 0.070 uW at TT of leakage | 27 used (3 flops, 24 gates), 483 free; no strip AND2 left | stage log, `make spares-check`, `spares.txt`, the fix's `plan.txt` |
+| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 36, `57b3646`) | release 1.4 (run 39, `9fe4ed9`) | release 1.5 (run 43, `49320c5`) | source |
+|---|---|---|---|---|---|---|---|---|
+| core clock, setup at SS | 1.25 ns (1.0 ns for 1.2 to 1.4), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | +77.2 ps, TNS 0 | +77.0 ps, TNS 0 | +126.6 ps, TNS 0 | sign-off slack check |
+| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | +5.8 ps (FF) | +5.8 ps (FF) | +7.7 ps (FF) | sign-off slack check |
+| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
+| port budgets | 500 ps in, 560 ps out (400 and 448 ps for 1.2 to 1.4), 2.5 ns register port | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack check |
+| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | 516 | 516 | 516 | 516 | bench `+test=workload` |
+| table load stall | derived in the plan | 818 cycles | 818 cycles | 818 cycles | 818 cycles | 818 cycles | 818 cycles | bench `+test=workload` |
+| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps for 1.2 to 1.4) | 34.7 ps | 34.5 ps | 22.5 ps | 26.3 ps | 25.7 ps | 44.6 ps | sign-off clocks check |
+| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | 26.1 ps | 26.4 ps | 28.6 ps | 27.1 ps | sign-off clocks check |
+| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | 19,999 synthesized, 23,315 placed | 19,999 synthesized, 23,870 placed (510 spares) | 19,908 synthesized from the patched RTL for the proofs; the base's 23,870 placed cells, 27 spares used | 19,563 synthesized, 23,492 placed (390 spares) | sign-off size and placement checks |
+| outline | 1.4:1, wider east-west; 1.2 to 1.4 on the die and pins of 1.1, 1.5 with the pin order of 1.1 | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the same; ports, pins, pin order and outline equal to 1.2 | the same; every cell, port, pin, pin order and the outline equal to 1.3 | core 160.92 x 113.94 um (1.412), die 163.08 x 116.10 um; the pins of 1.1 on the same sides in the same order | floorplan check, sign-off frozen check |
+| die area | at most 22,500 um² (19,000 um² for 1.5) | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | 18,934 um² (goal 19,000) | sign-off goals check |
+| starting utilization | 52% (1.5 departs from it by design) | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | the grade's placement, 55.7% routed | the base's, 55.7% routed | **61.2% by design, not 52%** (61.7% with the taps) at the floorplan, 65.5% routed | floorplan check, sign-off placement |
+| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | the same | the same | 11.1% of the core rows | floorplan check |
+| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker; the fix routes on M2 to M5, and on V5 to M7 only at the pin of `reg_wdata[5]` | M2 to M7, no router marker | sign-off routing check |
+| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | 1.58% (378 of 23,882) | 1.58% (378 of 23,882) | 1.77% (417 of 23,503) | `make check-vt` |
+| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.79% `VDD_SW`, 0.28% `VDD_AO` | sign-off drop check |
+| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | 4.9% (0.465 of 9.462 mW) | 5.0% (0.469 of 9.467 mW) | 5.2% (0.406 of 7.812 mW) | `make check-power` |
+| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 136 of 234 windows in 7 draws | 0 judged markers, 97 of 234 windows in 3 draws, 41 of the 73 windows that the fix changes | 0 judged markers, 82 of 204 windows in 2 draws and run 42's own | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| LVS | every pin on its net | passes | passes | passes | passes | passes | passes | sign-off LVS check |
+| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
+| equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | passes, placed and final netlists equal to the grade's RTL | passes; the final netlist equal to the patched RTL's synthesis, and that synthesis to the RTL | passes, placed and final netlists equal to the patched RTL | sign-off equiv and rtl checks, `make grade-equiv-release`, `make spares-equiv-final`, `make tc-equiv`, `make compact-equiv-final` |
+| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock, `ERROR.table_cut` kept with the rail off | all pass, `ERROR.bad_index` and `ERROR.table_cut` kept with the rail off, BIST on each of the 12 macros by name | `make check-final`, `make eco-check-final`, `make grade-check-final`, `make spares-check-final`, `make tc-check-final`, `make compact-check-final` |
+| ECO limits | no start cell moved; 1.4 in metal alone | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | n/a | 0 cells added, removed, moved or resized; 75 nets rerouted (goal 75, the fix's listing) | n/a | sign-off frozen and goals checks, `make tc-goal tc-layers` |
+| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 2.6 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; its own outline (163.08 x 116.10 um), with the 303 signal pins in the order of 1.1 on each side | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views`, `make tc-check-views`, `make compact-check-views` |
+| spare cells | every placed cell within 25 um of a group of its own domain | none | none | none | 34 groups (29 switched, 5 strip), 510 cells with 68 flops, all free; worst reach 24.70 um switched, 23.60 um strip; 0.070 uW at TT of leakage | 27 used (3 flops, 24 gates), 483 free; no strip AND2 left | 26 groups (21 switched, 5 strip), 390 cells with 52 flops, all free; worst reach 24.84 um switched, 22.36 um strip | stage log, `make spares-check`, `make compact-check`, `spares.txt`, the fix's `plan.txt` |
 
 Every figure that rests on the macros' typical-only timing views or on their
 stated power is an estimate, as the sign-off command notes: every path that
@@ -158,6 +198,35 @@ touches a macro, the workload and idle power, and both drop figures.
 
 ## Open items and known weaknesses
 
+- Release 1.5 starts at 61.2% utilization, not at the requirements' 52%,
+  because its outline is 15% smaller with the same function and macros. Its
+  floorplan check holds it to its own outline and utilization.
+- On 1.5 the wire is 5.7% longer than on 1.1 (233,749 against 221,142 um),
+  although the die is smaller: the band below the segment buffers is 16 um of
+  rows against 27, so the lanes spread along it, and the traceback reaches from
+  its corner up into the trace channel. The port registers stand 44.6 ps from
+  the mean clock arrival (34.5 ps on 1.1, limit 62.5 ps), and the layout takes
+  1,495 hold buffers against about 1,000 on 1.1, with 50.1 ps of `clk` skew
+  at SS in the flow's final report against 44.2 ps; the cause of the extra buffers
+  was not traced further ([runs/compact.rst](runs/compact.rst)).
+- The sign-off `rtl` check of 1.5 is not a full proof: 7 of its 13,434
+  compare points (`u_core.u_ctrl.stat_data[25]` and up, which are always 0)
+  rest on 20,000 random cycles, as 9 points did on 1.0.
+- The drop of 1.5 was read on its first routed layout, not at placement,
+  because the sign-off drop check needs extracted wires. The flow reaches a
+  routed layout in about three minutes, so no later stage had been judged.
+- 13 of the 21 switched spare groups of 1.5 stand in the channels between
+  macros, as on 1.3, and four of them at the pin face of the west window
+  column, whose grid points fall between the column and its channel blockage.
+- With one macro's chip enable tied low in a copy of the 1.0 netlist, BIST
+  ended with code 0 and an empty fail mask rather than a fail code that names
+  the macro. The final-netlist check failed it, since the code is not the pass
+  code and the macro saw no access, but the fail mask does not point at it.
+  This was seen in a probe of the check and left as it is.
+- On 1.5 the DRC deck has been through 82 of the 204 windows of the compact
+  die, in two draws and the sign-off run's own, with no judged marker; 91 of
+  the others lie over macros and 16 in the strip's row
+  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - On the spare base of 1.3 the DRC deck has been through 136 of the 234
   windows in seven draws, and on the grade's layout through 134 in seven, with
   no judged marker ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
@@ -242,7 +311,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests, the sign-off command on the design
 description, the testbench, coverage and mutants of 1.0, 1.1, 1.2 and 1.4 (the
 later benches on patched copies of the sources), the synthesis of the patched
-RTL of 1.4, synthesis, floorplan
+RTL of 1.4, the compact part's source step on a patch with an offset hunk
+(which must fail), its synthesis, placement with the spare stage, the
+equivalence of its placed netlist with the patched RTL, its early sign-off and
+its floorplan check (and the same check on copies with a window macro in the
+strip and two pins swapped, which must fail), synthesis, floorplan
 and global placement of 1.0 and of the grade, equivalence of their placed
 netlists with the RTL, the early sign-off on both placed layouts, and the
 floorplan, scan and SLVT checks on both, and on the grade's placed layout the
@@ -257,22 +330,29 @@ synthesizes it for 1.0 ns and lays it out inside the die and pins of 1.1.
 runs the grade's later stages on it, and writes the listing of free spares.
 `make tc-final` applies `eco/table_cut.patch` as well, synthesizes the patched
 RTL, plans the metal-only fix on the routed base of 1.3, routes the changed
-nets and writes the fixed layout with its listings. `make signoff` rebuilds
-all five, runs the whole sign-off command on `signoff/bop_engine.toml`,
-`signoff/bop_engine_bad_index.toml`, `signoff/bop_engine_1ghz.toml`,
-`signoff/bop_engine_1ghz_spares.toml` and
-`signoff/bop_engine_1ghz_table_cut.toml`, the equivalence tool on the ECO
+nets and writes the fixed layout with its listings. `make compact-final`
+applies both patches of 1.4 to a copy of the frozen RTL, synthesizes it for
+800 MHz and lays it out on the compact outline with its spare groups.
+`make signoff` rebuilds all six, runs the whole sign-off command on
+`signoff/bop_engine.toml`, `signoff/bop_engine_bad_index.toml`,
+`signoff/bop_engine_1ghz.toml`, `signoff/bop_engine_1ghz_spares.toml`,
+`signoff/bop_engine_1ghz_table_cut.toml` and
+`signoff/bop_engine_compact.toml`, the equivalence tool on the ECO
 layout, on the grade's layout, between the grade's netlist and the RTL of 1.1,
-on the spare base and on the fix, the floorplan check of the spare base, the
+on the spare base, on the fix and on the compact layout, the floorplan checks
+of the spare base and the compact part, the
 fix's goal and layer checks (`make tc-goal tc-layers tc-layers-bad`), and the
-project's own final-netlist checks on all five layouts (`make check-final`,
+project's own final-netlist checks on all six layouts (`make check-final`,
 `make eco-check-final`, `make grade-check-final`, `make spares-check-final`,
-`make tc-check-final`), and prints the hashes of the five final DEFs.
-`make views`, `make eco-views`, `make grade-views`, `make spares-views` and
-`make tc-views` write the hand-off views, and `make check-views`, `make
-eco-check-views`, `make grade-check-views`, `make spares-check-views` and
-`make tc-check-views` check them; the last three also hold the abstract's pins
-and outline equal to those of 1.1. `make formal`,
+`make tc-check-final`, `make compact-check-final`), and prints the hashes of
+the six final DEFs.
+`make views`, `make eco-views`, `make grade-views`, `make spares-views`,
+`make tc-views` and `make compact-views` write the hand-off views, and `make
+check-views`, `make eco-check-views`, `make grade-check-views`, `make
+spares-check-views`, `make tc-check-views` and `make compact-check-views`
+check them; the grade's, the base's and the fix's checks also hold the
+abstract's pins and outline equal to those of 1.1, and the compact part's
+holds the pins of each side to the order of 1.1. `make formal`,
 outside CI, runs the SBY proof of mutant draw 15 and its two runs that must
 fail. Results land under `build/`, which is best made a link to a cache
 folder outside the checkout. The release runs used `THREADS=8`, and a build
@@ -297,8 +377,9 @@ of the `func` and `shift` modes, and the static drop maps of both rails with
 each pin's voltage. `make eco-views` writes the same for release 1.1 into
 `build/bad_index/views/`, `make grade-views` for release 1.2 into
 `build/1ghz/views/`, `make spares-views` for release 1.3 into
-`build/1ghz_spares/views/` and `make tc-views` for release 1.4 into
-`build/1ghz_table_cut/views/`. None of them is committed. The integration notes in
+`build/1ghz_spares/views/`, `make tc-views` for release 1.4 into
+`build/1ghz_table_cut/views/` and `make compact-views` for release 1.5 into
+`build/compact/views/`. None of them is committed. The integration notes in
 [doc/integration.rst](doc/integration.rst) give the chip team the ECO, the
 views and their supplies, the power intent and bump assignment, the clocks
 and resets, the power handshake, the port budgets and pins, the scan chains
@@ -309,13 +390,13 @@ and the caveats.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, and the regfile model in `rtl/macros/` |
-| `eco/` | the patch of release 1.1 (RTL, testbench and final-netlist bench) |
+| `eco/` | the patches of releases 1.1 and 1.4 (RTL, testbench and final-netlist bench) |
 | `grade/` | the patch of release 1.2 with each hunk's reason, and the die and pins of 1.1 that its floorplan takes |
 | `tb/` | self-checking testbench and behavioural models of kit cells for the project's own runs |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | model tests, directed case files and the final-netlist bench |
 | `constraints/` | SDC for the functional and shift modes at 800 MHz and 1 GHz, and the grade's synthesis-only exclusion |
-| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, hold ECO, functional ECO, views and GDS scripts, and the grade's floorplan and final ECO |
+| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, hold ECO, functional ECO, views and GDS scripts, the grade's floorplan and final ECO, the spare stage and metal-only fix, and the compact part's settings, floorplan, macro plan, pins and grid |
 | `scripts/` | the project's own checks and pictures |
 | `formal/` | the SBY miter of mutant draw 15 and the script that writes its mutant copies |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
