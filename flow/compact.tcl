@@ -21,3 +21,13 @@ set compact(channel_density) 75        ;# percent, channel blockages during glob
 set compact(bump_pitch) 50.0
 set compact(bump_pad) 16.0
 set compact(strip_row_starts_with) VDD_AO
+
+# Mend straps: extra VDD_SW straps of the switched grid, each set given as layer, width, the
+# first strap's place and the last place that a strap may take, in um from the die's lower left
+# corner, at the grid's 5.4 um pitch. None on 1.5.
+set compact(mend_straps) {}
+
+# A grade of the compact part reads its own settings over these.
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}

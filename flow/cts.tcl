@@ -38,6 +38,12 @@ set_dont_touch [get_cells {*u_clamp *u_clamp_and *u_clamp_inv *u_scan_mode_inv *
 source flow/domains.tcl
 remember_cells
 
+# A grade's own settings, where given. The defaults are those of the earlier releases.
+set layout(always_on_buffers) 0
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
 # MACRO CLOCK PINS
 # Each macro is the only load of its own clock gate. Its clock pins leave the net for the
 # tree build, so the builder puts no macro on a tree of its own, and come back after it.
@@ -79,6 +85,8 @@ set strip_box [lindex [[$block findRegion PD_AO] getBoundaries] 0]
 set root_y [expr {double([$strip_box yMin]) / $dbu + 2.0}]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $always_on_pins -location [list $root_x $root_y] \
     -buffer_name clk_always_on_root -net_name clk_always_on
+set always_on_root [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $always_on_pins 0]] \
+    -filter "direction == output"]]
 puts "ALWAYS-ON CLOCK [llength $always_on_pins] clock pins behind their own root buffer"
 
 # TREE
@@ -189,6 +197,34 @@ foreach gate $macro_gates {
     foreach iterm [macro_clock_pins $gate] {
         puts [format "MACRO CLOCK %s now at %.1f ps" [$iterm getName] [late_arrival [$iterm getName]]]
     }
+}
+
+# ALWAYS-ON BALANCE
+# The always-on branch leaves the clk net ahead of the tree, so its flops, the clamp enable
+# among them, can be clocked early. Where the settings ask for it, a set number of strip buffers
+# go in front of its root buffer. The number is read from sign-off, because the placement's wire
+# estimate here does not show the gap that the routed tree opens.
+proc always_on_gap {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [late_arrival [get_full_name $pin]]}]
+    }
+    return [expr {[mean_clock_arrival clk slow] - $total / [llength $pins]}]
+}
+if {$layout(always_on_buffers) > 0} {
+    set feed_pin [get_full_name $always_on_root]/A
+    for {set step 1} {$step <= $layout(always_on_buffers)} {incr step} {
+        puts [format "ALWAYS-ON CLOCK %.1f ps before the registers' mean with %d buffers in front" \
+            [always_on_gap $always_on_pins] [expr {$step - 1}]]
+        insert_buffer -buffer_cell $layout(always_on_buffer) -load_pins [get_pins $feed_pin] \
+            -location [list $root_x $root_y] -buffer_name clk_always_on_delay -net_name clk_always_on_feed
+        set feed_driver [get_pins -of_objects [get_nets -of_objects [get_pins $feed_pin]] -filter "direction == output"]
+        set feed_pin [get_full_name [get_cells -of_objects $feed_driver]]/A
+        place_new_cells "always-on balance"
+        estimate_parasitics -placement
+    }
+    puts [format "ALWAYS-ON CLOCK %.1f ps before the registers' mean with %d buffers in front" \
+        [always_on_gap $always_on_pins] $layout(always_on_buffers)]
 }
 report_clock_skew -digits 1
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/hold_tree.rpt

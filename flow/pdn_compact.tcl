@@ -73,6 +73,19 @@ foreach {grid domain} {switched CORE always_on PD_AO} {
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }
 
+# MEND STRAPS
+# Extra VDD_SW straps between the grid's own, where the settings ask for them.
+set core_box [$block getCoreArea]
+foreach mend $compact(mend_straps) {
+    lassign $mend layer width first last
+    set direction [[$tech findLayer $layer] getDirection]
+    set origin [expr {double($direction eq "VERTICAL" ? [$core_box xMin] : [$core_box yMin]) / $dbu}]
+    set straps [expr {int(floor(($last - $first) / 5.4)) + 1}]
+    add_pdn_stripe -grid switched -layer $layer -width $width -pitch 5.4 -offset [expr {$first - $origin}] \
+        -number_of_straps $straps -nets VDD_SW
+    puts [format "MEND STRAPS %s %d of %.3f um from %.2f um" $layer $straps $width $first]
+}
+
 # MACRO GRIDS
 # The SRAM supply pins are M4 bars across each macro; M5 straps over the macro join them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fake.*} -halo 0.5
