@@ -1178,10 +1178,295 @@ compact-check-views: compact-views eco-views
 	    --order-only || status=1; \
 	exit $$status
 
+# RELEASE 1.6: THE 1 GHZ GRADE OF THE COMPACT PART
+# The function of 1.5 for the grade's 1.0 ns clock, on the die, pins, strip and bumps of 1.5. A
+# copy of the frozen sources takes the bad_index patch, the grade's patch and the table_cut patch,
+# each with no fuzz, and is synthesized with the grade's constraints and synthesis-only file. The
+# layout runs the compact part's floorplan, macro plan, pins and grid and the shared stages of
+# 1.0 to 1.5 in work folders of its own. Every difference that 1.6 needs in those scripts is read
+# from flow/compact_1ghz.tcl, whose absence gives the output of the earlier releases.
+C1G := build/compact_1ghz
+C1G_SRC := $(C1G)/src
+C1G_CONFIG := signoff/$(TOP)_compact_1ghz.toml
+C1G_DESIGN := $(C1G)/design.json
+C1G_SYNTH_DIR := $(C1G)/synth
+C1G_SYNTH_NETLIST := $(C1G_SYNTH_DIR)/$(TOP).v
+C1G_SETTINGS := flow/compact_1ghz.tcl
+
+$(C1G)/src.sha256: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(TC_PATCH) scripts/eco_design.py,)
+
+$(C1G_DESIGN): $(C1G)/src.sha256
+	$(call apply_exactly,$(C1G_SRC),$(ECO_PATCH) $(GRADE_PATCH) $(TC_PATCH))
+	$(PYTHON) scripts/eco_design.py --design $(C1G_SRC)/design.json --root $(C1G_SRC) --out $@
+
+C1G_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(C1G_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(C1G_SYNTH_DIR)/inputs.sha256: FORCE $(C1G_DESIGN) $(CELL_LIBS) $(MACRO_LIBS)
+	$(call stamp,$(C1G_DESIGN) $(C1G_RTL_FILES) $(GRADE_SDC) $(GRADE_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+	    $(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS))
+
+$(C1G_SYNTH_NETLIST): $(C1G_SYNTH_DIR)/inputs.sha256
+	SYNTH_OUT=$(C1G_SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(GRADE_SYNTH_SDC) THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(C1G_RTL_FILES)" \
+	$(SYNTH_RUN) > $(C1G_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(C1G_SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_report.py --netlist $@ --libs $(CELL_LIBS) $(MACRO_LIBS) --max-slvt-pct 25 \
+	    --out $(C1G_SYNTH_DIR)/units.txt
+
+# FLOORPLAN AND PLACEMENT
+C1G_WORK := $(C1G)/pnr
+C1G_STAGES := $(C1G_WORK)/build
+C1G_LAYOUT_WORK := $(C1G)/layout
+C1G_LAYOUT_STAGES := $(C1G_LAYOUT_WORK)/build
+C1G_ENV = THREADS=$(THREADS) PYTHON=$(PYTHON) SDC_FILE=$(GRADE_SDC) LAYOUT_SETTINGS=$(CURDIR)/$(C1G_SETTINGS)
+C1G_PNR = cd $(C1G_WORK) && $(C1G_ENV) $(PNR_RUN)
+C1G_LAYOUT_PNR = cd $(C1G_LAYOUT_WORK) && $(C1G_ENV) $(PNR_RUN)
+C1G_FLOORPLAN_DB := $(C1G_STAGES)/floorplan/$(TOP)_pdn.odb
+C1G_PLACE_DEF := $(C1G_STAGES)/place/$(TOP).def
+C1G_SPARES_DEF := $(C1G_LAYOUT_STAGES)/place/$(TOP).def
+C1G_CTS_DEF := $(C1G_LAYOUT_STAGES)/cts/$(TOP).def
+C1G_ROUTE_DB := $(C1G_LAYOUT_STAGES)/route/$(TOP)_filled.odb
+C1G_FINAL_DIR := $(C1G_LAYOUT_STAGES)/final
+C1G_FINAL_DEF := $(C1G_FINAL_DIR)/$(TOP).def
+C1G_FINAL_GDS := $(C1G_FINAL_DIR)/$(TOP).gds
+
+$(C1G_WORK)/.links $(C1G_LAYOUT_WORK)/.links:
+	mkdir -p $(@D)/build/floorplan $(@D)/build/place $(@D)/build/cts $(@D)/build/route $(@D)/build/eco $(@D)/build/final
+	for folder in flow scripts constraints; do ln -sfn $(CURDIR)/$$folder $(@D)/$$folder; done
+	touch $@
+
+$(C1G_STAGES)/floorplan/inputs.sha256: FORCE $(C1G_SYNTH_NETLIST) $(C1G_WORK)/.links
+	$(call stamp,$(C1G_SYNTH_NETLIST) $(GRADE_SDC) $(COMPACT_FLOORPLAN_SCRIPTS) $(C1G_SETTINGS),$(PNR_VERSION) $(THREADS))
+
+$(C1G_FLOORPLAN_DB): $(C1G_STAGES)/floorplan/inputs.sha256
+	cd $(C1G_WORK) && $(C1G_ENV) NETLIST=$(CURDIR)/$(C1G_SYNTH_NETLIST) START_PINS=$(CURDIR)/$(COMPACT_START_PINS) \
+	    $(PNR_RUN) -log build/floorplan/floorplan.log flow/floorplan_compact.tcl
+	$(C1G_PNR) -log build/floorplan/scan_swap.log flow/scan_swap.tcl
+	$(C1G_PNR) -log build/floorplan/pdn.log flow/pdn_compact.tcl
+
+$(C1G_STAGES)/place/inputs.sha256: FORCE $(C1G_FLOORPLAN_DB)
+	$(call stamp,$(C1G_FLOORPLAN_DB) $(GRADE_SDC) flow/place.tcl flow/domains.tcl flow/scan_stitch.tcl $(C1G_SETTINGS),$(PNR_VERSION) $(THREADS))
+
+$(C1G_PLACE_DEF): $(C1G_STAGES)/place/inputs.sha256
+	$(C1G_PNR) -log build/place/place.log flow/place.tcl
+
+$(C1G_LAYOUT_STAGES)/place/inputs.sha256: FORCE $(C1G_PLACE_DEF) $(C1G_LAYOUT_WORK)/.links
+	$(call stamp,$(C1G_STAGES)/place/$(TOP).odb $(C1G_STAGES)/floorplan/$(TOP)_pdn.def $(GRADE_SDC) flow/spares.tcl \
+	    flow/domains.tcl $(C1G_SETTINGS),$(PNR_VERSION) $(THREADS))
+
+$(C1G_SPARES_DEF): $(C1G_LAYOUT_STAGES)/place/inputs.sha256
+	cd $(C1G_LAYOUT_WORK) && $(C1G_ENV) PLACED_DB=$(CURDIR)/$(C1G_STAGES)/place/$(TOP).odb \
+	    FLOORPLAN_DEF=$(CURDIR)/$(C1G_STAGES)/floorplan/$(TOP)_pdn.def $(PNR_RUN) -log build/place/spares.log flow/spares.tcl
+	cp $(C1G_STAGES)/place/scan_chains.txt $(C1G_LAYOUT_STAGES)/place/
+
+# CLOCK TREE, ROUTING, ECO AND LAYOUT
+$(C1G_LAYOUT_STAGES)/cts/inputs.sha256: FORCE $(C1G_SPARES_DEF)
+	$(call stamp,$(C1G_LAYOUT_STAGES)/place/$(TOP).odb $(GRADE_SDC) flow/cts.tcl flow/domains.tcl flow/clock_report.tcl \
+	    $(C1G_SETTINGS),$(PNR_VERSION) $(THREADS))
+
+$(C1G_CTS_DEF): $(C1G_LAYOUT_STAGES)/cts/inputs.sha256
+	$(C1G_LAYOUT_PNR) -log build/cts/cts.log flow/cts.tcl
+
+$(C1G_LAYOUT_STAGES)/route/inputs.sha256: FORCE $(C1G_CTS_DEF)
+	$(call stamp,$(C1G_LAYOUT_STAGES)/cts/$(TOP).odb $(GRADE_SDC) flow/route.tcl flow/domains.tcl flow/clock_report.tcl \
+	    $(C1G_SETTINGS),$(PNR_VERSION) $(THREADS))
+
+$(C1G_ROUTE_DB): $(C1G_LAYOUT_STAGES)/route/inputs.sha256
+	$(C1G_LAYOUT_PNR) -log build/route/route.log flow/route.tcl
+
+$(C1G_LAYOUT_STAGES)/eco/inputs.sha256: FORCE $(C1G_ROUTE_DB)
+	$(call stamp,$(C1G_ROUTE_DB) $(GRADE_SDC) flow/eco.tcl flow/eco_1ghz.tcl flow/domains.tcl flow/clock_report.tcl \
+	    $(C1G_SETTINGS),$(PNR_VERSION) $(THREADS))
+
+$(C1G_FINAL_DEF): $(C1G_LAYOUT_STAGES)/eco/inputs.sha256
+	$(C1G_LAYOUT_PNR) -log build/eco/eco.log flow/eco_1ghz.tcl
+
+$(C1G_FINAL_DIR)/inputs.sha256: FORCE $(C1G_FINAL_DEF)
+	$(call stamp,$(C1G_FINAL_DEF) flow/gds.py flow/picture.tcl flow/spare_list.tcl,$(LAYOUT_PYTHON) $(PNR_VERSION))
+
+$(C1G_FINAL_GDS): $(C1G_FINAL_DIR)/inputs.sha256
+	$(LAYOUT_PYTHON) flow/gds.py --def $(C1G_FINAL_DEF) --out $@ > $(C1G_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(C1G_FINAL_DIR)/gds.log; exit 1; }
+	LAYOUT_DEF=$(C1G_FINAL_DEF) LAYOUT_IMAGE=$(C1G_FINAL_DIR)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(C1G_FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(C1G_FINAL_DIR)/picture.log; exit 1; }
+	$(C1G_LAYOUT_PNR) -log build/final/spare_list.log flow/spare_list.tcl
+
+.PHONY: compact-1ghz-src compact-1ghz-synth compact-1ghz-bench compact-1ghz-floorplan compact-1ghz-place \
+	compact-1ghz-cts compact-1ghz-route compact-1ghz-final compact-1ghz-early compact-1ghz-baseline \
+	compact-1ghz-drop-sizing
+compact-1ghz-src: $(C1G_DESIGN)
+compact-1ghz-synth: $(C1G_SYNTH_NETLIST)
+compact-1ghz-floorplan: $(C1G_FLOORPLAN_DB)
+compact-1ghz-place: $(C1G_SPARES_DEF)
+compact-1ghz-cts: $(C1G_CTS_DEF)
+compact-1ghz-route: $(C1G_ROUTE_DB)
+compact-1ghz-final: $(C1G_FINAL_GDS)
+
+compact-1ghz-bench: $(C1G_DESIGN)
+	$(SIGNOFF) run $(C1G_CONFIG) --only lock,design,bench,coverage,mutants --out $(C1G)/signoff_bench \
+	    | tee $(C1G)/bench.log
+	grep -q '^SIGNOFF PARTIAL' $(C1G)/bench.log
+
+# The 1.5 layout timed at the grade's period and port budgets, every failing endpoint listed by
+# unit and path class, and its static drop with the grade's macro power and workload.
+compact-1ghz-baseline: $(COMPACT_FINAL_GDS) $(C1G_DESIGN)
+	$(SIGNOFF) run $(C1G_CONFIG) -D build=$(COMPACT) -D layout=$(COMPACT_FINAL_DIR) --only slack,clocks \
+	    --out $(C1G)/baseline > $(C1G)/baseline.log 2>&1 || true
+	$(PYTHON) scripts/endpoint_classes.py --sta $(C1G)/baseline/timing/func/SS/sta.tsv --out $(C1G)/baseline/classes.txt
+
+compact-1ghz-drop-sizing: $(COMPACT_FINAL_GDS) $(C1G_DESIGN)
+	$(SIGNOFF) run $(C1G_CONFIG) -D layout=$(COMPACT_FINAL_DIR) --only power,ir --out $(C1G)/drop_sizing \
+	    > $(C1G)/drop_sizing.log 2>&1 || true
+	grep -E '^(PASS|FAIL|ERROR)|drop|note' $(C1G)/drop_sizing.log
+
+# CONGESTION MAP
+# The router's own capacity and usage of every gcell on M2 to M7 after a global route of the
+# placed layout, drawn with the macros and the strip. The placed layout of 1.5 is mapped the
+# same way for comparison.
+C1G_CONGESTION := $(C1G)/congestion_place
+C1G_CONGESTION_1_5 := $(C1G)/congestion_1_5
+
+$(C1G_CONGESTION)/inputs.sha256: FORCE $(C1G_SPARES_DEF)
+	$(call stamp,$(C1G_LAYOUT_STAGES)/place/$(TOP).odb $(GRADE_SDC) flow/congestion.tcl,$(PNR_VERSION) $(THREADS))
+
+$(C1G_CONGESTION)/gcells.tsv: $(C1G_CONGESTION)/inputs.sha256
+	cd $(C1G_LAYOUT_WORK) && $(C1G_ENV) CONGESTION_DB=$(CURDIR)/$(C1G_LAYOUT_STAGES)/place/$(TOP).odb \
+	    CONGESTION_OUT=$(CURDIR)/$(@D) $(PNR_RUN) -log $(CURDIR)/$(@D)/congestion.log flow/congestion.tcl
+
+$(C1G_CONGESTION)/congestion.png: $(C1G_CONGESTION)/gcells.tsv scripts/congestion_picture.py
+	$(PYTHON) scripts/congestion_picture.py --tiles $< --def $(C1G_SPARES_DEF) --label "release 1.6 placed" --out $@
+
+$(C1G_CONGESTION_1_5)/inputs.sha256: FORCE $(COMPACT_SPARES_DEF)
+	$(call stamp,$(COMPACT_LAYOUT_STAGES)/place/$(TOP).odb $(SDC) flow/congestion.tcl,$(PNR_VERSION) $(THREADS))
+
+$(C1G_CONGESTION_1_5)/gcells.tsv: $(C1G_CONGESTION_1_5)/inputs.sha256
+	cd $(COMPACT_LAYOUT_WORK) && $(COMPACT_ENV) CONGESTION_DB=$(CURDIR)/$(COMPACT_LAYOUT_STAGES)/place/$(TOP).odb \
+	    CONGESTION_OUT=$(CURDIR)/$(@D) $(PNR_RUN) -log $(CURDIR)/$(@D)/congestion.log flow/congestion.tcl
+
+$(C1G_CONGESTION_1_5)/congestion.png: $(C1G_CONGESTION_1_5)/gcells.tsv scripts/congestion_picture.py
+	$(PYTHON) scripts/congestion_picture.py --tiles $< --def $(COMPACT_SPARES_DEF) --label "release 1.5 placed" --out $@
+
+.PHONY: compact-1ghz-congestion compact-1ghz-congestion-1-5 compact-1ghz-congestion-bad compact-1ghz-port-registers
+compact-1ghz-congestion: $(C1G_CONGESTION)/congestion.png
+	cat $(C1G_CONGESTION)/summary.txt
+
+compact-1ghz-congestion-1-5: $(C1G_CONGESTION_1_5)/congestion.png
+	cat $(C1G_CONGESTION_1_5)/summary.txt
+
+# The picture must refuse a table with its header alone and one cut off inside a line.
+compact-1ghz-congestion-bad: $(C1G_CONGESTION)/gcells.tsv
+	@mkdir -p $(C1G_CONGESTION)/bad
+	head -1 $< > $(C1G_CONGESTION)/bad/empty.tsv
+	head -c 100000 $< > $(C1G_CONGESTION)/bad/truncated.tsv
+	@for bad in empty truncated; do \
+	    if $(PYTHON) scripts/congestion_picture.py --tiles $(C1G_CONGESTION)/bad/$$bad.tsv --def $(C1G_SPARES_DEF) \
+	        --label $$bad --out $(C1G_CONGESTION)/bad/$$bad.png > $(C1G_CONGESTION)/bad/$$bad.log 2>&1; then \
+	        echo "the picture took the $$bad table"; exit 1; fi; \
+	    grep '^FAIL' $(C1G_CONGESTION)/bad/$$bad.log; \
+	done
+
+# PORT REGISTERS BY CLASS
+# Each port-register class of the 1.6 layout from the mean clk arrival at SS, TT and FF, on the
+# parasitics that its sign-off run extracted. C1G_SIGNOFF names that run's folder.
+C1G_SIGNOFF ?= build/signoff/$(TOP)_compact_1ghz
+C1G_PORT_BOUND_PS := 50
+
+compact-1ghz-port-registers: $(C1G_FINAL_GDS)
+	$(PYTHON) scripts/port_register_report.py --layout $(C1G_FINAL_DIR)/$(TOP).odb \
+	    --parasitics $(C1G_SIGNOFF)/parasitics --sdc $(GRADE_SDC) --platform $(FLOW_HOME)/platforms/asap7 \
+	    --chains $(C1G_LAYOUT_STAGES)/place/scan_chains.txt --pnr-command "$(PNR_RUN)" \
+	    --bound-ps $(C1G_PORT_BOUND_PS) --out $(C1G)/port_registers
+
+# The floorplan check of 1.5, with the die, core rows, strip, pins and bump feed points held
+# equal to those of the 1.5 placement.
+C1G_CHECK_ARGS = --floorplan $(C1G_STAGES)/floorplan/$(TOP).def --scan-plan $(C1G_STAGES)/floorplan/scan_plan.txt \
+	--chains $(C1G_LAYOUT_STAGES)/place/scan_chains.txt --bump-sources $(C1G_STAGES)/floorplan/bump_sources.txt \
+	--config $(C1G_CONFIG) --spares --utilization 61 --max-placed-utilization 68 --channel-um 12.9 \
+	--max-die-um2 19000 --pin-order $(COMPACT_START_PINS) --same-as $(COMPACT_SPARES_DEF)
+
+.PHONY: compact-1ghz-check compact-1ghz-check-bad
+compact-1ghz-check: $(C1G_SPARES_DEF) $(COMPACT_SPARES_DEF)
+	$(PYTHON) scripts/cell_report.py --netlist $(C1G_LAYOUT_STAGES)/place/$(TOP).v --libs $(LAYOUT_CELL_LIBS) \
+	    $(MACRO_LIBS) --max-slvt-pct 25 --out $(C1G_LAYOUT_STAGES)/place/units.txt
+	$(PYTHON) scripts/check_floorplan.py $(C1G_CHECK_ARGS) --same-bumps $(COMPACT_STAGES)/floorplan/bump_sources.txt \
+	    --placed $(C1G_SPARES_DEF)
+
+# The same check must fail on a copy with seq_valid one track along its edge, and on a bump
+# listing of 1.5 with one feed point left out.
+compact-1ghz-check-bad: $(C1G_SPARES_DEF) $(COMPACT_SPARES_DEF)
+	@mkdir -p $(C1G)/bad
+	perl -0777 -pe 's/(- seq_valid .*?PLACED \( \d+ )(\d+)/$$1.($$2 + 72)/se' $(C1G_SPARES_DEF) > $(C1G)/bad/pin.def
+	tail -n +2 $(COMPACT_STAGES)/floorplan/bump_sources.txt > $(C1G)/bad/bump_sources.txt
+	@if $(PYTHON) scripts/check_floorplan.py $(C1G_CHECK_ARGS) --same-bumps $(COMPACT_STAGES)/floorplan/bump_sources.txt \
+	    --placed $(C1G)/bad/pin.def > $(C1G)/bad/pin.log 2>&1; then echo "the check passed a moved pin"; exit 1; fi
+	grep '^FAIL' $(C1G)/bad/pin.log
+	@if $(PYTHON) scripts/check_floorplan.py $(C1G_CHECK_ARGS) --same-bumps $(C1G)/bad/bump_sources.txt \
+	    --placed $(C1G_SPARES_DEF) > $(C1G)/bad/bumps.log 2>&1; then echo "the check passed a changed bump"; exit 1; fi
+	grep '^FAIL' $(C1G)/bad/bumps.log
+
+# Hold buffers of 1.1, 1.5 and this grade, counted by the endpoints that each chain serves.
+.PHONY: compact-1ghz-hold-trace
+compact-1ghz-hold-trace: $(C1G_FINAL_GDS) $(COMPACT_FINAL_GDS) $(ECO_FINAL_GDS)
+	$(PYTHON) scripts/hold_trace.py --netlist 1.1=$(ECO_FINAL_DIR)/$(TOP).v --netlist 1.5=$(COMPACT_FINAL_DIR)/$(TOP).v \
+	    --netlist 1.6=$(C1G_FINAL_DIR)/$(TOP).v --out $(C1G)/hold_trace.txt
+
+compact-1ghz-early: $(C1G_SPARES_DEF)
+	$(SIGNOFF) run $(C1G_CONFIG) --early $(C1G_SPARES_DEF) --out $(C1G)/signoff_early | tee $(C1G)/early.log
+	grep -q '^SIGNOFF PARTIAL' $(C1G)/early.log
+
+# EQUIVALENCE, FINAL CHECKS AND VIEWS OF THE COMPACT GRADE
+# The placed and final netlists against the patched RTL.
+C1G_EQUIV_DIR := $(C1G)/equiv
+C1G_EQUIV_ARGS = --top $(TOP) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) --stages $(C1G_SYNTH_DIR)/stages \
+	--threads $(THREADS) --rtl $(C1G_RTL_FILES)
+
+$(C1G_EQUIV_DIR)/place/pass: $(C1G_SPARES_DEF) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(C1G_EQUIV_ARGS) --netlist $(C1G_LAYOUT_STAGES)/place/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+$(C1G_EQUIV_DIR)/final/pass: $(C1G_FINAL_GDS) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(C1G_EQUIV_ARGS) --netlist $(C1G_FINAL_DIR)/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+.PHONY: compact-1ghz-equiv-place compact-1ghz-equiv-final compact-1ghz-check-final compact-1ghz-views \
+	compact-1ghz-check-views compact-1ghz-picture
+compact-1ghz-equiv-place: $(C1G_EQUIV_DIR)/place/pass
+compact-1ghz-equiv-final: $(C1G_EQUIV_DIR)/final/pass
+
+# The final-netlist checks of 1.0 on the compact grade's layout at its own clock.
+compact-1ghz-check-final: $(C1G_FINAL_GDS) $(CHECK_DIR)/cells.v
+	$(MAKE) --no-print-directory check-final CHECK_NETLIST=$(C1G_FINAL_DIR)/$(TOP).v CHECK_DEF=$(C1G_FINAL_DEF) \
+	    SCAN_CHAINS=$(C1G_LAYOUT_STAGES)/place/scan_chains.txt SIM_SITES=$(C1G)/final_checks/sites.svh \
+	    CHECK_DIR=$(C1G)/final_checks CELL_MODELS="$(CELL_MODELS)" CONFIG=$(C1G_CONFIG) SDC=$(GRADE_SDC) \
+	    CHECK_CLOCK=clk_ns=1.0 FINAL_BENCH=$(C1G_SRC)/tests/final/final_tb.sv SIGNOFF_OUT=$(C1G)/signoff \
+	    IR_IMAGES=$(C1G)/images
+
+# The hand-off views by the targets of 1.0. The abstract's outline and pins must equal those of 1.5.
+C1G_VIEW_VARS = VIEW_LAYOUT=$(C1G_FINAL_DIR) VIEW_DIR=$(C1G)/views VIEW_CONFIG=$(C1G_CONFIG) SDC=$(GRADE_SDC)
+
+compact-1ghz-views: $(C1G_FINAL_GDS)
+	$(MAKE) --no-print-directory views $(C1G_VIEW_VARS)
+
+compact-1ghz-check-views: compact-1ghz-views compact-views
+	@status=0; $(MAKE) --no-print-directory check-views $(C1G_VIEW_VARS) || status=1; \
+	$(PYTHON) scripts/compare_abstracts.py --reference $(COMPACT)/views/$(TOP).lef --lef $(C1G)/views/$(TOP).lef \
+	    || status=1; \
+	exit $$status
+
+compact-1ghz-picture: $(C1G_FINAL_GDS) $(C1G_CONGESTION)/congestion.png
+	@mkdir -p doc/images
+	$(PYTHON) scripts/unit_picture.py --def $(C1G_FINAL_DEF) --out doc/images/bop_engine_compact_1ghz_units.png
+	$(PYTHON) scripts/unit_picture.py --def $(C1G_FINAL_DEF) --spares --out doc/images/bop_engine_compact_1ghz_spares.png
+	cp $(C1G_CONGESTION)/congestion.png doc/images/bop_engine_compact_1ghz_congestion.png
+
 # Release 1.0, the bad_index ECO on it, the 1 GHz grade, its spare-cell base, the metal-only
-# fix on that base and the compact outline, each with the sign-off command and the final checks,
-# and the grade's proof against the RTL of 1.1.
-signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(TC_FINAL_GDS) $(COMPACT_FINAL_GDS)
+# fix on that base, the compact outline and its 1 GHz grade, each with the sign-off command and
+# the final checks, and the grade's proof against the RTL of 1.1.
+signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(TC_FINAL_GDS) $(COMPACT_FINAL_GDS) \
+	    $(C1G_FINAL_GDS)
 	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
@@ -1200,7 +1485,11 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(
 	$(SIGNOFF) run $(COMPACT_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory compact-check compact-equiv-final || status=1; \
 	$(MAKE) --no-print-directory compact-check-final || status=1; \
-	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF) $(TC_FINAL_DEF) $(COMPACT_FINAL_DEF); \
+	$(SIGNOFF) run $(C1G_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory compact-1ghz-check compact-1ghz-equiv-final compact-1ghz-port-registers || status=1; \
+	$(MAKE) --no-print-directory compact-1ghz-check-final || status=1; \
+	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF) $(TC_FINAL_DEF) $(COMPACT_FINAL_DEF) \
+	    $(C1G_FINAL_DEF); \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -1208,7 +1497,8 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(
 CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place early check \
 	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check spares-place spares-check \
 	spares-check-bad spares-equiv-place spares-early tc-bench tc-synth compact-src-bad compact-synth compact-place \
-	compact-equiv-place compact-early compact-check compact-check-bad
+	compact-equiv-place compact-early compact-check compact-check-bad compact-1ghz-synth compact-1ghz-place \
+	compact-1ghz-equiv-place compact-1ghz-early compact-1ghz-check compact-1ghz-check-bad
 
 ci:
 	@passed=0; failed=0; \

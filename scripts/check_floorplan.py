@@ -308,6 +308,8 @@ def main():
                         help="free width in front of every macro's pin edge")
     parser.add_argument("--max-die-um2", type=float, help="the outline goal, where the outline is the design's own")
     parser.add_argument("--pin-order", help="a start-pin file whose order along each side the pins must keep")
+    parser.add_argument("--same-as", help="a placed DEF whose die, core, strip and pins this layout must equal")
+    parser.add_argument("--same-bumps", help="a bump source listing that this grid's must equal")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -327,6 +329,11 @@ def main():
                             for words in (line.split() for line in sources_file if line.strip())}
         with open(args.config, "rb") as config_file:
             power = tomllib.load(config_file)["power"]
+        reference = read_def(args.same_as) if args.same_as else None
+        if args.same_bumps:
+            with open(args.same_bumps) as sources_file:
+                reference_bumps = {(words[0], round(float(words[1]), 3), round(float(words[2]), 3))
+                                   for words in (line.split() for line in sources_file if line.strip())}
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  cannot read the inputs: {error}")
         return 1
@@ -469,6 +476,23 @@ def main():
                        f"(at most {args.max_die_um2:.0f})")
     if args.pin_order:
         check_pin_order(failures, placed, die, dbu, args.pin_order)
+
+    # SAME OUTLINE AS ANOTHER RELEASE
+    # A drop-in grade keeps the die, core rows, strip, pins and bumps of the release it replaces.
+    if reference:
+        failures.check(placed["die"] == reference["die"], f"die equal to {args.same_as}")
+        failures.check(core == core_of(reference), f"core rows equal to {args.same_as}")
+        failures.check(placed["regions"].get("PD_AO", {}).get("box") == reference["regions"].get("PD_AO", {}).get("box"),
+                       f"always-on strip equal to {args.same_as}")
+        moved = sorted(name for name in set(placed["pins"]) | set(reference["pins"])
+                       if placed["pins"].get(name) != reference["pins"].get(name))
+        failures.check(not moved, f"{len(placed['pins'])} pins on the layers and places of {args.same_as}"
+                       + (f" ({len(moved)} differ, such as {moved[:3]})" if moved else ""))
+    if args.same_bumps:
+        failures.check(bump_sources == reference_bumps and bool(bump_sources),
+                       f"{len(bump_sources)} bump feed points equal to {args.same_bumps}"
+                       + ("" if bump_sources == reference_bumps else
+                          f" ({len(bump_sources - reference_bumps)} new, {len(reference_bumps - bump_sources)} gone)"))
 
     # SCAN
     plain = [name for name, component in placed["components"].items()
