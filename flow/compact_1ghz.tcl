@@ -19,3 +19,21 @@ set compact(mend_straps) {{M7 0.544 77.33 158.0} {M6 0.288 20.493 70.0}}
 # the flow's final clock report, so one is taken.
 set layout(always_on_buffers) 1
 set layout(always_on_buffer) BUFx2_ASAP7_75t_R
+
+# MACRO BALANCE
+# A moved macro gate's feed buffer stands at its net's driver and drives the wire up to the gate,
+# which came out about 0.5 ps per um later at SS than the balance's fixed 45 ps. On 1.5 that put
+# ten of the twelve macros 59 to 102 ps after the registers' mean, and their inputs took about 700
+# hold buffers at FF. Counting that wire and aiming the macros 25 ps ahead of the mean keeps the
+# macro inputs clear of the hold margin.
+set layout(macro_feed_per_um) 0.5
+set layout(macro_clock_offset) -25.0
+
+# REPAIR
+# Setup is repaired to 60 ps at the tree stage and on the global routes, the margin that a
+# metal-only fix 25 um from its cone needs on top of its own 30 ps. With the earlier 10 ps the
+# routed base kept +48.7 ps at SS (run 47), on one stage 2 comparator of lane 4.
+set layout(setup_margin) 60
+
+# Detailed routing starts only within 5% of the period on the global routes.
+set layout(period_ps) 1000

@@ -40,6 +40,9 @@ remember_cells
 
 # A grade's own settings, where given. The defaults are those of the earlier releases.
 set layout(always_on_buffers) 0
+set layout(macro_feed_per_um) 0.0
+set layout(macro_clock_offset) 0.0
+set layout(setup_margin) 10
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
     source $::env(LAYOUT_SETTINGS)
 }
@@ -157,21 +160,32 @@ proc macro_clock_pins {gate} {
     return $pins
 }
 
+# The feed buffer stands at the driver of its new net and drives the wire up to the gate. Where
+# the settings give a delay per um, that wire is added to the 45 ps of the buffer, and the macros
+# can aim at an offset from the registers' mean.
 set feed_delay 45.0
 set register_mean [mean_clock_arrival clk slow]
+set macro_target [expr {$register_mean + $layout(macro_clock_offset)}]
 foreach gate $macro_gates {
     set macro_pin [[lindex [macro_clock_pins $gate] 0] getName]
     set macro_late [late_arrival $macro_pin]
     set net [[$gate findITerm CLK] getNet]
     set driver [driver_of $net]
     set start [late_arrival [$driver getName]]
+    set gate_box [$gate getBBox]
     set best ""
-    set best_gap [expr {abs($macro_late - $register_mean)}]
+    set best_gap [expr {abs($macro_late - $macro_target)}]
     while {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set net [[[$driver getInst] findITerm A] getNet]
         set driver [driver_of $net]
         set earlier [expr {$driver eq "" ? $start : $start - [late_arrival [$driver getName]]}]
-        set gap [expr {abs($macro_late - $earlier + $feed_delay - $register_mean)}]
+        set feed $feed_delay
+        if {$driver ne ""} {
+            set box [[$driver getInst] getBBox]
+            set wire [expr {(abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])) / double($dbu)}]
+            set feed [expr {$feed_delay + $layout(macro_feed_per_um) * $wire}]
+        }
+        set gap [expr {abs($macro_late - $earlier + $feed - $macro_target)}]
         if {$gap < $best_gap && $driver ne ""} {
             set best $driver
             set best_gap $gap
@@ -239,7 +253,7 @@ if {[info exists ::env(CTS_TRIAL)]} {
 repair_design
 place_new_cells "design repair"
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $layout(setup_margin)
 place_new_cells "setup repair"
 estimate_parasitics -placement
 set before_hold [llength [$block getInsts]]

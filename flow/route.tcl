@@ -39,6 +39,13 @@ set_dont_touch [get_cells {*u_clamp *u_clamp_and *u_clamp_inv *u_scan_mode_inv *
 source flow/domains.tcl
 remember_cells
 
+# A grade's own settings, where given. The default is that of the earlier releases.
+set layout(setup_margin) 10
+set layout(period_ps) 1250
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
 proc report_stage {name} {
     puts "TIMING $name"
     report_worst_slack -max -digits 1
@@ -57,7 +64,7 @@ report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $layout(setup_margin)
 set before_hold [llength [$block getInsts]]
 # Only the ends under the margin of the clock tree stage are padded, up to that margin.
 repair_timing -hold -hold_margin 10 -hold_missed_only
@@ -69,7 +76,7 @@ report_stage "global route repair"
 
 # Detailed routing starts only on a clean global route that nearly meets timing.
 set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
-if {$setup_slack < -0.05 * 1250} {
+if {$setup_slack < -0.05 * $layout(period_ps)} {
     error "setup slack [format %.1f $setup_slack] ps on global routes, too far for detailed routing"
 }
 
