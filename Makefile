@@ -2,6 +2,10 @@ include tools/tools.mk
 include tools/sim.mk
 
 SHELL := bash
+
+# The layout settings of a grade are named on its own recipes' command lines, so that no earlier
+# release reads them from the caller's environment.
+unexport LAYOUT_SETTINGS
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
@@ -1461,6 +1465,9 @@ compact-1ghz-picture: $(C1G_FINAL_GDS) $(C1G_CONGESTION)/congestion.png
 	$(PYTHON) scripts/unit_picture.py --def $(C1G_FINAL_DEF) --out doc/images/bop_engine_compact_1ghz_units.png
 	$(PYTHON) scripts/unit_picture.py --def $(C1G_FINAL_DEF) --spares --out doc/images/bop_engine_compact_1ghz_spares.png
 	cp $(C1G_CONGESTION)/congestion.png doc/images/bop_engine_compact_1ghz_congestion.png
+	$(PYTHON) scripts/ir_maps.py --ir $(C1G_SIGNOFF)/ir --def $(C1G_FINAL_DEF) --limit-pct 2.4 --images $(C1G)/ir_maps \
+	    --out $(C1G)/ir_maps/ir.txt
+	for rail in vdd_sw vdd_ao; do cp $(C1G)/ir_maps/ir_$$rail.png doc/images/ir_compact_1ghz_$$rail.png; done
 
 # Release 1.0, the bad_index ECO on it, the 1 GHz grade, its spare-cell base, the metal-only
 # fix on that base, the compact outline and its 1 GHz grade, each with the sign-off command and
