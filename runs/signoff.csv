@@ -111,17 +111,17 @@ bop_engine_compact_1ghz,bench_segment_cycles,516
 bop_engine_compact_1ghz,bench_table_load_cycles,818
 bop_engine_compact_1ghz,bench_workload_end_ns,8577
 bop_engine_compact_1ghz,bench_workload_start_ns,596
-bop_engine_compact_1ghz,cell_area_um2,3335.69
+bop_engine_compact_1ghz,cell_area_um2,3318.86
 bop_engine_compact_1ghz,core_area_um2,18335.2
 bop_engine_compact_1ghz,die_area_um2,18933.6
 bop_engine_compact_1ghz,excepted_endpoints,788
 bop_engine_compact_1ghz,exceptions,14
-bop_engine_compact_1ghz,hold_slack_ns,0.00482
+bop_engine_compact_1ghz,hold_slack_ns,0.005248
 bop_engine_compact_1ghz,max_delays_ns,6
 bop_engine_compact_1ghz,multicycles,7
 bop_engine_compact_1ghz,period_ns,1
-bop_engine_compact_1ghz,power_mw,56.4177
-bop_engine_compact_1ghz,setup_slack_ns,0.048671
+bop_engine_compact_1ghz,power_mw,56.3505
+bop_engine_compact_1ghz,setup_slack_ns,0.122847
 bop_engine_compact_1ghz,synth_cells,19908
 bop_engine_compact_1ghz,timed_endpoints,22852
-bop_engine_compact_1ghz,wire_length_um,229245
+bop_engine_compact_1ghz,wire_length_um,227695
