@@ -915,3 +915,142 @@ and recomputed its figures by script.
      - minor
      - Corrected (about 19% over a macro).
      - none (documents)
+
+Review of the compact 1 GHz grade of release 1.6
+------------------------------------------------
+
+The plan of the compact grade was read against the requirements, the locked
+limits, the earlier sections and the records of 1.2, 1.3 and 1.5 by a
+reviewer with no part in it, which gave H1 to H6. All were taken before the
+first layout of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - At 1 GHz the 1.79% of 1.5 scales to about 2.2% on ``VDD_SW``. The
+       plan's last mend widened M8 and M9 on the same centres, but both are
+       already 2.0 um, the widest that M8 takes, packed at the 1.0 um
+       wide-metal spacing on a 6.0 um pitch.
+     - serious
+     - M8 and M9 stay as in 1.5. The mend was sized first by the sign-off
+       drop check on 1.5's routed layout with the grade's power (2.21%, run
+       45), then drawn as one more ``VDD_SW`` strap in each 5.4 um pitch on
+       M7 (x 77 to 158 um) and M6 (y 20 to 70 um), with the tracks that they
+       take counted in the plan: 1.74% on the trial (run 46).
+     - runs 45 and 46, the sign-off ``ir`` check with both maps on run 47
+   * - H2
+     - The synthesis, placement, clock-tree, routing and ECO scripts are
+       stamped into the builds of 1.0 to 1.5, and 1.1 and 1.4 are built on
+       1.0 and 1.3, so a change in a shared script rebuilds every release.
+     - serious
+     - Every difference of 1.6 is read from ``flow/compact_1ghz.tcl``, whose
+       absence gives today's output: the mend straps default to none and the
+       always-on buffers to zero. 1.5 and 1.0 were rebuilt with the changed
+       scripts and gave their recorded DEF hashes, and the release run
+       compares the final DEFs of all six earlier releases.
+     - the rebuilds of run 47, the release run's DEF hashes
+   * - H3
+     - Every register on a port path must stand within 50 ps of the mean
+       arrival at every corner, and these include the clamp-enable flop on
+       the always-on branch, the ready and valid registers and the scan chain
+       ends. Branches that arrive early put them outside the limit, add hold
+       buffers at the segment buffers' write data at FF, and cost setup at
+       the sequence output register.
+     - serious
+     - Each class is reported from the mean at SS, TT and FF by the
+       project's own script on the sign-off wires, against the design's aim
+       of 30 ps. Run 44 put the always-on branch 29.5 ps early, so one
+       buffer goes in front of its root.
+     - the sign-off ``clocks`` check, ``make compact-1ghz-port-registers``
+   * - H4
+     - The plan expected +60 to +100 ps from 1.2's +122.7 ps, but 1.2 has no
+       spares, and its spare base 1.3 kept +77.2 ps. The same loss on the
+       compact die leaves +15 to +55 ps, and a metal-only fix 25 um from its
+       cone costs about 30 ps.
+     - serious
+     - 1.3 is the baseline, the aim is +60 ps or more at SS on the routed
+       base with its spares, and the worst slack at global route is recorded
+       against repair's margin.
+     - the sign-off ``slack`` check, runs 44 and 47
+   * - H5
+     - Register duplication mends the bypass fan-out, but on 1.2 unreset
+       copies left the equivalence check without a verdict, and the prefix
+       adder setting cost 8.4% more cells in a band at 55% density.
+     - serious
+     - No retiming, no duplication without reset, and a setting that adds
+       area is counted against the band's density first. 1.6 uses the
+       grade's synthesis unchanged.
+     - the equivalence tool on the placed and final netlists
+   * - H6
+     - The locked limits cap the die at 19,000 um² but do not hold it equal
+       to 1.5's.
+     - minor
+     - The floorplan check holds the die, core rows, strip, pins and bump
+       feed points equal to the 1.5 placement, and fails on a copy with one
+       pin moved and on a bump listing with one point gone. The abstract
+       check holds the outline and pins equal to 1.5's abstract, and the
+       sign-off configuration keeps ports, pins, pin order and outline
+       frozen against the 1.5 layout.
+     - ``signoff lock``, ``make compact-1ghz-check compact-1ghz-check-bad``,
+       ``make compact-1ghz-check-views``
+
+After the first routed layouts, a reviewer with no part in the layout read
+the section of the plan, the worst paths, the drop maps, the pictures, the
+port-register table and the hold-buffer count of run 48 against the
+requirements and the plan, redid the figures by script, and found no serious
+fault. K1 to K4 came from that reading, and all were taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The plan said that an early macro clock leaves the macros at least
+       171 ps of setup at SS. Sign-off gives +145.3 ps at trace store 0
+       (``wd_in[61]``). Both trace-store gates can hang only on the tree's
+       first net and stand 75 to 80 ps ahead of the registers' mean, not the
+       aimed 25 ps.
+     - minor
+     - The plan gives the measured figure and the reason. +145 ps covers the
+       aim.
+     - the sign-off ``slack`` check
+   * - K2
+     - The routing stage stops before detailed routing at a slack of
+       -0.05 x 1250 ps, 5% of the 800 MHz period, in every grade. At 1.0 ns
+       it would let a global route through at -62.5 ps, 6.25% of the period.
+     - minor
+     - The period is a setting, 1,250 ps by default and 1,000 ps in the
+       grade's settings, so the gate stays at 5% and the earlier releases
+       keep their output.
+     - the route log of run 48 and the release run
+   * - K3
+     - ``LAYOUT_SETTINGS`` exported in the caller's shell reached the builds
+       of 1.0 to 1.5: the compact settings, the tree stage and the routing
+       stage read it whenever it exists, and no stamp of those releases names
+       it, so a rebuild of 1.5 would take the grade's mend straps, margin and
+       buffers with no stamp changing.
+     - minor
+     - The Makefile unexports the variable. The grade's recipes set it on
+       their own command lines.
+     - ``make -n compact-final`` with the variable exported, and the release
+       run's DEF hashes
+   * - K4
+     - The plan and the run record said that every mend strap stands 0.8 um
+       from its neighbours. That holds on M7, but the M6 straps stand 2.0 and
+       2.4 um clear. The plan also put the middle ``VDD_SW`` bump at one of
+       its feed points, (83.1, 57.4) um, not at its centre (81.54, 57.43) um.
+     - minor
+     - Corrected. The track counts stand.
+     - none (documents)

@@ -1548,3 +1548,192 @@ settings: the floorplan (``flow/floorplan_compact.tcl``), the macro plan
 (``flow/macros_compact.py``, which runs the plan of ``flow/macros.py`` with the
 compact channel widths), the pins (``flow/pins_compact.tcl``) and the grid with
 its bumps (``flow/pdn_compact.tcl``).
+
+Compact 1 GHz grade of release 1.6
+----------------------------------
+
+Release 1.6 is the function of release 1.5 (``bad_index``, ``table_cut``,
+``ID`` revision 0x02) for the grade's 1.0 ns core clock at SS, on the die,
+pins, pin order, strip and bumps of 1.5. It drops into a chip floorplan made
+for 1.5 as 1.2 drops into one made for 1.1, and it is a tapeout base of its
+own, with spare groups by the rule of 1.3. Its sign-off configuration is
+``bop_engine_compact_1ghz``, under the limits of the 1 GHz grade with the
+outline goal at 19,000 um². Releases 1.0 to 1.5 stay as they are.
+
+What it keeps
+~~~~~~~~~~~~~
+
+=================================  ==========================================  ====
+item                               release 1.6                                 from
+=================================  ==========================================  ====
+RTL, bench, ``ID``                 frozen RTL with the bad_index, grade and    1.4
+                                   table_cut patches, no fuzz; ``ID`` 0x02
+clock, constraints, synthesis      the grade's constraints and its             1.2
+                                   synthesis-only exclusion
+limits                             1 GHz clock and port budgets, macro power   1.2
+                                   scaled by the clock, die at most 19,000 um²
+die, core, rows, strip, pins,      equal to 1.5, held by the floorplan check   1.5
+bumps                              and the abstract check
+macro places, channels             the compact plan, unchanged                 1.5
+grid below M8                      the compact grid with mend straps (below)   new
+M8 and M9                          as in 1.5: 2.0 um straps at the wide-metal  1.5
+                                   spacing, which can't be widened
+clock tree                         the shared tree stage with the always-on    new
+                                   branch delayed (below)
+spares                             groups by coverage, 25 um reach per domain  1.3
+=================================  ==========================================  ====
+
+The grade's RTL is the source of 1.4, so the synthesized netlist of 1.6 is
+that of the patched RTL, and its equivalence is proved against the patched
+RTL directly. Every difference that 1.6 needs in a shared or compact script
+is read from ``flow/compact_1ghz.tcl`` through the ``LAYOUT_SETTINGS``
+variable, with defaults that give the earlier releases' output. The compact
+part's settings file reads it last, and the clock-tree stage reads it for its
+own settings.
+
+Timing classes at risk
+~~~~~~~~~~~~~~~~~~~~~~
+
+The compact layout of 1.5 (run 43), synthesized for 800 MHz and timed at
+1.0 ns with the grade's port budgets, misses on 236 of its 9,492 setup
+endpoints at SS (``make compact-1ghz-baseline``). The classes are those of
+the large die, with the same netlist problem:
+
+==========================================================  =========  =========
+startpoint to endpoint                                      endpoints  worst, ps
+==========================================================  =========  =========
+recurrence loop, ``cost`` to ``cost``                       19         -123.4
+stage 1, ``s4_source`` to ``match_cost``                    105        -102.9
+stage 2, ``match_cost`` to ``s6_threshold`` and fields      45         -102.0
+traceback FIFO ``added`` to the trace-store gate enables    2          -98.0
+BIST ``bist_epat`` to ``code``                              4          -78.5
+traceback ``base_level`` to ``read_addr``                   3          -54.6
+ingress ``fill_count`` to ``capture_open`` and ``cand_ready``  2          -54.2
+==========================================================  =========  =========
+
+The grade's synthesis, with its clamp-enable exclusion, closed all of these on
+the large die (1.2, +122.7 ps), and it does the same here: the first 1.6
+layout on the unchanged compact plan (run 44) met +60.8 ps at SS. The budget
+at 1.0 ns is that of the grade section: about 860 ps for paths between units
+after skew. A metal-only fix 25 um from its cone costs about 30 ps at SS, so
+the aim on the routed base with its spares is +60 ps or more, and the worst
+slack at global route is recorded against repair's margin. Synthesis does no
+retiming and no register duplication without reset, which leave the
+equivalence check without a verdict.
+
+Static drop
+~~~~~~~~~~~
+
+The rail's current rises with the clock. The sizing run (run 45) timed the
+drop of 1.5's routed layout with the grade's workload and macro power: 56.65 mW
+at TT and 2.21% on ``VDD_SW``, against 1.79% at 800 MHz, at the lane 3 window
+macro (126.5, 29.9 um), about 45 um east and 27 um south of the middle
+``VDD_SW`` bump (81.54, 57.43 um). That meets the locked 2.4% with under 10% to
+spare on stated macro power, so we aim at 2.0% on each rail, which still passes
+with the macro power 20% over its estimate. ``VSS`` rose 1.34% and ``VDD_AO``
+0.17%.
+
+M8 and M9 can't take more metal. The sheet resistance of M6 to M9 is about
+0.4 ohm a square, so the lateral path from the bump is the lever: M9 and M7
+carry the rail north and south, M8 and M6 east and west. Each ``VDD_SW`` M7
+strap of 0.544 um on the 5.4 um pitch adds about 30% to what the M9 straps
+carry in that direction, and each M6 strap of 0.288 um about 16% of M8's. The
+mend adds one ``VDD_SW`` strap midway in every pitch (0.8 um clear of its
+neighbours on M7, 2.0 and 2.4 um on M6), on M7 from the middle bump's column to the trace stores (x 77 to
+158 um) and on M6 from the strip to above the bump's row (y 20 to 70 um):
+
+==============================  =============  ==============  ============
+grid                            ``VDD_SW``     M7 tracks over  M6 tracks
+                                drop (run)     x 77 to 158     over y 20-70
+==============================  =============  ==============  ============
+1.5 grid                        2.21% (44)     20 of 84        12 of 84
+extra M7 straps                 1.95% (46)     30 of 84        12 of 84
+extra M7 and M6 straps (taken)  1.74% (46)     30 of 84        18 of 84
+==============================  =============  ==============  ============
+
+Tracks are counted per 5.4 um pitch at the layers' 64 nm track pitch, each
+strap with its spacing. Over the window columns the east-west traffic (the
+macros' read data and the bypass to the lanes) runs on M6, whose mend takes 6
+of its 84 tracks in each pitch, about 31 tracks across a 28 um window macro.
+At placement the busiest M6 tile over a window macro was 68% used (run 44),
+so the columns keep room.
+
+Clock tree and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.0 ns every register on a port path must stand within 50 ps of the mean
+``clk`` arrival at every corner, and we aim at 30 ps for each class. The
+classes are found from the ports by ``make compact-1ghz-port-registers`` on the
+sign-off run's extracted wires, at SS, TT and FF:
+
+* the clamp-enable flop on the always-on branch,
+* the ready and valid registers (the drivers of ``cand_ready`` and
+  ``seq_valid``, and what ``cand_valid`` and ``seq_ready`` reach),
+* the candidate registers (``cand_data``, ``cand_table``, ``cand_last``),
+* the sequence registers (``seq_data``, ``seq_last``),
+* the ``clk`` scan chain ends.
+
+On 1.5 the 44.6 ps of sign-off was one ready and valid register,
+``u_ingress.valid_seen``, clocked through an always-open gate one stage below a
+leaf, 44.7 ps after the mean at SS; the candidate registers stood within
+6.1 ps. On run 44 every class stood within 30 ps, but the clamp-enable flop
+and the always-on chain ends only by 0.5 ps, 29.1 to 29.5 ps before the mean
+at every corner, because the always-on branch leaves the ``clk`` net ahead of
+the tree. The tree stage's own estimate put that branch 4.5 ps early, so the
+fix is set from the routed layout: one ``BUFx2`` in front of the branch's root
+buffer in the strip, since two put its flops 42 ps after the mean at SS.
+Candidate and sequence registers stay behind the gates of one cell and depth,
+as on 1.5. FF hold from ``in_data`` to the 512 write-data pins of the segment
+buffers and setup from the FIFO slots to the sequence output register are read
+in the sign-off slack check of each run.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Release 1.5 took 1,471 hold buffers in its final netlist against 971 on 1.1
+(``scripts/hold_trace.py``, which counts each buffer chain by the endpoints
+that it serves). The difference is almost all at macro inputs: 701 buffers on
+1.5 against 16 on 1.1, 501 of them on the segment buffers' write data. The
+register data and scan-shift classes are the same size on both.
+
+The cause is the macro balance of the tree stage. It hangs each macro's clock
+gate on the tree net whose estimated arrival lies nearest the registers' mean
+at SS, and counts 45 ps for the feed buffer that it adds there. That buffer
+stands at the net's driver and drives the whole wire up to the gate, which
+came out about 0.5 ps per um of that wire later than the estimate. On 1.5 every
+gate was fed from nets driven near the root at the south edge, 58 to 147 um
+away, so ten of the twelve macros were clocked 59 to 102 ps after the
+registers' mean at SS, after the latest register. A macro input needs 57 ps
+of hold at FF (50 ps of Liberty hold, 10 ps of uncertainty, about 3 ps of
+reconvergence credit), and the write data from ``in_data`` through its
+inverter and the BIST mux takes 82 to 88 ps, so a macro can stand only about
+15 ps after its launching registers at FF before its inputs need buffers. On
+1.5 the segment buffer 0 clock stood 36 ps after ``in_data``, and 181 of its
+write-data pins missed the 10 ps margin. The same error was present on 1.0,
+but there its choices happened to land below the mean.
+
+The grade's settings count the feed wire at 0.5 ps per um and aim the macros
+25 ps ahead of the registers' mean. In trials of the tree stage this took the
+buffers at macro inputs from 648 to none on 1.5's placement and from about
+210 to 9 on the grade's. An early macro clock costs setup into the macros and
+gains on their read paths. The least setup into a macro at sign-off is
++145.3 ps at SS, at trace store 0, whose gates can hang only on the tree's
+first net and so stand 75 to 80 ps ahead of the mean, not 25 ps.
+
+Setup and repair margin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the shared stages' setup margin of 10 ps the routed base kept +48.7 ps at
+SS (run 47), on one stage 2 comparator from lane 4's ``match_cost`` to
+``s6_threshold``, a chain of 16 full-adder and majority cells with short
+wires. The next endpoint stood at +62.0 ps. The grade repairs setup to 60 ps at
+the tree stage and on the global routes, so that repair sizes such paths
+before the spares and hold buffers are fixed around them. This adds no
+register and changes no netlist function. The SLVT share stays under 3%.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare stage of 1.3 runs unchanged on the grade's placement: groups of 15
+cells by coverage with a 25 um reach in each domain, ties within the group,
+open outputs and a listing of the free spares from the routed database.

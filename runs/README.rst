@@ -21,6 +21,10 @@ placement overflow; run 37 gives the last of its layouts, and its DRC column is 
 count on the changed nets. Runs 40 to 42 are the compact outline of release 1.5, laid out anew
 at 800 MHz on its own die, and give the sign-off command's figures; the logs of run 40's
 placement and routing were overwritten by run 41, so its overflow is not recorded (n/r).
+Runs 44 to 48 are the compact 1 GHz grade of release 1.6, with the sign-off command's figures.
+Run 45 times the routed 1.5 layout at 1.0 ns and reads its drop with the grade's power, and
+run 46 reads only the power and drop of two trial grids. The design areas of runs 44 and 47 are
+not recorded (n/r), because the next run in the same build folder overwrote their logs.
 
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -68,6 +72,11 @@ run  stage reached              WNS       TNS         hold   overflow   DRC  are
 41   compact, channels at 75%   +126.6    0           +7.9   0.100 / 0  0    18,335 core, 11,922
 42   compact, recorded sign-off +126.6    0           +7.7   0.100 / 0  0    18,335 core, 11,922
 43   release 1.5 (all six)      +126.6    0           +7.7   0.100 / 0  0    18,335 core, 11,922
+44   compact 1 GHz, first       +60.8     0           +4.0   0.098 / 0  0    18,335 core, n/r
+45   1.5 layout at 1.0 ns       -123.4    -9,676.8    n/a    n/a        n/a  18,335 core, 11,922
+46   mend trials, drop only     n/a       n/a         n/a    0.098 / 0  0    18,335 core, 11,976
+47   mend, always-on buffer     +48.7     0           +4.8   0.098 / 0  0    18,335 core, n/r
+48   compact 1 GHz, recorded    +122.8    0           +5.2   0.098 / 0  0    18,335 core, 11,957
 ===  =========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -106,6 +115,9 @@ Records:
 * ``grade_1ghz.rst``: runs 27 to 31, the 1 GHz grade: the 1.1 layout at 1.0 ns, the
   synthesis that aimed past the clock, the grade's layout with the 1.1 RTL, the repair of
   the ``scan_mode`` net, and the RTL changes that were tried and not taken.
+* ``compact_1ghz.rst``: runs 44 to 48, the compact 1 GHz grade of release 1.6: the first
+  layout on the compact plan, the sizing runs on the 1.5 layout, the mend straps, the
+  always-on branch, the cause of the hold buffers, the repair margin and the recorded sign-off.
 * ``compact.rst``: runs 40 to 42, the compact outline of release 1.5: the spare stage's
   span fault, the first layout and its drop, the floorplan review, the channel density and
   the track snap, the scan_mode slew repair and the recorded sign-off.
