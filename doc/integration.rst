@@ -16,7 +16,8 @@ layout of run 26, the same sequence for both releases on its own release
 commit, and release 1.2 the layout of run 32, the same sequence for all three.
 Release 1.3 is the layout of run 36, the same sequence for all four,
 release 1.4 the layout of run 39, the same sequence for all five, and release
-1.5 the layout of run 43, the same sequence for all six.
+1.5 the layout of run 43, the same sequence for all six, and release 1.6 the
+layout of run 49, the same sequence for all seven.
 Runs are named by their number in the run table. Port
 behaviour is defined in the interface specification and is not repeated here.
 
@@ -280,6 +281,54 @@ chain    domain  clock        flops in 1.5           end to end in 1.5
 8        PD_AO   ``reg_clk``  108                    does not invert
 9        PD_AO   ``clk``      13                     inverts
 =======  ======  ===========  =====================  =========================
+
+Release 1.6, the compact 1 GHz grade
+------------------------------------
+
+Release 1.6 has the function of release 1.5 for a 1.0 ns core clock. The
+register map is that of 1.4 and 1.5, and ``ID`` reads 0x02 in bits 7:0, so
+software tells 1.6 from 1.5 by the part it is fitted to. The die, the pins
+with their sides, layers, shapes, order and places, the strip and the bump map
+are those of 1.5, so a chip floorplan made for 1.5 takes 1.6 unchanged. The
+clocks, modes, port budgets and corners are those of 1.2, and the sign-off
+configuration is ``signoff/bop_engine_compact_1ghz.toml``. Its views are
+built by ``make compact-1ghz-views`` into ``build/compact_1ghz/views``, with
+the same files and names as those of 1.0, and ``make
+compact-1ghz-check-views`` holds the abstract's outline and pins equal to the
+1.5 abstract. The layout is its own and carries 25 spare groups (375 cells, 50
+flops), listed with their places in the final folder's ``spares.txt``.
+
+==========================================  ===============================  ===============================
+item                                        release 1.5                      release 1.6
+==========================================  ===============================  ===============================
+die, core, strip, pins, bumps               see release 1.5 above            equal to 1.5
+core clock                                  1.25 ns                          1.0 ns
+stream ports, input and output budgets      500 ps, 560 ps                   400 ps, 448 ps
+setup at SS, hold at FF                     +126.6 ps, +7.7 ps               +122.8 ps, +5.2 ps
+port registers from the mean, worst class   44.7 ps (ready and valid, SS)    27.2 ps (scan chain ends, FF)
+slowest clock pin at TT                     27.1 ps                          26.5 ps
+workload power at TT                        45.74 mW                         56.35 mW
+idle standard-cell share                    5.2%                             4.8%
+drop ``VDD_SW``, ``VDD_AO``                 1.79%, 0.28%                     1.74%, 0.15%
+spare groups                                26, all free                     25, all free
+==========================================  ===============================  ===============================
+
+What the chip team sees differently from 1.5:
+
+* the core clock at 1 GHz, with the grade's port budgets of 400 ps in and
+  448 ps out on both streams, and the register port, handshake and scan
+  unchanged;
+* about 23% more power on ``VDD_SW`` at the workload, which the grid takes
+  with one more ``VDD_SW`` strap in every 5.4 um pitch on M7 over the east
+  part of the die and on M6 over the band above the strip, so the drop stays
+  under that of 1.5 with the bumps where they were;
+* port registers of every class within 30 ps of the mean clock arrival at
+  every corner, the always-on branch that carries the clamp enable one
+  buffer later than on 1.5;
+* a layout of its own, so none of the masks of 1.5 can be reused, with the
+  same ten scan chains and lengths as 1.5 (chains 0 to 7 of 476 or 477 flops,
+  chain 8 of 108 on ``reg_clk`` and chain 9 of 13 on the always-on ``clk``
+  branch), re-stitched by place.
 
 Outline and placement
 ---------------------

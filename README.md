@@ -16,11 +16,14 @@ logic fixes can be made in metal alone. Release 1.4 is the first such fix:
 1.3 with 27 of its spares, every cell in its place and only wiring changed.
 Release 1.5 is the function of 1.4 at 800 MHz laid out again on a compact
 outline of 163.08 x 116.10 um (18,934 um², 15% under the 22,250 um² of 1.0 to
-1.4), with spare groups of its own, as a tapeout base of its own.
+1.4), with spare groups of its own, as a tapeout base of its own. Release 1.6
+is the 1 GHz grade of the compact part: the function of 1.5 for a 1.0 ns core
+clock, on the die, pins, pin order, strip and bumps of 1.5, so that it drops
+into a chip floorplan made for 1.5, with spare groups of its own.
 
-| release 1.0 (175.34 x 126.90 um) | release 1.5 (163.08 x 116.10 um) |
-|---|---|
-| ![Placed cells of release 1.0, coloured by unit](doc/images/bop_engine_units.png) | ![Placed cells of release 1.5, coloured by unit](doc/images/bop_engine_compact_units.png) |
+| release 1.0 (175.34 x 126.90 um) | release 1.5 (163.08 x 116.10 um) | release 1.6 (163.08 x 116.10 um) |
+|---|---|---|
+| ![Placed cells of release 1.0, coloured by unit](doc/images/bop_engine_units.png) | ![Placed cells of release 1.5, coloured by unit](doc/images/bop_engine_compact_units.png) | ![Placed cells of release 1.6, coloured by unit](doc/images/bop_engine_compact_1ghz_units.png) |
 
 Records enter on the west edge and are written into the segment buffers
 (blue, north-west). The pricing lanes (orange) and their price tables (yellow)
@@ -49,6 +52,16 @@ narrower, the band below the segment buffers is lower, and the traceback
 reaches from the corner below the trace stores up into their channel. Its
 spare groups are drawn in
 [doc/images/bop_engine_compact_spares.png](doc/images/bop_engine_compact_spares.png).
+Release 1.6 keeps the macro places and data flow of 1.5. Its spare groups are
+drawn in
+[doc/images/bop_engine_compact_1ghz_spares.png](doc/images/bop_engine_compact_1ghz_spares.png),
+the global router's use of each gcell on its first placement in
+[doc/images/bop_engine_compact_1ghz_congestion_first.png](doc/images/bop_engine_compact_1ghz_congestion_first.png)
+and on its released placement in
+[doc/images/bop_engine_compact_1ghz_congestion.png](doc/images/bop_engine_compact_1ghz_congestion.png),
+and the static drop of both rails in
+[doc/images/ir_compact_1ghz_vdd_sw.png](doc/images/ir_compact_1ghz_vdd_sw.png) and
+[doc/images/ir_compact_1ghz_vdd_ao.png](doc/images/ir_compact_1ghz_vdd_ao.png).
 
 ## Status
 
@@ -115,6 +128,25 @@ Compact outline of release 1.5 gives the outline, the stacks, the channel
 widths, the pins, the bumps and the spares, the review table gives C1 to C6 and
 V1 to V9, and [runs/compact.rst](runs/compact.rst) the runs.
 
+Release 1.6 is the 1 GHz grade of the compact part. Make applies
+`eco/bad_index.patch`, the grade's patch and `eco/table_cut.patch` to a copy
+of the frozen RTL with no fuzz, synthesizes it with the grade's constraints,
+and lays it out with the compact scripts on the die, pins, pin order, strip and
+bumps of 1.5, which its floorplan and abstract checks hold equal to 1.5's.
+Every difference from 1.5 in a shared or compact script is read from
+`flow/compact_1ghz.tcl`, and without that file the scripts give the earlier
+releases' output. The grade adds one `VDD_SW` strap in every 5.4 um pitch on
+M7 and M6 over the east part of the die and the band above the strip, which
+holds the static drop at the grade's power to 1.74% against 2.21% with the
+grid of 1.5; puts one buffer in front of the always-on clock branch, which
+sign-off read 29 ps early; counts the wire of the macro clock feeds, whose
+omission clocked the macros of 1.5 late and cost it about 700 hold buffers at
+their inputs; and repairs setup to 60 ps before the spares and hold buffers
+are fixed. It signs off at +122.8 ps at SS and +5.2 ps at FF with 796 hold
+buffers and 25 spare groups. The plan's section Compact 1 GHz grade of
+release 1.6 gives the sizing and the budgets, the review table gives H1 to H6
+and K1 to K4, and [runs/compact_1ghz.rst](runs/compact_1ghz.rst) the runs.
+
 All six releases are signed off. Release 1.5 is commit `49320c5` (run 43):
 from a clean checkout beside the lock folder with an empty build folder,
 `make signoff` rebuilt 1.0 to 1.4 byte for byte and the compact layout as in
@@ -163,34 +195,34 @@ changes only the design description (the clock period and the constraints);
 `make` applies both to copies of the sources. Run numbers refer to
 [runs/README.rst](runs/README.rst).
 
-| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 36, `57b3646`) | release 1.4 (run 39, `9fe4ed9`) | release 1.5 (run 43, `49320c5`) | source |
-|---|---|---|---|---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns (1.0 ns for 1.2 to 1.4), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | +77.2 ps, TNS 0 | +77.0 ps, TNS 0 | +126.6 ps, TNS 0 | sign-off slack check |
-| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | +5.8 ps (FF) | +5.8 ps (FF) | +7.7 ps (FF) | sign-off slack check |
-| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
-| port budgets | 500 ps in, 560 ps out (400 and 448 ps for 1.2 to 1.4), 2.5 ns register port | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack check |
-| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | 516 | 516 | 516 | 516 | bench `+test=workload` |
-| table load stall | derived in the plan | 818 cycles | 818 cycles | 818 cycles | 818 cycles | 818 cycles | 818 cycles | bench `+test=workload` |
-| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps for 1.2 to 1.4) | 34.7 ps | 34.5 ps | 22.5 ps | 26.3 ps | 25.7 ps | 44.6 ps | sign-off clocks check |
-| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | 26.1 ps | 26.4 ps | 28.6 ps | 27.1 ps | sign-off clocks check |
-| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | 19,999 synthesized, 23,315 placed | 19,999 synthesized, 23,870 placed (510 spares) | 19,908 synthesized from the patched RTL for the proofs; the base's 23,870 placed cells, 27 spares used | 19,563 synthesized, 23,492 placed (390 spares) | sign-off size and placement checks |
-| outline | 1.4:1, wider east-west; 1.2 to 1.4 on the die and pins of 1.1, 1.5 with the pin order of 1.1 | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the same; ports, pins, pin order and outline equal to 1.2 | the same; every cell, port, pin, pin order and the outline equal to 1.3 | core 160.92 x 113.94 um (1.412), die 163.08 x 116.10 um; the pins of 1.1 on the same sides in the same order | floorplan check, sign-off frozen check |
-| die area | at most 22,500 um² (19,000 um² for 1.5) | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | 18,934 um² (goal 19,000) | sign-off goals check |
-| starting utilization | 52% (1.5 departs from it by design) | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | the grade's placement, 55.7% routed | the base's, 55.7% routed | **61.2% by design, not 52%** (61.7% with the taps) at the floorplan, 65.5% routed | floorplan check, sign-off placement |
-| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | the same | the same | 11.1% of the core rows | floorplan check |
-| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker; the fix routes on M2 to M5, and on V5 to M7 only at the pin of `reg_wdata[5]` | M2 to M7, no router marker | sign-off routing check |
-| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | 1.58% (378 of 23,882) | 1.58% (378 of 23,882) | 1.77% (417 of 23,503) | `make check-vt` |
-| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.79% `VDD_SW`, 0.28% `VDD_AO` | sign-off drop check |
-| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | 4.9% (0.465 of 9.462 mW) | 5.0% (0.469 of 9.467 mW) | 5.2% (0.406 of 7.812 mW) | `make check-power` |
-| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 136 of 234 windows in 7 draws | 0 judged markers, 97 of 234 windows in 3 draws, 41 of the 73 windows that the fix changes | 0 judged markers, 82 of 204 windows in 2 draws and run 42's own | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
-| LVS | every pin on its net | passes | passes | passes | passes | passes | passes | sign-off LVS check |
-| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
-| equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | passes, placed and final netlists equal to the grade's RTL | passes; the final netlist equal to the patched RTL's synthesis, and that synthesis to the RTL | passes, placed and final netlists equal to the patched RTL | sign-off equiv and rtl checks, `make grade-equiv-release`, `make spares-equiv-final`, `make tc-equiv`, `make compact-equiv-final` |
-| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock, `ERROR.table_cut` kept with the rail off | all pass, `ERROR.bad_index` and `ERROR.table_cut` kept with the rail off, BIST on each of the 12 macros by name | `make check-final`, `make eco-check-final`, `make grade-check-final`, `make spares-check-final`, `make tc-check-final`, `make compact-check-final` |
-| ECO limits | no start cell moved; 1.4 in metal alone | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | n/a | 0 cells added, removed, moved or resized; 75 nets rerouted (goal 75, the fix's listing) | n/a | sign-off frozen and goals checks, `make tc-goal tc-layers` |
-| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 2.6 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; its own outline (163.08 x 116.10 um), with the 303 signal pins in the order of 1.1 on each side | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views`, `make tc-check-views`, `make compact-check-views` |
-| spare cells | every placed cell within 25 um of a group of its own domain | none | none | none | 34 groups (29 switched, 5 strip), 510 cells with 68 flops, all free; worst reach 24.70 um switched, 23.60 um strip; 0.070 uW at TT of leakage | 27 used (3 flops, 24 gates), 483 free; no strip AND2 left | 26 groups (21 switched, 5 strip), 390 cells with 52 flops, all free; worst reach 24.84 um switched, 22.36 um strip | stage log, `make spares-check`, `make compact-check`, `spares.txt`, the fix's `plan.txt` |
+| target | limit | release 1.0 (run 22, `9511035`) | release 1.1 (run 26, `8d46254`) | release 1.2 (run 32, `65e49f2`) | release 1.3 (run 36, `57b3646`) | release 1.4 (run 39, `9fe4ed9`) | release 1.5 (run 43, `49320c5`) | release 1.6 (run 49, `f28299d`) | source |
+|---|---|---|---|---|---|---|---|---|---|
+| core clock, setup at SS | 1.25 ns (1.0 ns for 1.2 to 1.4 and 1.6), 38 ps uncertainty, 5% OCV | +83.8 ps, TNS 0 | +66.7 ps, TNS 0 | +122.7 ps, TNS 0 | +77.2 ps, TNS 0 | +77.0 ps, TNS 0 | +126.6 ps, TNS 0 | +122.8 ps, TNS 0 | sign-off slack check |
+| hold at SS, TT and FF | 10 ps uncertainty | +8.6 ps (FF) | +7.8 ps (FF) | +8.8 ps (FF) | +5.8 ps (FF) | +5.8 ps (FF) | +7.7 ps (FF) | +5.2 ps (FF) | sign-off slack check |
+| register clock and shift mode | 5 ns and 10 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF | sign-off slack check |
+| port budgets | 500 ps in, 560 ps out (400 and 448 ps for 1.2 to 1.4 and 1.6), 2.5 ns register port | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack check |
+| throughput | 540 cycles per segment | 516 (`segment_cycles`) | 516 | 516 | 516 | 516 | 516 | 516 | bench `+test=workload` |
+| table load stall | derived in the plan | 818 cycles | 818 cycles | 818 cycles | 818 cycles | 818 cycles | 818 cycles | 818 cycles | bench `+test=workload` |
+| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps for 1.2 to 1.4 and 1.6) | 34.7 ps | 34.5 ps | 22.5 ps | 26.3 ps | 25.7 ps | 44.6 ps | 33.0 ps (shift mode); by class over SS, TT and FF in `func`: clamp enable 17.3, ready and valid 24.9, candidates 4.1, sequences 2.8, scan chain ends 27.2 ps | sign-off clocks check, `make compact-1ghz-port-registers` |
+| clock-pin slew at TT | 60 ps | 25.3 ps | 25.3 ps | 26.1 ps | 26.4 ps | 28.6 ps | 27.1 ps | 26.5 ps | sign-off clocks check |
+| cells | at most 40,000 | 19,515 synthesized, 22,501 placed | 19,438 synthesized, 22,530 placed | 19,999 synthesized, 23,315 placed | 19,999 synthesized, 23,870 placed (510 spares) | 19,908 synthesized from the patched RTL for the proofs; the base's 23,870 placed cells, 27 spares used | 19,563 synthesized, 23,492 placed (390 spares) | 19,908 synthesized, 23,052 placed (375 spares) | sign-off size and placement checks |
+| outline | 1.4:1, wider east-west; 1.2 to 1.4 on the die and pins of 1.1, 1.5 with the pin order of 1.1 | core 173.18 x 124.74 um (1.388), die 175.34 x 126.90 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the same; ports, pins, pin order and outline equal to 1.2 | the same; every cell, port, pin, pin order and the outline equal to 1.3 | core 160.92 x 113.94 um (1.412), die 163.08 x 116.10 um; the pins of 1.1 on the same sides in the same order | the die, core, strip, pins, pin order and bumps of 1.5 | floorplan check, sign-off frozen check |
+| die area | at most 22,500 um² (19,000 um² for 1.5 and 1.6) | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | 22,250 um² | 18,934 um² (goal 19,000) | 18,934 um² (goal 19,000) | sign-off goals check |
+| starting utilization | 52% (1.5 and 1.6 depart from it by design) | 52.5% at the floorplan, 55.1% routed | 55.1% routed | 52.1% at the floorplan, 55.5% routed | the grade's placement, 55.7% routed | the base's, 55.7% routed | **61.2% by design, not 52%** (61.7% with the taps) at the floorplan, 65.5% routed | **61.2% by design, not 52%** (61.9% with the taps) at the floorplan, 65.2% routed | floorplan check, sign-off placement |
+| always-on strip | at most 12% of the core | 10.2% of the core rows | the same | the same | the same | the same | 11.1% of the core rows | 11.1% of the core rows | floorplan check |
+| signal layers | M1 to M7 | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker | M2 to M7, no router marker; the fix routes on M2 to M5, and on V5 to M7 only at the pin of `reg_wdata[5]` | M2 to M7, no router marker | M2 to M7, no router marker | sign-off routing check |
+| SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | 1.58% (378 of 23,882) | 1.58% (378 of 23,882) | 1.77% (417 of 23,503) | 2.56% (591 of 23,064) | `make check-vt` |
+| static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.79% `VDD_SW`, 0.28% `VDD_AO` | 1.74% `VDD_SW`, 0.15% `VDD_AO` | sign-off drop check |
+| idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | 4.9% (0.465 of 9.462 mW) | 5.0% (0.469 of 9.467 mW) | 5.2% (0.406 of 7.812 mW) | 4.8% (0.454 of 9.411 mW) | `make check-power` |
+| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 136 of 234 windows in 7 draws | 0 judged markers, 97 of 234 windows in 3 draws, 41 of the 73 windows that the fix changes | 0 judged markers, 82 of 204 windows in 2 draws and run 42's own | DRC_FIG | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| LVS | every pin on its net | passes | passes | passes | passes | passes | passes | passes | sign-off LVS check |
+| coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
+| equivalence | final netlist equal to the RTL | passes | passes | passes, and the grade's netlist equal to the RTL of 1.1 | passes, placed and final netlists equal to the grade's RTL | passes; the final netlist equal to the patched RTL's synthesis, and that synthesis to the RTL | passes, placed and final netlists equal to the patched RTL | passes, placed and final netlists equal to the patched RTL | sign-off equiv and rtl checks, `make grade-equiv-release`, `make spares-equiv-final`, `make tc-equiv`, `make compact-equiv-final`, `make compact-1ghz-equiv-final` |
+| scan, reset, rail off, restore, clamps, BIST | the requirements' acceptance | all pass | all pass, `ERROR.bad_index` kept with the rail off | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock | all pass, at a 1.0 ns clock, `ERROR.table_cut` kept with the rail off | all pass, `ERROR.bad_index` and `ERROR.table_cut` kept with the rail off, BIST on each of the 12 macros by name | all pass, at a 1.0 ns clock, `ERROR.bad_index` and `ERROR.table_cut` kept with the rail off, BIST on each of the 12 macros by name | `make check-final`, `make eco-check-final`, `make grade-check-final`, `make spares-check-final`, `make tc-check-final`, `make compact-check-final`, `make compact-1ghz-check-final` |
+| ECO limits | no start cell moved; 1.4 in metal alone | n/a | 66 cells added (goal 80), 0 moved (goal 0), 248 nets rerouted (goal 400) | n/a | n/a | 0 cells added, removed, moved or resized; 75 nets rerouted (goal 75, the fix's listing) | n/a | n/a | sign-off frozen and goals checks, `make tc-goal tc-layers` |
+| hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 2.6 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; its own outline (163.08 x 116.10 um), with the 303 signal pins in the order of 1.1 on each side | VIEWS_FIG | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views`, `make tc-check-views`, `make compact-check-views`, `make compact-1ghz-check-views` |
+| spare cells | every placed cell within 25 um of a group of its own domain | none | none | none | 34 groups (29 switched, 5 strip), 510 cells with 68 flops, all free; worst reach 24.70 um switched, 23.60 um strip; 0.070 uW at TT of leakage | 27 used (3 flops, 24 gates), 483 free; no strip AND2 left | 26 groups (21 switched, 5 strip), 390 cells with 52 flops, all free; worst reach 24.84 um switched, 22.36 um strip | 25 groups (20 switched, 5 strip), 375 cells with 50 flops, all free; worst reach 24.95 um switched, 22.36 um strip | stage log, `make spares-check`, `make compact-check`, `make compact-1ghz-check`, `spares.txt`, the fix's `plan.txt` |
 
 Every figure that rests on the macros' typical-only timing views or on their
 stated power is an estimate, as the sign-off command notes: every path that
@@ -198,6 +230,31 @@ touches a macro, the workload and idle power, and both drop figures.
 
 ## Open items and known weaknesses
 
+- Release 1.6 starts at 61.2% utilization on the outline of 1.5, not at the
+  requirements' 52%, for the reason that 1.5 does.
+- The sign-off clocks check of 1.6 gives 33.0 ps of port-register skew, from
+  the shift mode, in which every scan flop counts as a port register. In the
+  functional mode every class stands within the design's aim of 30 ps at SS,
+  TT and FF (`make compact-1ghz-port-registers`), the nearest the scan chain
+  ends at 27.2 ps at FF (`u_bist.fail_mask[5]`, behind the BIST gate).
+- The count of buffers in front of the always-on branch of 1.6 was set from
+  the routed layout, because the tree stage's own estimate showed the branch
+  4.5 ps early where sign-off read 29 ps. A change of the tree or of the strip
+  needs that count read again.
+- The macro balance of 1.6 aims the macros 25 ps ahead of the registers'
+  mean, but both trace stores can hang only on the tree's first net and stand
+  75 to 80 ps ahead. Setup into trace store 0 keeps +145.3 ps at SS.
+- The setup repair of 1.6 on the global routes rebuilt 14 cones of logic. The
+  equivalence tool proved the final netlist equal to the patched RTL.
+- Of the 796 hold buffers of 1.6, about 550 pad scan shift and about 250
+  register data, as on 1.1. About 116 of them, in every release, sit on
+  `rec_data` to `slot_data`, whose reader registers are clocked 28 to 32 ps
+  ahead of the parse at FF; balancing those two branches was not tried.
+- On 1.6 the drop of `VSS` (1.34%, at window macro 2) was left as on 1.5; the
+  mend straps serve `VDD_SW` alone.
+- The congestion pictures of 1.6 count a track that a macro or a supply
+  strap takes as used, since the router's data gives no blockage per gcell, so
+  the tiles over macros read full.
 - Release 1.5 starts at 61.2% utilization, not at the requirements' 52%,
   because its outline is 15% smaller with the same function and macros. Its
   floorplan check holds it to its own outline and utilization.
@@ -315,7 +372,10 @@ RTL of 1.4, the compact part's source step on a patch with an offset hunk
 (which must fail), its synthesis, placement with the spare stage, the
 equivalence of its placed netlist with the patched RTL, its early sign-off and
 its floorplan check (and the same check on copies with a window macro in the
-strip and two pins swapped, which must fail), synthesis, floorplan
+strip and two pins swapped, which must fail), the same steps for the
+compact 1 GHz grade (its floorplan check also on a copy with one pin moved and
+on a bump listing of 1.5 with one feed point left out, both of which must
+fail), synthesis, floorplan
 and global placement of 1.0 and of the grade, equivalence of their placed
 netlists with the RTL, the early sign-off on both placed layouts, and the
 floorplan, scan and SLVT checks on both, and on the grade's placed layout the
@@ -333,26 +393,34 @@ RTL, plans the metal-only fix on the routed base of 1.3, routes the changed
 nets and writes the fixed layout with its listings. `make compact-final`
 applies both patches of 1.4 to a copy of the frozen RTL, synthesizes it for
 800 MHz and lays it out on the compact outline with its spare groups.
-`make signoff` rebuilds all six, runs the whole sign-off command on
+`make compact-1ghz-final` applies the grade's patch as well, synthesizes the
+copy for 1.0 ns and lays it out on the die, pins and bumps of 1.5 with the
+settings of `flow/compact_1ghz.tcl`.
+`make signoff` rebuilds all seven, runs the whole sign-off command on
 `signoff/bop_engine.toml`, `signoff/bop_engine_bad_index.toml`,
 `signoff/bop_engine_1ghz.toml`, `signoff/bop_engine_1ghz_spares.toml`,
-`signoff/bop_engine_1ghz_table_cut.toml` and
-`signoff/bop_engine_compact.toml`, the equivalence tool on the ECO
+`signoff/bop_engine_1ghz_table_cut.toml`,
+`signoff/bop_engine_compact.toml` and `signoff/bop_engine_compact_1ghz.toml`,
+the equivalence tool on the ECO
 layout, on the grade's layout, between the grade's netlist and the RTL of 1.1,
-on the spare base, on the fix and on the compact layout, the floorplan checks
-of the spare base and the compact part, the
+on the spare base, on the fix and on both compact layouts, the floorplan checks
+of the spare base and both compact parts, the port-register classes of the
+compact grade, the
 fix's goal and layer checks (`make tc-goal tc-layers tc-layers-bad`), and the
 project's own final-netlist checks on all six layouts (`make check-final`,
 `make eco-check-final`, `make grade-check-final`, `make spares-check-final`,
-`make tc-check-final`, `make compact-check-final`), and prints the hashes of
-the six final DEFs.
+`make tc-check-final`, `make compact-check-final`,
+`make compact-1ghz-check-final`), and prints the hashes of the seven final
+DEFs.
 `make views`, `make eco-views`, `make grade-views`, `make spares-views`,
-`make tc-views` and `make compact-views` write the hand-off views, and `make
-check-views`, `make eco-check-views`, `make grade-check-views`, `make
-spares-check-views`, `make tc-check-views` and `make compact-check-views`
-check them; the grade's, the base's and the fix's checks also hold the
-abstract's pins and outline equal to those of 1.1, and the compact part's
-holds the pins of each side to the order of 1.1. `make formal`,
+`make tc-views`, `make compact-views` and `make compact-1ghz-views` write the
+hand-off views, and `make check-views`, `make eco-check-views`, `make
+grade-check-views`, `make spares-check-views`, `make tc-check-views`, `make
+compact-check-views` and `make compact-1ghz-check-views` check them; the
+grade's, the base's and the fix's checks also hold the abstract's pins and
+outline equal to those of 1.1, the compact part's holds the pins of each side
+to the order of 1.1, and the compact grade's holds its pins and outline equal
+to those of 1.5. `make formal`,
 outside CI, runs the SBY proof of mutant draw 15 and its two runs that must
 fail. Results land under `build/`, which is best made a link to a cache
 folder outside the checkout. The release runs used `THREADS=8`, and a build
@@ -378,8 +446,9 @@ each pin's voltage. `make eco-views` writes the same for release 1.1 into
 `build/bad_index/views/`, `make grade-views` for release 1.2 into
 `build/1ghz/views/`, `make spares-views` for release 1.3 into
 `build/1ghz_spares/views/`, `make tc-views` for release 1.4 into
-`build/1ghz_table_cut/views/` and `make compact-views` for release 1.5 into
-`build/compact/views/`. None of them is committed. The integration notes in
+`build/1ghz_table_cut/views/`, `make compact-views` for release 1.5 into
+`build/compact/views/` and `make compact-1ghz-views` for release 1.6 into
+`build/compact_1ghz/views/`. None of them is committed. The integration notes in
 [doc/integration.rst](doc/integration.rst) give the chip team the ECO, the
 views and their supplies, the power intent and bump assignment, the clocks
 and resets, the power handshake, the port budgets and pins, the scan chains
