@@ -1737,3 +1737,45 @@ Spare groups
 The spare stage of 1.3 runs unchanged on the grade's placement: groups of 15
 cells by coverage with a 25 um reach in each domain, ties within the group,
 open outputs and a listing of the free spares from the routed database.
+On the grade's placement it places 25 groups (20 switched inside ``u_core``
+and 5 in the strip), 375 cells with 50 flops, with a worst reach of 24.95 um
+in the switched region and 22.36 um in the strip, one switched group fewer
+than on 1.5.
+
+Comparison with 1.2, 1.3 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of the release runs, and the project's own reports on the
+same layouts. The port registers are given by class, the worst over SS, TT and
+FF in the functional mode, from ``scripts/port_register_report.py`` on each
+layout's sign-off wires (clamp enable, ready and valid, candidates, sequences,
+scan chain ends). Hold buffers are counted in the final netlists by
+``scripts/hold_trace.py``.
+
+=================================  ===================  ===================  ===================  ===================
+item                               1.2 (run 32)         1.3 (run 36)         1.5 (run 43)         1.6 (run 48)
+=================================  ===================  ===================  ===================  ===================
+core clock                         1.0 ns               1.0 ns               1.25 ns              1.0 ns
+setup at SS                        +122.7 ps            +77.2 ps             +126.6 ps            +122.8 ps
+hold at FF                         +8.8 ps              +5.8 ps              +7.7 ps              +5.2 ps
+port registers by class, ps        20.6, 15.4, 14.6,    21.8, 16.6, 23.6,    16.0, 44.7, 6.1,     17.3, 24.9, 4.1,
+                                   9.4, 21.3            9.9, 22.5            4.5, 17.0            2.8, 27.2
+clock-pin slew at TT               26.1 ps              26.4 ps              27.1 ps              26.5 ps
+hold buffers                       1,223                1,282                1,471                796
+routed wire                        228,839 um           227,092 um           233,749 um           227,695 um
+workload power at TT               56.46 mW             56.40 mW             45.74 mW             56.35 mW
+idle standard-cell share           5.1%                 4.9%                 5.2%                 4.8%
+drop ``VDD_SW``, ``VDD_AO``        1.49%, 0.35%         1.49%, 0.25%         1.79%, 0.28%         1.74%, 0.15%
+SLVT share                         4.42%                1.58%                1.77%                2.56%
+cells placed                       23,315               23,870               23,492               23,052
+spares                             none                 510 in 34 groups     390 in 26 groups     375 in 25 groups
+DRC windows with no judged marker  134 of 234           136 of 234           82 of 204            DRC_PLAN
+=================================  ===================  ===================  ===================  ===================
+
+The die and bumps of 1.6 are those of 1.5, and its grid carries the mend
+straps, so its drop at 23% more power lies under that of 1.5. Its setup equals
+that of 1.2 with spares in place, where 1.3 lost 45 ps to the course of
+repair, because the repair margin of 60 ps sizes the slow paths before the
+spares and hold buffers are fixed around them. Its hold buffers are the
+fewest of the four, because the macro clocks no longer stand after the
+registers.

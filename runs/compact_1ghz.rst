@@ -127,3 +127,41 @@ Its recorded sign-off is below.
 
 Releases 1.0 and 1.5 were rebuilt with the changed scripts and no settings file after runs 47
 and 48, and gave their recorded final DEFs (``9cfbf1da8fa4`` and ``8ddfb28204ba``).
+
+Sign-off of run 48 with ``--record`` passed every check::
+
+    SIGNOFF PASS bop_engine_compact_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``rtl`` check's proof is partial, as on 1.5::
+
+    note: not a full proof: 7 of 13434 compare points rest on 20000 random cycles
+        (u_core.u_ctrl.stat_data[25], u_core.u_ctrl.stat_data[26], u_core.u_ctrl.stat_data[27] and 4 more)
+
+Its other notes are those of 1.5: ``equiv`` compared with ``scan_en`` and ``scan_mode`` at 0,
+the scan multicycles of the grade's constraints need the project's proof (the equivalence with
+both at 0, which passes on this netlist), macro paths, power and drop are estimates on the
+macros' typical views and stated power, the deck ran on 41 of the 204 windows, and the mutant
+survivors are draws 14, 15, 19 and 95. The equivalence tool proved the placed and final netlists
+equal to the patched RTL directly (``make compact-1ghz-equiv-place compact-1ghz-equiv-final``).
+The final-netlist checks passed 9 of 9 at a 1.0 ns clock, with BIST reading every word of each
+of the 12 macros by instance name, ``ERROR`` 0x30 kept across rail off and restore, idle
+standard-cell power at 4.8% of the workload's, drop at 1.74% and 0.15%, and SLVT at 2.56%.
+
+The port registers by class, from the mean ``clk`` arrival of the 3,837 registers on the sign-off
+wires (``make compact-1ghz-port-registers``), in ps:
+
+==============  =========  ===============  ===============  ===============  =====
+class           registers  SS               TT               FF               worst
+==============  =========  ===============  ===============  ===============  =====
+clamp enable    1          +17.3            +2.0             -6.4             17.3
+ready, valid    12         -2.0 to +24.9    -1.3 to +8.8     -1.5 to +1.9     24.9
+candidates      131        -2.0 to +4.1     -2.3 to +1.7     -3.1 to +0.2     4.1
+sequences       65         -1.5 to +0.5     -2.3 to +1.2     -2.8 to +1.5     2.8
+scan ends       14         -23.3 to +18.3   -26.1 to +4.2    -27.2 to +4.8    27.2
+==============  =========  ===============  ===============  ===============  =====
+
+The sign-off ``clocks`` check gives 33.0 ps, from the shift mode, where every scan flop is a port
+register. FF hold at the 512 write-data pins of the segment buffers is at least +27.8 ps (from
+the BIST select) and +35.9 ps from ``in_data``. At SS the sequence output register's data pins
+keep at least +122.8 ps, the worst endpoint of the layout, on a path from ``seq_ready``; no path
+from the FIFO slots is the worst at any of them.

@@ -224,6 +224,29 @@ changes only the design description (the clock period and the constraints);
 | hand-off views | Liberty and abstract match the layout | 1,818 port lines of both modes within 5 ps (largest 3.2 ps); abstract pins, outline and obstructions match | 1,818 port lines within 5 ps (largest 3.2 ps); abstract matches; UPF for the flat netlist, power and ground netlist, Liberty supply pins and abstract supply pins match the layout, for both releases in run 26 | 1,818 port lines within 5 ps (largest 3.2 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 3.4 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; abstract outline and 303 signal pins equal to those of 1.1 | 1,818 port lines within 5 ps (largest 2.6 ps); UPF, power and ground netlist, Liberty and abstract supply pins match the layout; its own outline (163.08 x 116.10 um), with the 303 signal pins in the order of 1.1 on each side | VIEWS_FIG | `make check-views`, `make eco-check-views`, `make grade-check-views`, `make spares-check-views`, `make tc-check-views`, `make compact-check-views`, `make compact-1ghz-check-views` |
 | spare cells | every placed cell within 25 um of a group of its own domain | none | none | none | 34 groups (29 switched, 5 strip), 510 cells with 68 flops, all free; worst reach 24.70 um switched, 23.60 um strip; 0.070 uW at TT of leakage | 27 used (3 flops, 24 gates), 483 free; no strip AND2 left | 26 groups (21 switched, 5 strip), 390 cells with 52 flops, all free; worst reach 24.84 um switched, 22.36 um strip | 25 groups (20 switched, 5 strip), 375 cells with 50 flops, all free; worst reach 24.95 um switched, 22.36 um strip | stage log, `make spares-check`, `make compact-check`, `make compact-1ghz-check`, `spares.txt`, the fix's `plan.txt` |
 
+The compact 1 GHz grade against the grade, its spare base and the compact
+part. Port registers are the worst of each class over SS, TT and FF in the
+functional mode (clamp enable, ready and valid, candidates, sequences, scan
+chain ends), from `scripts/port_register_report.py` on each layout's sign-off
+wires, and hold buffers are counted in each final netlist by
+`scripts/hold_trace.py`.
+
+| item | 1.2 (run 32) | 1.3 (run 36) | 1.5 (run 43) | 1.6 (run 48) |
+|---|---|---|---|---|
+| core clock | 1.0 ns | 1.0 ns | 1.25 ns | 1.0 ns |
+| setup at SS, hold at FF | +122.7 ps, +8.8 ps | +77.2 ps, +5.8 ps | +126.6 ps, +7.7 ps | +122.8 ps, +5.2 ps |
+| port registers by class | 20.6, 15.4, 14.6, 9.4, 21.3 ps | 21.8, 16.6, 23.6, 9.9, 22.5 ps | 16.0, 44.7, 6.1, 4.5, 17.0 ps | 17.3, 24.9, 4.1, 2.8, 27.2 ps |
+| clock-pin slew at TT | 26.1 ps | 26.4 ps | 27.1 ps | 26.5 ps |
+| hold buffers | 1,223 | 1,282 | 1,471 | 796 |
+| routed wire | 228,839 um | 227,092 um | 233,749 um | 227,695 um |
+| workload power at TT | 56.46 mW | 56.40 mW | 45.74 mW | 56.35 mW |
+| idle standard-cell share | 5.1% | 4.9% | 5.2% | 4.8% |
+| drop `VDD_SW`, `VDD_AO` | 1.49%, 0.35% | 1.49%, 0.25% | 1.79%, 0.28% | 1.74%, 0.15% |
+| SLVT share | 4.42% | 1.58% | 1.77% | 2.56% |
+| cells placed | 23,315 | 23,870 | 23,492 | 23,052 |
+| spares | none | 510 in 34 groups | 390 in 26 groups | 375 in 25 groups |
+| DRC windows with no judged marker | 134 of 234 | 136 of 234 | 82 of 204 | DRC_README |
+
 Every figure that rests on the macros' typical-only timing views or on their
 stated power is an estimate, as the sign-off command notes: every path that
 touches a macro, the workload and idle power, and both drop figures.
@@ -465,7 +488,7 @@ and the caveats.
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | model tests, directed case files and the final-netlist bench |
 | `constraints/` | SDC for the functional and shift modes at 800 MHz and 1 GHz, and the grade's synthesis-only exclusion |
-| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, hold ECO, functional ECO, views and GDS scripts, the grade's floorplan and final ECO, the spare stage and metal-only fix, and the compact part's settings, floorplan, macro plan, pins and grid |
+| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, hold ECO, functional ECO, views and GDS scripts, the grade's floorplan and final ECO, the spare stage and metal-only fix, the compact part's settings, floorplan, macro plan, pins and grid, the compact grade's settings, and the global route that maps congestion |
 | `scripts/` | the project's own checks and pictures |
 | `formal/` | the SBY miter of mutant draw 15 and the script that writes its mutant copies |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
