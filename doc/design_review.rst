@@ -921,8 +921,7 @@ Review of the compact 1 GHz grade of release 1.6
 
 The plan of the compact grade was read against the requirements, the locked
 limits, the earlier sections and the records of 1.2, 1.3 and 1.5 by a
-reviewer with no part in it, which gave H1 to H6. All were taken before the
-first layout of the grade.
+reviewer with no part in it, which gave H1 to H6. All were taken.
 
 .. list-table::
    :header-rows: 1
@@ -955,7 +954,7 @@ first layout of the grade.
        always-on buffers to zero. 1.5 and 1.0 were rebuilt with the changed
        scripts and gave their recorded DEF hashes, and the release run
        compares the final DEFs of all six earlier releases.
-     - the rebuilds of run 47, the release run's DEF hashes
+     - the rebuilds after runs 47 and 48, the release run's DEF hashes
    * - H3
      - Every register on a port path must stand within 50 ps of the mean
        arrival at every corner, and these include the clamp-enable flop on
@@ -977,8 +976,10 @@ first layout of the grade.
      - serious
      - 1.3 is the baseline, the aim is +60 ps or more at SS on the routed
        base with its spares, and the worst slack at global route is recorded
-       against repair's margin.
-     - the sign-off ``slack`` check, runs 44 and 47
+       against repair's margin. Run 47 kept +48.7 ps with repair's margin of
+       10 ps; the grade repairs to 60 ps, and run 48 keeps +122.8 ps (+64.1 ps
+       at global route).
+     - the sign-off ``slack`` check, runs 44, 47 and 48
    * - H5
      - Register duplication mends the bypass fan-out, but on 1.2 unreset
        copies left the equivalence check without a verdict, and the prefix
