@@ -208,22 +208,22 @@ those of 1.0. The layout is its own and carries 26 spare groups (390 cells,
 52 flops) for later fixes in metal, listed with their places in the final
 folder's ``spares.txt``.
 
-==========================================  ===============================  ===============================
-item                                        release 1.4                      release 1.5
-==========================================  ===============================  ===============================
-die (outline)                               175.338 x 126.900 um, 22,250 um² 163.080 x 116.100 um, 18,934 um²
-core, lower-left at (1.08, 1.08)            173.178 x 124.740 um             160.920 x 113.940 um
-always-on strip                             y = 1.08 to 13.77 um             the same, 160.92 um wide
-core clock                                  1.0 ns                           1.25 ns
-setup at SS, hold at FF                     +77.0 ps, +5.8 ps                +126.6 ps, +7.7 ps
-port registers from the mean                25.7 ps                          44.6 ps
-slowest clock pin at TT                     28.6 ps                          27.1 ps
-workload power at TT                        56.40 mW                         45.74 mW
-idle standard-cell share                    5.0%                             5.2%
-drop ``VDD_SW``, ``VDD_AO``                 1.49%, 0.25%                     1.79%, 0.28%
-bumps ``VDD_SW``, ``VDD_AO``, ``VSS``       4, 2, 6                          3, 2, 4
-spare groups                                34 (27 spares used)              26, all free
-==========================================  ===============================  ===============================
+==========================================  =================================  ===============================
+item                                        release 1.4                        release 1.5
+==========================================  =================================  ===============================
+die (outline)                               175.338 x 126.900 um, 22,250 um²   163.080 x 116.100 um, 18,934 um²
+core, lower-left at (1.08, 1.08)            173.178 x 124.740 um               160.920 x 113.940 um
+always-on strip                             y = 1.08 to 13.77 um               the same, 160.92 um wide
+core clock                                  1.0 ns                             1.25 ns
+setup at SS, hold at FF                     +77.0 ps, +5.8 ps                  +126.6 ps, +7.7 ps
+port registers from the mean                25.7 ps                            44.6 ps
+slowest clock pin at TT                     28.6 ps                            27.1 ps
+workload power at TT                        56.40 mW                           45.74 mW
+idle standard-cell share                    5.0%                               5.2%
+drop ``VDD_SW``, ``VDD_AO``                 1.49%, 0.25%                       1.79%, 0.28%
+bumps ``VDD_SW``, ``VDD_AO``, ``VSS``       4, 2, 6                            3, 2, 4
+spare groups                                34 (27 spares used)                26, all free
+==========================================  =================================  ===============================
 
 Pins. Every port keeps its side, layer and shape, and each side keeps the
 order of 1.1 (and so of 1.2 to 1.4). The places along each side move with the

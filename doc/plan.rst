@@ -1193,16 +1193,16 @@ Clock leaves and chains
 Each used flop takes the nearest leaf net of the branch that clocks its RTL
 register, driven from its own domain:
 
-=======================  ======================  =========  =============  ==========================
-register                 spare                   leaf       distance       chain
-=======================  ======================  =========  =============  ==========================
-``pending_table_cut``    ``u_core.spare_g26_``   ``clk``    22.1 um        0, ahead of
-                         ``flop_0``              leaf 11                   ``stat_data[19]``
-``held[24]``             ``spare_g32_flop_1``    ``reg_clk``  14.3 um      8, ahead of ``held[2]``
+=======================  ======================  ===========  =============  ==========================
+register                 spare                   leaf         distance       chain
+=======================  ======================  ===========  =============  ==========================
+``pending_table_cut``    ``u_core.spare_g26_``   ``clk``      22.1 um        0, ahead of
+                         ``flop_0``              leaf 11                     ``stat_data[19]``
+``held[24]``             ``spare_g32_flop_1``    ``reg_clk``    14.3 um      8, ahead of ``held[2]``
                                                  leaf 0
-``error[5]``             ``spare_g33_flop_0``    ``reg_clk``  3.2 um       8, ahead of
-                                                 leaf 4                    ``reg_rdata[25]``
-=======================  ======================  =========  =============  ==========================
+``error[5]``             ``spare_g33_flop_0``    ``reg_clk``    3.2 um       8, ahead of
+                                                 leaf 4                      ``reg_rdata[25]``
+=======================  ======================  ===========  =============  ==========================
 
 None of them feeds a clock-gate enable, and none is a synchronizer stage. Chain 0
 grows to 477 flops and now inverts, and chain 8 grows to 108. A neighbour whose
@@ -1359,11 +1359,11 @@ channel must hold.
 =================  ====================================  ===========================  ==========  ==========================
 channel            pins served                           cells in 1.1                 width       fill of its rows, 1.1 area
 =================  ====================================  ===========================  ==========  ==========================
-segment A          2 x 139 inputs, 2 x 128 outputs: 534  1,846 cells, 246 um²        13.0 um     27%
-segment B          534                                   1,517 cells, 195 um²        13.0 um     21%
-window             5 x 144 + 43 inputs, 5 x 64 + 32      3,615 cells, 462 um²        18.0 um     34%
+segment A          2 x 139 inputs, 2 x 128 outputs: 534  1,846 cells, 246 um²         13.0 um     27%
+segment B          534                                   1,517 cells, 195 um²         13.0 um     21%
+window             5 x 144 + 43 inputs, 5 x 64 + 32      3,615 cells, 462 um²         18.0 um     34%
                    outputs: 1,115
-trace              2 x 75 inputs, 2 x 64 outputs: 278    2,197 cells, 311 um²        14.6 um     29%
+trace              2 x 75 inputs, 2 x 64 outputs: 278    2,197 cells, 311 um²         14.6 um     29%
 =================  ====================================  ===========================  ==========  ==========================
 
 The channels carry blockages for global placement, as on 1.0, so that the
@@ -1563,25 +1563,25 @@ outline goal at 19,000 um². Releases 1.0 to 1.5 stay as they are.
 What it keeps
 ~~~~~~~~~~~~~
 
-=================================  ==========================================  ====
-item                               release 1.6                                 from
-=================================  ==========================================  ====
-RTL, bench, ``ID``                 frozen RTL with the bad_index, grade and    1.4
+=================================  ============================================  ====
+item                               release 1.6                                   from
+=================================  ============================================  ====
+RTL, bench, ``ID``                 frozen RTL with the bad_index, grade and      1.4
                                    table_cut patches, no fuzz; ``ID`` 0x02
-clock, constraints, synthesis      the grade's constraints and its             1.2
+clock, constraints, synthesis      the grade's constraints and its               1.2
                                    synthesis-only exclusion
-limits                             1 GHz clock and port budgets, macro power   1.2
+limits                             1 GHz clock and port budgets, macro power     1.2
                                    scaled by the clock, die at most 19,000 um²
-die, core, rows, strip, pins,      equal to 1.5, held by the floorplan check   1.5
+die, core, rows, strip, pins,      equal to 1.5, held by the floorplan check     1.5
 bumps                              and the abstract check
-macro places, channels             the compact plan, unchanged                 1.5
-grid below M8                      the compact grid with mend straps (below)   new
-M8 and M9                          as in 1.5: 2.0 um straps at the wide-metal  1.5
+macro places, channels             the compact plan, unchanged                   1.5
+grid below M8                      the compact grid with mend straps (below)     new
+M8 and M9                          as in 1.5: 2.0 um straps at the wide-metal    1.5
                                    spacing, which can't be widened
-clock tree                         the shared tree stage with the always-on    new
+clock tree                         the shared tree stage with the always-on      new
                                    branch delayed (below)
-spares                             groups by coverage, 25 um reach per domain  1.3
-=================================  ==========================================  ====
+spares                             groups by coverage, 25 um reach per domain    1.3
+=================================  ============================================  ====
 
 The grade's RTL is the source of 1.4, so the synthesized netlist of 1.6 is
 that of the patched RTL, and its equivalence is proved against the patched
@@ -1599,17 +1599,17 @@ The compact layout of 1.5 (run 43), synthesized for 800 MHz and timed at
 endpoints at SS (``make compact-1ghz-baseline``). The classes are those of
 the large die, with the same netlist problem:
 
-==========================================================  =========  =========
-startpoint to endpoint                                      endpoints  worst, ps
-==========================================================  =========  =========
-recurrence loop, ``cost`` to ``cost``                       19         -123.4
-stage 1, ``s4_source`` to ``match_cost``                    105        -102.9
-stage 2, ``match_cost`` to ``s6_threshold`` and fields      45         -102.0
-traceback FIFO ``added`` to the trace-store gate enables    2          -98.0
-BIST ``bist_epat`` to ``code``                              4          -78.5
-traceback ``base_level`` to ``read_addr``                   3          -54.6
+=============================================================  =========  =========
+startpoint to endpoint                                         endpoints  worst, ps
+=============================================================  =========  =========
+recurrence loop, ``cost`` to ``cost``                          19         -123.4
+stage 1, ``s4_source`` to ``match_cost``                       105        -102.9
+stage 2, ``match_cost`` to ``s6_threshold`` and fields         45         -102.0
+traceback FIFO ``added`` to the trace-store gate enables       2          -98.0
+BIST ``bist_epat`` to ``code``                                 4          -78.5
+traceback ``base_level`` to ``read_addr``                      3          -54.6
 ingress ``fill_count`` to ``capture_open`` and ``cand_ready``  2          -54.2
-==========================================================  =========  =========
+=============================================================  =========  =========
 
 The grade's synthesis, with its clamp-enable exclusion, closed all of these on
 the large die (1.2, +122.7 ps), and it does the same here: the first 1.6

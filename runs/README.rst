@@ -26,58 +26,58 @@ Run 45 times the routed 1.5 layout at 1.0 ns and reads its drop with the grade's
 run 46 reads only the power and drop of two trial grids. The design areas of runs 44 and 47 are
 not recorded (n/r), because the next run in the same build folder overwrote their logs.
 
-===  =========================  ========  ==========  =====  =========  ===  ===================
-run  stage reached              WNS       TNS         hold   overflow   DRC  area (core, design)
-===  =========================  ========  ==========  =====  =========  ===  ===================
-1    floorplan, macro planning  n/a       n/a         n/a    n/a        n/a  20,392 core
-2    global placement           -210.4    -766.9      +18.7  0.099 / 0  n/a  20,392 core, 11,077
-3    floorplan, macro planning  n/a       n/a         n/a    n/a        n/a  21,295 core
-4    global placement           -1,375.7  -102,529.9  +26.4  0.100 / 0  n/a  21,295 core, 11,578
-5    placement repair           +137.0    0           +25.0  0.099 / 0  n/a  21,295 core, 11,615
-6    placement repair           +123.8    0           +25.0  0.099 / 0  n/a  21,295 core, 11,588
-7    placement, chains          -1,435.8  -11,485.1   +1.2   0.100 / 0  n/a  21,509 core, 11,752
-8    placement, chains          +123.5    0           +3.3   0.100 / 0  n/a  21,509 core, 11,752
-9    clock tree                 +36.8     0           +10.0  n/a        n/a  21,509 core, 11,920
-10   clock tree                 +45.3     0           +10.0  n/a        n/a  21,509 core, 11,898
-11   global route               +109.1    0           +10.2  0.100 / 0  n/a  21,509 core, 11,898
-12   detailed route             n/a       n/a         n/a    0.100 / 0  4    21,509 core, 11,905
-13   fill                       +123.3    0           +4.9   0.100 / 0  0    21,509 core, 11,905
-14   fill                       +123.4    0           +4.2   0.100 / 0  0    21,509 core, 11,905
-15   fill, GDS                  +100.7    0           +9.5   0.100 / 0  0    21,509 core, 11,900
-16   fill, GDS                  +113.6    0           +9.3   0.100 / 0  0    21,509 core, 11,904
-17   full sign-off              +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
-18   make signoff, clean        +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
-19   fill, GDS, stronger grid   +83.8     0           -9.1   0.100 / 0  0    21,602 core
-20   hold ECO, full sign-off    +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
-21   release sequence, trial    +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
-22   release 1.0                +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
-23   bad_index ECO, trial       +67.6     0           +8.4   n/a        0    21,602 core
-24   bad_index ECO, checks      +67.6     0           +8.4   n/a        0    21,602 core
-25   bad_index ECO, sign-off    +66.7     0           +7.8   n/a        0    21,602 core, 11,803
-26   release 1.1 (1.0 and ECO)  +66.7     0           +7.8   n/a        0    21,602 core, 11,803
-27   1.1 layout at 1.0 ns       -183.3    -46,530     +7.8   n/a        0    21,602 core, 11,803
-28   grade synthesis            -179      n/a         n/a    n/a        n/a  11,071 design
-29   grade, routed, sign-off    +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
-30   grade, scan_mode ECO       +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
-31   grade, recorded sign-off   +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
-32   release 1.2 (all three)    +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
-33   spares, first layout       +60.1     0           +7.8   0.098 / 0  0    21,602 core, 11,932
-34   spares, full sign-off      +67.2     0           +5.7   0.098 / 0  0    21,602 core, 11,932
-35   spares, recorded sign-off  +77.2     0           +5.8   0.098 / 0  0    21,602 core, 11,936
-36   release 1.3 (all four)     +77.2     0           +5.8   0.098 / 0  0    21,602 core, 11,936
-37   metal fix, first layouts   +77.0     0           +5.8   n/a        0    21,602 core, 11,936
-38   metal fix, recorded        +77.0     0           +5.8   n/a        0    21,602 core, 11,936
-39   release 1.4 (all five)     +77.0     0           +5.8   n/a        0    21,602 core, 11,936
-40   compact, first layout      +118.4    0           +6.2   n/r        0    18,335 core, 11,929
-41   compact, channels at 75%   +126.6    0           +7.9   0.100 / 0  0    18,335 core, 11,922
-42   compact, recorded sign-off +126.6    0           +7.7   0.100 / 0  0    18,335 core, 11,922
-43   release 1.5 (all six)      +126.6    0           +7.7   0.100 / 0  0    18,335 core, 11,922
-44   compact 1 GHz, first       +60.8     0           +4.0   0.098 / 0  0    18,335 core, n/r
-45   1.5 layout at 1.0 ns       -123.4    -9,676.8    n/a    n/a        n/a  18,335 core, 11,922
-46   mend trials, drop only     n/a       n/a         n/a    0.098 / 0  0    18,335 core, 11,976
-47   mend, always-on buffer     +48.7     0           +4.8   0.098 / 0  0    18,335 core, n/r
-48   compact 1 GHz, recorded    +122.8    0           +5.2   0.098 / 0  0    18,335 core, 11,957
-===  =========================  ========  ==========  =====  =========  ===  ===================
+===  ===========================  ========  ==========  =====  =========  ===  ===================
+run  stage reached                WNS       TNS         hold   overflow   DRC  area (core, design)
+===  ===========================  ========  ==========  =====  =========  ===  ===================
+1    floorplan, macro planning    n/a       n/a         n/a    n/a        n/a  20,392 core
+2    global placement             -210.4    -766.9      +18.7  0.099 / 0  n/a  20,392 core, 11,077
+3    floorplan, macro planning    n/a       n/a         n/a    n/a        n/a  21,295 core
+4    global placement             -1,375.7  -102,529.9  +26.4  0.100 / 0  n/a  21,295 core, 11,578
+5    placement repair             +137.0    0           +25.0  0.099 / 0  n/a  21,295 core, 11,615
+6    placement repair             +123.8    0           +25.0  0.099 / 0  n/a  21,295 core, 11,588
+7    placement, chains            -1,435.8  -11,485.1   +1.2   0.100 / 0  n/a  21,509 core, 11,752
+8    placement, chains            +123.5    0           +3.3   0.100 / 0  n/a  21,509 core, 11,752
+9    clock tree                   +36.8     0           +10.0  n/a        n/a  21,509 core, 11,920
+10   clock tree                   +45.3     0           +10.0  n/a        n/a  21,509 core, 11,898
+11   global route                 +109.1    0           +10.2  0.100 / 0  n/a  21,509 core, 11,898
+12   detailed route               n/a       n/a         n/a    0.100 / 0  4    21,509 core, 11,905
+13   fill                         +123.3    0           +4.9   0.100 / 0  0    21,509 core, 11,905
+14   fill                         +123.4    0           +4.2   0.100 / 0  0    21,509 core, 11,905
+15   fill, GDS                    +100.7    0           +9.5   0.100 / 0  0    21,509 core, 11,900
+16   fill, GDS                    +113.6    0           +9.3   0.100 / 0  0    21,509 core, 11,904
+17   full sign-off                +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
+18   make signoff, clean          +127.6    0           +5.2   0.100 / 0  0    21,602 core, 11,801
+19   fill, GDS, stronger grid     +83.8     0           -9.1   0.100 / 0  0    21,602 core
+20   hold ECO, full sign-off      +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
+21   release sequence, trial      +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
+22   release 1.0                  +83.8     0           +8.6   0.100 / 0  0    21,602 core, 11,799
+23   bad_index ECO, trial         +67.6     0           +8.4   n/a        0    21,602 core
+24   bad_index ECO, checks        +67.6     0           +8.4   n/a        0    21,602 core
+25   bad_index ECO, sign-off      +66.7     0           +7.8   n/a        0    21,602 core, 11,803
+26   release 1.1 (1.0 and ECO)    +66.7     0           +7.8   n/a        0    21,602 core, 11,803
+27   1.1 layout at 1.0 ns         -183.3    -46,530     +7.8   n/a        0    21,602 core, 11,803
+28   grade synthesis              -179      n/a         n/a    n/a        n/a  11,071 design
+29   grade, routed, sign-off      +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
+30   grade, scan_mode ECO         +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
+31   grade, recorded sign-off     +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
+32   release 1.2 (all three)      +122.7    0           +8.8   0.098 / 0  0    21,602 core, 11,879
+33   spares, first layout         +60.1     0           +7.8   0.098 / 0  0    21,602 core, 11,932
+34   spares, full sign-off        +67.2     0           +5.7   0.098 / 0  0    21,602 core, 11,932
+35   spares, recorded sign-off    +77.2     0           +5.8   0.098 / 0  0    21,602 core, 11,936
+36   release 1.3 (all four)       +77.2     0           +5.8   0.098 / 0  0    21,602 core, 11,936
+37   metal fix, first layouts     +77.0     0           +5.8   n/a        0    21,602 core, 11,936
+38   metal fix, recorded          +77.0     0           +5.8   n/a        0    21,602 core, 11,936
+39   release 1.4 (all five)       +77.0     0           +5.8   n/a        0    21,602 core, 11,936
+40   compact, first layout        +118.4    0           +6.2   n/r        0    18,335 core, 11,929
+41   compact, channels at 75%     +126.6    0           +7.9   0.100 / 0  0    18,335 core, 11,922
+42   compact, recorded sign-off   +126.6    0           +7.7   0.100 / 0  0    18,335 core, 11,922
+43   release 1.5 (all six)        +126.6    0           +7.7   0.100 / 0  0    18,335 core, 11,922
+44   compact 1 GHz, first         +60.8     0           +4.0   0.098 / 0  0    18,335 core, n/r
+45   1.5 layout at 1.0 ns         -123.4    -9,676.8    n/a    n/a        n/a  18,335 core, 11,922
+46   mend trials, drop only       n/a       n/a         n/a    0.098 / 0  0    18,335 core, 11,976
+47   mend, always-on buffer       +48.7     0           +4.8   0.098 / 0  0    18,335 core, n/r
+48   compact 1 GHz, recorded      +122.8    0           +5.2   0.098 / 0  0    18,335 core, 11,957
+===  ===========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
 
