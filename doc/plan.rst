@@ -1769,7 +1769,7 @@ drop ``VDD_SW``, ``VDD_AO``        1.49%, 0.35%         1.49%, 0.25%         1.7
 SLVT share                         4.42%                1.58%                1.77%                2.56%
 cells placed                       23,315               23,870               23,492               23,052
 spares                             none                 510 in 34 groups     390 in 26 groups     375 in 25 groups
-DRC windows with no judged marker  134 of 234           136 of 234           82 of 204            DRC_PLAN
+DRC windows with no judged marker  134 of 234           136 of 234           82 of 204            80 of 204
 =================================  ===================  ===================  ===================  ===================
 
 The die and bumps of 1.6 are those of 1.5, and its grid carries the mend

@@ -275,3 +275,26 @@ RTL as well, and it adds 17 windows, for 82 of the 204. The release run's draws 
 built from the same DEF and are not counted again. The other 122 windows were not reached in
 the time given: 91 of them have their centre over a macro, 16 lie in the strip's row of
 windows along the south edge, and 15 elsewhere.
+
+Release 1.6
+-----------
+
+The compact grade has the die of 1.5 and the same grid of 204 windows. Two draws ran on the
+layout of run 48 (final DEF ``8bc97a9c127c``, GDS ``cb5aa906caf9``), beside the release run::
+
+    signoff run signoff/bop_engine_compact_1ghz.toml --only drc --seed N -j 3 --out build/compact_1ghz/drc/seed_N
+
+Both passed with no judged marker.
+
+====  ==  =======  ===  ========  ======  =============  =======
+seed  -j  windows  new  drc (s)   judged  stock markers  covered
+====  ==  =======  ===  ========  ======  =============  =======
+1     3   41       41   899       0       81,960         41
+2     3   41       24   1146      0       81,658         65
+====  ==  =======  ===  ========  ======  =============  =======
+
+The recorded sign-off run of run 48 drew its own 41 windows on the same GDS, with no judged
+marker (84,652 stock markers), and adds 15 windows, for 80 of the 204. The release run's draws
+read a GDS built from the same DEF and are not counted again. Of the 124 windows not reached,
+91 have their centre over a macro, 16 lie in the strip's row along the south edge, and 17
+elsewhere.

@@ -214,7 +214,7 @@ changes only the design description (the clock period and the constraints);
 | SLVT share | at most 25% of instances | 1.94% (436 of 22,513) | 1.93% (436 of 22,542) | 4.42% (1,030 of 23,327) | 1.58% (378 of 23,882) | 1.58% (378 of 23,882) | 1.77% (417 of 23,503) | 2.56% (591 of 23,064) | `make check-vt` |
 | static drop at the workload's power | 2.4% per rail | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.20% `VDD_SW`, 0.28% `VDD_AO` | 1.49% `VDD_SW`, 0.35% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.49% `VDD_SW`, 0.25% `VDD_AO` | 1.79% `VDD_SW`, 0.28% `VDD_AO` | 1.74% `VDD_SW`, 0.15% `VDD_AO` | sign-off drop check |
 | idle standard-cell power | at most 15% of full load | 5.1% (0.383 of 7.457 mW) | 5.2% (0.385 of 7.465 mW) | 5.1% (0.484 of 9.519 mW) | 4.9% (0.465 of 9.462 mW) | 5.0% (0.469 of 9.467 mW) | 5.2% (0.406 of 7.812 mW) | 4.8% (0.454 of 9.411 mW) | `make check-power` |
-| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 136 of 234 windows in 7 draws | 0 judged markers, 97 of 234 windows in 3 draws, 41 of the 73 windows that the fix changes | 0 judged markers, 82 of 204 windows in 2 draws and run 42's own | DRC_FIG | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| DRC | no error beyond a stock block's | 0 judged markers, about 83 of 234 windows | 0 judged markers, 191 of 234 windows in 24 draws | 0 judged markers, 134 of 234 windows in 7 draws | 0 judged markers, 136 of 234 windows in 7 draws | 0 judged markers, 97 of 234 windows in 3 draws, 41 of the 73 windows that the fix changes | 0 judged markers, 82 of 204 windows in 2 draws and run 42's own | 0 judged markers, 80 of 204 windows in 2 draws and run 48's own | sign-off DRC check, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | LVS | every pin on its net | passes | passes | passes | passes | passes | passes | passes | sign-off LVS check |
 | coverage | 90% of lines and branches | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | 98.6% and 97.5% | sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 90.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants check |
@@ -245,7 +245,7 @@ wires, and hold buffers are counted in each final netlist by
 | SLVT share | 4.42% | 1.58% | 1.77% | 2.56% |
 | cells placed | 23,315 | 23,870 | 23,492 | 23,052 |
 | spares | none | 510 in 34 groups | 390 in 26 groups | 375 in 25 groups |
-| DRC windows with no judged marker | 134 of 234 | 136 of 234 | 82 of 204 | DRC_README |
+| DRC windows with no judged marker | 134 of 234 | 136 of 234 | 82 of 204 | 80 of 204 |
 
 Every figure that rests on the macros' typical-only timing views or on their
 stated power is an estimate, as the sign-off command notes: every path that
@@ -303,6 +303,10 @@ touches a macro, the workload and idle power, and both drop figures.
   the macro. The final-netlist check failed it, since the code is not the pass
   code and the macro saw no access, but the fail mask does not point at it.
   This was seen in a probe of the check and left as it is.
+- On 1.6 the DRC deck has been through 80 of the 204 windows of the compact
+  die, in two draws and the sign-off run's own, with no judged marker; 91 of
+  the others lie over macros and 16 in the strip's row
+  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - On 1.5 the DRC deck has been through 82 of the 204 windows of the compact
   die, in two draws and the sign-off run's own, with no judged marker; 91 of
   the others lie over macros and 16 in the strip's row
