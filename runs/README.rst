@@ -21,7 +21,8 @@ placement overflow; run 37 gives the last of its layouts, and its DRC column is 
 count on the changed nets. Runs 40 to 42 are the compact outline of release 1.5, laid out anew
 at 800 MHz on its own die, and give the sign-off command's figures; the logs of run 40's
 placement and routing were overwritten by run 41, so its overflow is not recorded (n/r).
-Runs 44 to 48 are the compact 1 GHz grade of release 1.6, with the sign-off command's figures.
+Runs 44 to 48 are the compact 1 GHz grade of release 1.6, with the sign-off command's figures,
+and run 49 is its release run.
 Run 45 times the routed 1.5 layout at 1.0 ns and reads its drop with the grade's power, and
 run 46 reads only the power and drop of two trial grids. The design areas of runs 44 and 47 are
 not recorded (n/r), because the next run in the same build folder overwrote their logs.
@@ -77,6 +78,7 @@ run  stage reached                WNS       TNS         hold   overflow   DRC  a
 46   mend trials, drop only       n/a       n/a         n/a    0.098 / 0  0    18,335 core, 11,976
 47   mend, always-on buffer       +48.7     0           +4.8   0.098 / 0  0    18,335 core, n/r
 48   compact 1 GHz, recorded      +122.8    0           +5.2   0.098 / 0  0    18,335 core, 11,957
+49   release 1.6 (all seven)      +122.8    0           +5.2   0.098 / 0  0    18,335 core, 11,957
 ===  ===========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -105,8 +107,9 @@ Records:
   ``9511035``, run 26, release 1.1 at commit ``8d46254``, which rebuilt 1.0 as well, and
   run 32, release 1.2 at commit ``65e49f2``, which rebuilt 1.0 and 1.1 as well, run 36,
   release 1.3 at commit ``57b3646``, which rebuilt 1.0 to 1.2 as well, and run 39, release
-  1.4 at commit ``9fe4ed9``, which rebuilt 1.0 to 1.3 as well, and run 43, release 1.5 at
-  commit ``49320c5``, which rebuilt 1.0 to 1.4 as well.
+  1.4 at commit ``9fe4ed9``, which rebuilt 1.0 to 1.3 as well, run 43, release 1.5 at
+  commit ``49320c5``, which rebuilt 1.0 to 1.4 as well, and run 49, release 1.6 at commit
+  ``f28299d``, which rebuilt 1.0 to 1.5 as well.
 * ``final_checks.rst``: the project's own checks of the final netlist and layout (scan shift,
   reset, rail off, restore, clamps and supplies, BIST, idle power, IR maps), on run 16.
 * ``eco_bad_index.rst``: runs 23 to 25, the bad_index ECO of release 1.1: how the plan finds

@@ -1,6 +1,85 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of ``bop_engine`` is commit ``f28299d``: the 1 GHz grade of the compact part
+(``runs/compact_1ghz.rst``). The release run (run 49) started from a clean clone of that commit,
+beside the lock folder, with an empty build folder, and ran::
+
+    make signoff THREADS=8
+    signoff run signoff/NAME.toml --release --out build/release/NAME    (all seven levels)
+    make views check-views eco-views eco-check-views grade-views grade-check-views THREADS=4
+    make spares-views spares-check-views tc-views tc-check-views compact-views compact-check-views \
+        compact-1ghz-views compact-1ghz-check-views THREADS=4
+
+The ``--release`` runs, one after the other, and the views, in a second stream, ran beside
+``make signoff`` once it had built the seven layouts, each into its own folder. A CI run of the
+same commit and two DRC draws of the 1.6 layout ran beside them for the first hour, so the
+machine ran at a load of up to about 29 on 15 cores and the times of this run are long.
+
+The views ran with ``THREADS=4``, not the 8 of ``make signoff``. The thread count is part of every
+stage's stamp, so the views stream built every stage of all seven layouts again, in the same
+build folder, while ``make signoff`` and the ``--release`` runs were reading them, and the later
+steps of ``make signoff`` then built the stages of 1.3 to 1.6 once more with eight threads.
+Every one of those builds wrote the same final DEFs as the first (the table below, read again
+after the views ended and by ``make signoff`` at its end), so the layouts that the checks read
+did not change in content. But the sign-off runs of 1.0 to 1.3 and the ``--release`` runs read
+files that were being written again at the time, which a clean release run would not allow.
+That is a fault of how this run was driven, not of the design, and it is listed with the open
+items. The release runs of 1.4 and 1.5 built their views with eight threads, as the README asks.
+
+``make signoff`` built the seven layouts in its first 15 minutes. Releases 1.0 to 1.5 rebuilt
+byte for byte, and the compact grade's layout equals that of run 48:
+
+=============================================  ====================  ==========================
+final DEF                                      sha256, first digits  as in
+=============================================  ====================  ==========================
+``build/final``                                ``9cfbf1da8fa4``      runs 22, 26, 32, 36, 39, 43
+``build/bad_index/final``                      ``0bb0e5e6d144``      runs 25, 26, 32, 36, 39, 43
+``build/1ghz/pnr/build/final``                 ``50999c01c15c``      runs 30 to 32, 36, 39, 43
+``build/1ghz_spares/pnr/build/final``          ``5b667e927502``      runs 35, 36, 39 and 43
+``build/1ghz_table_cut/final``                 ``9cbb3ccccb33``      runs 38, 39 and 43
+``build/compact/layout/build/final``           ``8ddfb28204ba``      runs 42 and 43
+``build/compact_1ghz/layout/build/final``      ``8bc97a9c127c``      run 48
+=============================================  ====================  ==========================
+
+``make signoff`` then ran the sign-off command and the checks of all seven in order, and ended
+with exit 0 after 3 hours 28 minutes: ``SIGNOFF PASS`` on each configuration, eight equivalence
+proofs ended with a verdict of equivalence (1.1, the grade's final netlist and its proof
+against the RTL of 1.1, the spare base, the fix's two proofs, and the final netlists of both
+compact parts), the grade's pins written again and found equal, the floorplan checks of the
+spare base and both compact parts with no failure, the fix's listing at 75 changed nets against
+a goal of 75 with its layer checks, the port-register classes of the compact grade (the table of
+run 48, to the tenth of a ps), and 9 of 9 final-netlist checks on each of the seven layouts.
+Its last lines give the seven final DEFs of the table above::
+
+    SIGNOFF PASS bop_engine_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_compact_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    9cfbf1da8fa4...  build/final/bop_engine.def
+    8bc97a9c127c...  build/compact_1ghz/layout/build/final/bop_engine.def
+
+The seven ``--release`` runs each gave ``SIGNOFF PASS`` with the lock compared, and every
+record check found its 20 figures within 2% (the compact grade's row from run 48)::
+
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_bad_index: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_table_cut: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_compact_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The view checks passed on all seven layouts (1,818 port lines each, largest difference 3.5 ps).
+The abstracts of 1.2, 1.3 and 1.4 have the outline and the 303 signal pins of 1.1, that of 1.5
+its own outline with the pins of each side in the order of 1.1, and that of 1.6 the outline and
+the 303 signal pins of 1.5::
+
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.5 ps (cand_table shift SS), tolerance 5 ps, 0 failures
+    PASS supply views: 0 failures, 13 s
+    PASS  outline 163.08 x 116.1 um and 303 signal pins equal to build/compact/views/bop_engine.lef
+
 Release 1.5
 -----------
 

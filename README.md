@@ -147,7 +147,21 @@ buffers and 25 spare groups. The plan's section Compact 1 GHz grade of
 release 1.6 gives the sizing and the budgets, the review table gives H1 to H6
 and K1 to K4, and [runs/compact_1ghz.rst](runs/compact_1ghz.rst) the runs.
 
-All six releases are signed off. Release 1.5 is commit `49320c5` (run 43):
+All seven releases are signed off. Release 1.6 is commit `f28299d` (run 49):
+from a clean checkout beside the lock folder with an empty build folder,
+`make signoff` rebuilt 1.0 to 1.5 byte for byte and the compact grade's layout
+as in run 48, and gave `SIGNOFF PASS` on all seven sign-off configurations
+with their equivalence, floorplan, goal, layer and port-register checks and 9
+of 9 final-netlist checks on each layout. The views of all seven, their checks
+and the sign-off command's release runs on all seven passed. The views ran
+beside it with four threads in place of eight, which rebuilt every stage in
+the same build folder while the sign-off runs read it; every rebuild wrote the
+same final DEFs, but in that respect the run was not clean
+([runs/release.rst](runs/release.rst)). The figures of the 1.6 column are those
+of run 48, which run 49 reproduced. The commits after `f28299d` change only
+documents, run records and pictures.
+
+Release 1.5 is commit `49320c5` (run 43):
 from a clean checkout beside the lock folder with an empty build folder,
 `make signoff` rebuilt 1.0 to 1.4 byte for byte and the compact layout as in
 run 42, and gave `SIGNOFF PASS` on 1.0 to 1.2 with their checks. It stopped in
@@ -253,6 +267,13 @@ touches a macro, the workload and idle power, and both drop figures.
 
 ## Open items and known weaknesses
 
+- The release run of 1.6 (run 49) built its views with four threads beside
+  `make signoff`, which ran with eight. Since the thread count is part of
+  every stage's stamp, the views stream rebuilt every layout stage in the same
+  build folder while the sign-off runs of 1.0 to 1.3 and the release runs read
+  it. Every rebuild gave the recorded final DEFs, so no checked content
+  changed, but a release run with one thread count and no rebuild under the
+  checks was not made in the time given.
 - Release 1.6 starts at 61.2% utilization on the outline of 1.5, not at the
   requirements' 52%, for the reason that 1.5 does.
 - The sign-off clocks check of 1.6 gives 33.0 ps of port-register skew, from
