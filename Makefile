@@ -1469,11 +1469,269 @@ compact-1ghz-picture: $(C1G_FINAL_GDS) $(C1G_CONGESTION)/congestion.png
 	    --out $(C1G)/ir_maps/ir.txt
 	for rail in vdd_sw vdd_ao; do cp $(C1G)/ir_maps/ir_$$rail.png doc/images/ir_compact_1ghz_$$rail.png; done
 
+# RELEASE 1.7: WORKLOAD POWER OF THE COMPACT 1 GHZ GRADE
+# Release 1.6 with its workload power recovered, on the die, pins, strip, bumps and grid of 1.6.
+# The sources of 1.6 take eco/low_power.patch last, with no fuzz: a read gate and a write gate
+# for each window macro, a gate for the code price tables and one for the traceback FIFO slots.
+# The layout runs the stages of 1.6 in work folders of its own, and every difference is read from
+# flow/low_power.tcl, which sources the settings of 1.6 first.
+LP := build/low_power
+LP_SRC := $(LP)/src
+LP_CONFIG := signoff/$(TOP)_compact_1ghz_low_power.toml
+LP_DESIGN := $(LP)/design.json
+LP_SYNTH_DIR := $(LP)/synth
+LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/$(TOP).v
+LP_PATCH := eco/low_power.patch
+LP_SETTINGS := flow/low_power.tcl
+LP_SETTINGS_FILES := $(LP_SETTINGS) $(C1G_SETTINGS)
+
+$(LP)/src.sha256: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(TC_PATCH) $(LP_PATCH) scripts/eco_design.py,)
+
+$(LP_DESIGN): $(LP)/src.sha256
+	$(call apply_exactly,$(LP_SRC),$(ECO_PATCH) $(GRADE_PATCH) $(TC_PATCH) $(LP_PATCH))
+	$(PYTHON) scripts/eco_design.py --design $(LP_SRC)/design.json --root $(LP_SRC) --out $@
+
+LP_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(LP_SYNTH_DIR)/inputs.sha256: FORCE $(LP_DESIGN) $(CELL_LIBS) $(MACRO_LIBS)
+	$(call stamp,$(LP_DESIGN) $(LP_RTL_FILES) $(GRADE_SDC) $(GRADE_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+	    $(CELL_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS))
+
+$(LP_SYNTH_NETLIST): $(LP_SYNTH_DIR)/inputs.sha256
+	SYNTH_OUT=$(LP_SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(GRADE_SYNTH_SDC) THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" RTL_FILES="$(LP_RTL_FILES)" \
+	$(SYNTH_RUN) > $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(LP_SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_report.py --netlist $@ --libs $(CELL_LIBS) $(MACRO_LIBS) --max-slvt-pct 25 \
+	    --out $(LP_SYNTH_DIR)/units.txt
+
+# FLOORPLAN AND PLACEMENT
+LP_WORK := $(LP)/pnr
+LP_STAGES := $(LP_WORK)/build
+LP_LAYOUT_WORK := $(LP)/layout
+LP_LAYOUT_STAGES := $(LP_LAYOUT_WORK)/build
+LP_ENV = THREADS=$(THREADS) PYTHON=$(PYTHON) SDC_FILE=$(GRADE_SDC) LAYOUT_SETTINGS=$(CURDIR)/$(LP_SETTINGS)
+LP_PNR = cd $(LP_WORK) && $(LP_ENV) $(PNR_RUN)
+LP_LAYOUT_PNR = cd $(LP_LAYOUT_WORK) && $(LP_ENV) $(PNR_RUN)
+LP_FLOORPLAN_DB := $(LP_STAGES)/floorplan/$(TOP)_pdn.odb
+LP_PLACE_DEF := $(LP_STAGES)/place/$(TOP).def
+LP_SPARES_DEF := $(LP_LAYOUT_STAGES)/place/$(TOP).def
+LP_CTS_DEF := $(LP_LAYOUT_STAGES)/cts/$(TOP).def
+LP_ROUTE_DB := $(LP_LAYOUT_STAGES)/route/$(TOP)_filled.odb
+LP_FINAL_DIR := $(LP_LAYOUT_STAGES)/final
+LP_FINAL_DEF := $(LP_FINAL_DIR)/$(TOP).def
+LP_FINAL_GDS := $(LP_FINAL_DIR)/$(TOP).gds
+
+$(LP_WORK)/.links $(LP_LAYOUT_WORK)/.links:
+	mkdir -p $(@D)/build/floorplan $(@D)/build/place $(@D)/build/cts $(@D)/build/route $(@D)/build/eco $(@D)/build/final
+	for folder in flow scripts constraints; do ln -sfn $(CURDIR)/$$folder $(@D)/$$folder; done
+	touch $@
+
+$(LP_STAGES)/floorplan/inputs.sha256: FORCE $(LP_SYNTH_NETLIST) $(LP_WORK)/.links
+	$(call stamp,$(LP_SYNTH_NETLIST) $(GRADE_SDC) $(COMPACT_FLOORPLAN_SCRIPTS) $(LP_SETTINGS_FILES),$(PNR_VERSION) $(THREADS))
+
+$(LP_FLOORPLAN_DB): $(LP_STAGES)/floorplan/inputs.sha256
+	cd $(LP_WORK) && $(LP_ENV) NETLIST=$(CURDIR)/$(LP_SYNTH_NETLIST) START_PINS=$(CURDIR)/$(COMPACT_START_PINS) \
+	    $(PNR_RUN) -log build/floorplan/floorplan.log flow/floorplan_compact.tcl
+	$(LP_PNR) -log build/floorplan/scan_swap.log flow/scan_swap.tcl
+	$(LP_PNR) -log build/floorplan/pdn.log flow/pdn_compact.tcl
+
+$(LP_STAGES)/place/inputs.sha256: FORCE $(LP_FLOORPLAN_DB)
+	$(call stamp,$(LP_FLOORPLAN_DB) $(GRADE_SDC) flow/place.tcl flow/domains.tcl flow/scan_stitch.tcl \
+	    $(LP_SETTINGS_FILES),$(PNR_VERSION) $(THREADS))
+
+$(LP_PLACE_DEF): $(LP_STAGES)/place/inputs.sha256
+	$(LP_PNR) -log build/place/place.log flow/place.tcl
+
+$(LP_LAYOUT_STAGES)/place/inputs.sha256: FORCE $(LP_PLACE_DEF) $(LP_LAYOUT_WORK)/.links
+	$(call stamp,$(LP_STAGES)/place/$(TOP).odb $(LP_STAGES)/floorplan/$(TOP)_pdn.def $(GRADE_SDC) flow/spares.tcl \
+	    flow/domains.tcl $(LP_SETTINGS_FILES),$(PNR_VERSION) $(THREADS))
+
+$(LP_SPARES_DEF): $(LP_LAYOUT_STAGES)/place/inputs.sha256
+	cd $(LP_LAYOUT_WORK) && $(LP_ENV) PLACED_DB=$(CURDIR)/$(LP_STAGES)/place/$(TOP).odb \
+	    FLOORPLAN_DEF=$(CURDIR)/$(LP_STAGES)/floorplan/$(TOP)_pdn.def $(PNR_RUN) -log build/place/spares.log flow/spares.tcl
+	cp $(LP_STAGES)/place/scan_chains.txt $(LP_LAYOUT_STAGES)/place/
+
+# CLOCK TREE, ROUTING, ECO AND LAYOUT
+$(LP_LAYOUT_STAGES)/cts/inputs.sha256: FORCE $(LP_SPARES_DEF)
+	$(call stamp,$(LP_LAYOUT_STAGES)/place/$(TOP).odb $(GRADE_SDC) flow/cts.tcl flow/domains.tcl flow/clock_report.tcl \
+	    $(LP_SETTINGS_FILES),$(PNR_VERSION) $(THREADS))
+
+$(LP_CTS_DEF): $(LP_LAYOUT_STAGES)/cts/inputs.sha256
+	$(LP_LAYOUT_PNR) -log build/cts/cts.log flow/cts.tcl
+
+$(LP_LAYOUT_STAGES)/route/inputs.sha256: FORCE $(LP_CTS_DEF)
+	$(call stamp,$(LP_LAYOUT_STAGES)/cts/$(TOP).odb $(GRADE_SDC) flow/route.tcl flow/domains.tcl flow/clock_report.tcl \
+	    $(LP_SETTINGS_FILES),$(PNR_VERSION) $(THREADS))
+
+$(LP_ROUTE_DB): $(LP_LAYOUT_STAGES)/route/inputs.sha256
+	$(LP_LAYOUT_PNR) -log build/route/route.log flow/route.tcl
+
+$(LP_LAYOUT_STAGES)/eco/inputs.sha256: FORCE $(LP_ROUTE_DB)
+	$(call stamp,$(LP_ROUTE_DB) $(GRADE_SDC) flow/eco.tcl flow/eco_1ghz.tcl flow/domains.tcl flow/clock_report.tcl \
+	    $(LP_SETTINGS_FILES),$(PNR_VERSION) $(THREADS))
+
+$(LP_FINAL_DEF): $(LP_LAYOUT_STAGES)/eco/inputs.sha256
+	$(LP_LAYOUT_PNR) -log build/eco/eco.log flow/eco_1ghz.tcl
+
+$(LP_FINAL_DIR)/inputs.sha256: FORCE $(LP_FINAL_DEF)
+	$(call stamp,$(LP_FINAL_DEF) flow/gds.py flow/picture.tcl flow/spare_list.tcl,$(LAYOUT_PYTHON) $(PNR_VERSION))
+
+$(LP_FINAL_GDS): $(LP_FINAL_DIR)/inputs.sha256
+	$(LAYOUT_PYTHON) flow/gds.py --def $(LP_FINAL_DEF) --out $@ > $(LP_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(LP_FINAL_DIR)/gds.log; exit 1; }
+	LAYOUT_DEF=$(LP_FINAL_DEF) LAYOUT_IMAGE=$(LP_FINAL_DIR)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LP_FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LP_FINAL_DIR)/picture.log; exit 1; }
+	$(LP_LAYOUT_PNR) -log build/final/spare_list.log flow/spare_list.tcl
+
+.PHONY: low-power-src low-power-synth low-power-bench low-power-floorplan low-power-place low-power-cts \
+	low-power-route low-power-final low-power-early
+low-power-src: $(LP_DESIGN)
+low-power-synth: $(LP_SYNTH_NETLIST)
+low-power-floorplan: $(LP_FLOORPLAN_DB)
+low-power-place: $(LP_SPARES_DEF)
+low-power-cts: $(LP_CTS_DEF)
+low-power-route: $(LP_ROUTE_DB)
+low-power-final: $(LP_FINAL_GDS)
+
+low-power-bench: $(LP_DESIGN)
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(LP)/signoff_bench | tee $(LP)/bench.log
+	grep -q '^SIGNOFF PARTIAL' $(LP)/bench.log
+
+low-power-early: $(LP_SPARES_DEF)
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_SPARES_DEF) --out $(LP)/signoff_early | tee $(LP)/early.log
+	grep -q '^SIGNOFF PARTIAL' $(LP)/early.log
+
+# CONGESTION MAP
+LP_CONGESTION := $(LP)/congestion_place
+
+$(LP_CONGESTION)/inputs.sha256: FORCE $(LP_SPARES_DEF)
+	$(call stamp,$(LP_LAYOUT_STAGES)/place/$(TOP).odb $(GRADE_SDC) flow/congestion.tcl,$(PNR_VERSION) $(THREADS))
+
+$(LP_CONGESTION)/gcells.tsv: $(LP_CONGESTION)/inputs.sha256
+	cd $(LP_LAYOUT_WORK) && $(LP_ENV) CONGESTION_DB=$(CURDIR)/$(LP_LAYOUT_STAGES)/place/$(TOP).odb \
+	    CONGESTION_OUT=$(CURDIR)/$(@D) $(PNR_RUN) -log $(CURDIR)/$(@D)/congestion.log flow/congestion.tcl
+
+$(LP_CONGESTION)/congestion.png: $(LP_CONGESTION)/gcells.tsv scripts/congestion_picture.py
+	$(PYTHON) scripts/congestion_picture.py --tiles $< --def $(LP_SPARES_DEF) --label "release 1.7 placed" --out $@
+
+.PHONY: low-power-congestion low-power-port-registers
+low-power-congestion: $(LP_CONGESTION)/congestion.png
+	cat $(LP_CONGESTION)/summary.txt
+
+# PORT REGISTERS BY CLASS
+# LP_SIGNOFF names the folder of the sign-off run whose parasitics are read.
+LP_SIGNOFF ?= build/signoff/$(TOP)_compact_1ghz_low_power
+
+low-power-port-registers: $(LP_FINAL_GDS)
+	$(PYTHON) scripts/port_register_report.py --layout $(LP_FINAL_DIR)/$(TOP).odb \
+	    --parasitics $(LP_SIGNOFF)/parasitics --sdc $(GRADE_SDC) --platform $(FLOW_HOME)/platforms/asap7 \
+	    --chains $(LP_LAYOUT_STAGES)/place/scan_chains.txt --pnr-command "$(PNR_RUN)" \
+	    --bound-ps $(C1G_PORT_BOUND_PS) --out $(LP)/port_registers
+
+# WORKLOAD POWER BREAKDOWN
+# The sign-off power check's own activity and per-instance power, by group, unit and clock gate,
+# for 1.6 and 1.7 side by side. C1G_SIGNOFF and LP_SIGNOFF name the two runs.
+.PHONY: low-power-breakdown-1-6 low-power-breakdown low-power-breakdown-bad
+low-power-breakdown-1-6: $(C1G_FINAL_GDS)
+	@mkdir -p $(LP)/breakdown
+	$(PYTHON) scripts/power_breakdown.py --run $(C1G_SIGNOFF) --netlist $(C1G_FINAL_DIR)/$(TOP).v --label 1.6 \
+	    --out $(LP)/breakdown/breakdown_1_6.txt
+
+low-power-breakdown: $(C1G_FINAL_GDS) $(LP_FINAL_GDS)
+	@mkdir -p $(LP)/breakdown
+	$(PYTHON) scripts/power_breakdown.py --run $(C1G_SIGNOFF) --netlist $(C1G_FINAL_DIR)/$(TOP).v --label 1.6 \
+	    --compare $(LP_SIGNOFF) --netlist2 $(LP_FINAL_DIR)/$(TOP).v --label2 1.7 --out $(LP)/breakdown/breakdown.txt
+
+# The floorplan check of 1.6, with the die, core rows, strip, pins and bump feed points held
+# equal to those of the 1.6 placement.
+LP_CHECK_ARGS = --floorplan $(LP_STAGES)/floorplan/$(TOP).def --scan-plan $(LP_STAGES)/floorplan/scan_plan.txt \
+	--chains $(LP_LAYOUT_STAGES)/place/scan_chains.txt --bump-sources $(LP_STAGES)/floorplan/bump_sources.txt \
+	--config $(LP_CONFIG) --spares --utilization 61 --max-placed-utilization 68 --channel-um 12.9 \
+	--max-die-um2 19000 --pin-order $(COMPACT_START_PINS) --same-as $(C1G_SPARES_DEF)
+
+.PHONY: low-power-check low-power-check-bad
+low-power-check: $(LP_SPARES_DEF) $(C1G_SPARES_DEF)
+	$(PYTHON) scripts/cell_report.py --netlist $(LP_LAYOUT_STAGES)/place/$(TOP).v --libs $(LAYOUT_CELL_LIBS) \
+	    $(MACRO_LIBS) --max-slvt-pct 25 --out $(LP_LAYOUT_STAGES)/place/units.txt
+	$(PYTHON) scripts/check_floorplan.py $(LP_CHECK_ARGS) --same-bumps $(C1G_STAGES)/floorplan/bump_sources.txt \
+	    --placed $(LP_SPARES_DEF)
+
+# The same check must fail on a copy with cand_last two tracks along its edge, and on a bump
+# listing of 1.6 with one feed point left out.
+low-power-check-bad: $(LP_SPARES_DEF) $(C1G_SPARES_DEF)
+	@mkdir -p $(LP)/bad
+	perl -0777 -pe 's/(- cand_last .*?PLACED \( \d+ )(\d+)/$$1.($$2 + 144)/se' $(LP_SPARES_DEF) > $(LP)/bad/pin.def
+	tail -n +2 $(C1G_STAGES)/floorplan/bump_sources.txt > $(LP)/bad/bump_sources.txt
+	@if $(PYTHON) scripts/check_floorplan.py $(LP_CHECK_ARGS) --same-bumps $(C1G_STAGES)/floorplan/bump_sources.txt \
+	    --placed $(LP)/bad/pin.def > $(LP)/bad/pin.log 2>&1; then echo "the check passed a moved pin"; exit 1; fi
+	grep '^FAIL' $(LP)/bad/pin.log
+	@if $(PYTHON) scripts/check_floorplan.py $(LP_CHECK_ARGS) --same-bumps $(LP)/bad/bump_sources.txt \
+	    --placed $(LP_SPARES_DEF) > $(LP)/bad/bumps.log 2>&1; then echo "the check passed a changed bump"; exit 1; fi
+	grep '^FAIL' $(LP)/bad/bumps.log
+
+# Hold buffers of 1.6 and 1.7, counted by the endpoints that each chain serves.
+.PHONY: low-power-hold-trace
+low-power-hold-trace: $(C1G_FINAL_GDS) $(LP_FINAL_GDS)
+	$(PYTHON) scripts/hold_trace.py --netlist 1.6=$(C1G_FINAL_DIR)/$(TOP).v --netlist 1.7=$(LP_FINAL_DIR)/$(TOP).v \
+	    --out $(LP)/hold_trace.txt
+
+# EQUIVALENCE, FINAL CHECKS AND VIEWS
+# The placed and final netlists against the patched RTL.
+LP_EQUIV_DIR := $(LP)/equiv
+LP_EQUIV_ARGS = --top $(TOP) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) --stages $(LP_SYNTH_DIR)/stages \
+	--threads $(THREADS) --rtl $(LP_RTL_FILES)
+
+$(LP_EQUIV_DIR)/place/pass: $(LP_SPARES_DEF) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(LP_EQUIV_ARGS) --netlist $(LP_LAYOUT_STAGES)/place/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+$(LP_EQUIV_DIR)/final/pass: $(LP_FINAL_GDS) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) $(LP_EQUIV_ARGS) --netlist $(LP_FINAL_DIR)/$(TOP).v --dir $(@D)
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+.PHONY: low-power-equiv-place low-power-equiv-final low-power-check-final low-power-views \
+	low-power-check-views low-power-picture
+low-power-equiv-place: $(LP_EQUIV_DIR)/place/pass
+low-power-equiv-final: $(LP_EQUIV_DIR)/final/pass
+
+# The final-netlist checks of 1.0 on the 1.7 layout at the grade's clock.
+low-power-check-final: $(LP_FINAL_GDS) $(CHECK_DIR)/cells.v
+	$(MAKE) --no-print-directory check-final CHECK_NETLIST=$(LP_FINAL_DIR)/$(TOP).v CHECK_DEF=$(LP_FINAL_DEF) \
+	    SCAN_CHAINS=$(LP_LAYOUT_STAGES)/place/scan_chains.txt SIM_SITES=$(LP)/final_checks/sites.svh \
+	    CHECK_DIR=$(LP)/final_checks CELL_MODELS="$(CELL_MODELS)" CONFIG=$(LP_CONFIG) SDC=$(GRADE_SDC) \
+	    CHECK_CLOCK=clk_ns=1.0 FINAL_BENCH=$(LP_SRC)/tests/final/final_tb.sv SIGNOFF_OUT=$(LP)/signoff \
+	    IR_IMAGES=$(LP)/images
+
+# The hand-off views by the targets of 1.0. The abstract's outline and pins must equal those of 1.6.
+LP_VIEW_VARS = VIEW_LAYOUT=$(LP_FINAL_DIR) VIEW_DIR=$(LP)/views VIEW_CONFIG=$(LP_CONFIG) SDC=$(GRADE_SDC)
+
+low-power-views: $(LP_FINAL_GDS)
+	$(MAKE) --no-print-directory views $(LP_VIEW_VARS)
+
+low-power-check-views: low-power-views compact-1ghz-views
+	@status=0; $(MAKE) --no-print-directory check-views $(LP_VIEW_VARS) || status=1; \
+	$(PYTHON) scripts/compare_abstracts.py --reference $(C1G)/views/$(TOP).lef --lef $(LP)/views/$(TOP).lef \
+	    || status=1; \
+	exit $$status
+
+low-power-picture: $(LP_FINAL_GDS) $(LP_CONGESTION)/congestion.png
+	@mkdir -p doc/images
+	$(PYTHON) scripts/unit_picture.py --def $(LP_FINAL_DEF) --out doc/images/bop_engine_low_power_units.png
+	$(PYTHON) scripts/unit_picture.py --def $(LP_FINAL_DEF) --spares --out doc/images/bop_engine_low_power_spares.png
+	cp $(LP_CONGESTION)/congestion.png doc/images/bop_engine_low_power_congestion.png
+	$(PYTHON) scripts/ir_maps.py --ir $(LP_SIGNOFF)/ir --def $(LP_FINAL_DEF) --limit-pct 2.4 --images $(LP)/ir_maps \
+	    --out $(LP)/ir_maps/ir.txt
+	for rail in vdd_sw vdd_ao; do cp $(LP)/ir_maps/ir_$$rail.png doc/images/ir_low_power_$$rail.png; done
+
 # Release 1.0, the bad_index ECO on it, the 1 GHz grade, its spare-cell base, the metal-only
 # fix on that base, the compact outline and its 1 GHz grade, each with the sign-off command and
 # the final checks, and the grade's proof against the RTL of 1.1.
 signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(TC_FINAL_GDS) $(COMPACT_FINAL_GDS) \
-	    $(C1G_FINAL_GDS)
+	    $(C1G_FINAL_GDS) $(LP_FINAL_GDS)
 	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
@@ -1495,8 +1753,11 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(
 	$(SIGNOFF) run $(C1G_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory compact-1ghz-check compact-1ghz-equiv-final compact-1ghz-port-registers || status=1; \
 	$(MAKE) --no-print-directory compact-1ghz-check-final || status=1; \
+	$(SIGNOFF) run $(LP_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory low-power-check low-power-equiv-final low-power-port-registers || status=1; \
+	$(MAKE) --no-print-directory low-power-check-final || status=1; \
 	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF) $(TC_FINAL_DEF) $(COMPACT_FINAL_DEF) \
-	    $(C1G_FINAL_DEF); \
+	    $(C1G_FINAL_DEF) $(LP_FINAL_DEF); \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -1505,7 +1766,8 @@ CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place 
 	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check spares-place spares-check \
 	spares-check-bad spares-equiv-place spares-early tc-bench tc-synth compact-src-bad compact-synth compact-place \
 	compact-equiv-place compact-early compact-check compact-check-bad compact-1ghz-synth compact-1ghz-place \
-	compact-1ghz-equiv-place compact-1ghz-early compact-1ghz-check compact-1ghz-check-bad
+	compact-1ghz-equiv-place compact-1ghz-early compact-1ghz-check compact-1ghz-check-bad low-power-bench \
+	low-power-synth low-power-place low-power-equiv-place low-power-early low-power-check low-power-check-bad
 
 ci:
 	@passed=0; failed=0; \

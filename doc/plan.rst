@@ -1779,3 +1779,161 @@ repair, because the repair margin of 60 ps sizes the slow paths before the
 spares and hold buffers are fixed around them. Its hold buffers are the
 fewest of the four, because the macro clocks no longer stand after the
 registers.
+
+Power recovery of release 1.7
+-----------------------------
+
+Release 1.7 is release 1.6 with its workload power recovered. Function, clock,
+port budgets, die, core rows, strip, pins and their order, bumps and grid (the
+mend straps of 1.6 included) are those of 1.6, and it is a tapeout base of its
+own, with spare groups by the rule of 1.3. Its sign-off configuration is
+``bop_engine_compact_1ghz_low_power``, under the locked limits of 1.6
+unchanged. A chip with eight engines pays every milliwatt eight times, and 1.6
+kept +122.8 ps of setup at SS against its +60 ps aim, so there is slack to give
+back. Releases 1.0 to 1.6 stay as they are.
+
+What it keeps
+~~~~~~~~~~~~~
+
+=================================  ============================================  ====
+item                               release 1.7                                   from
+=================================  ============================================  ====
+RTL, ``ID``                        the sources of 1.6 and then the clock gates   new
+                                   of ``eco/low_power.patch``, no fuzz; ``ID``
+                                   0x02
+bench                              the locked bench, and a directed bench of     new
+                                   the clock gates
+clock, constraints, limits         those of 1.6                                  1.6
+die, core, rows, strip, pins,      equal to 1.6, held by the floorplan check     1.6
+bumps, grid                        and the abstract check
+macro places, channels             the compact plan, unchanged                   1.5
+scan order                         by clock-gate branch, then location           new
+clock tree                         the tree of 1.6 with the reader branch        new
+                                   delayed
+sizing                             a power recovery step after routing           new
+spares                             groups by coverage, 25 um reach per domain    1.3
+=================================  ============================================  ====
+
+Every difference in a shared script is read from ``flow/low_power.tcl``, which
+sources the settings of 1.6 first, with defaults that give the earlier
+releases' output.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+At the sign-off workload (TT, every lane's candidate valid, ``seq_ready`` high)
+1.6 draws 56.35 mW: 17.00 mW of stated macro power, 29.94 mW in the macro
+instances and 9.41 mW in the standard cells. Leakage of the standard cells is
+about 10 uW, so the power is dynamic. ``scripts/power_breakdown.py`` reads the
+sign-off power check's own per-instance power and activity (run 48) and splits
+it (``make low-power-breakdown-1-6``):
+
+================================  ========  ==============================================
+group                             mW        note
+================================  ========  ==============================================
+macro clock pins                  28.21     1.345 pJ a transition; 20.02 mW in the five
+                                            window macros, two pins each at 0.744 edges a
+                                            cycle
+clock tree buffers and inverters  2.08      235 cells, the macro clock drivers included
+register clock pins               3.02      3,995 flops
+register data                     1.25
+combinational logic               2.51
+other buffers                     0.40
+hold buffers                      0.12      796 cells
+clock gates                       0.03      19 cells
+================================  ========  ==============================================
+
+The macro figure is not fixed. Each window macro has one gate, enabled by a
+write, a read or BIST, that drives both ``wclk`` and ``rclk``. The window is
+written at 74% of the cycles, but ``ren_in`` is high in only 41%, so ``rclk``
+toggles in about 33% of the cycles without a read. The parse unit's gate is
+open in 80% of the cycles, and every register behind it is clocked then,
+although the 456 code price table flops load only on table beats (0.8% of the
+cycles). The traceback gate is open in 38% of the cycles, and its 520 FIFO
+slot flops load in about 9%.
+
+Levers
+~~~~~~
+
+Each lever is sized from the breakdown before it is tried:
+
+======================================  ========  ==============================================
+lever                                   mW        how
+======================================  ========  ==============================================
+window read clocks                      4.49      a read gate of its own for each window macro
+clock tree                              up to     fewer edges below the new gates; no tree
+                                        2.08      rebuild is tried
+code price tables                       0.58      a gate of their own, enabled by a table write
+                                                  and reset
+traceback FIFO slots                    0.21      a gate of their own, enabled by ``write_open``
+                                                  and reset
+window write clocks                     0.11      a write gate of its own for each window macro
+hold buffers                            0.09      chains by gate branch, reader branch delayed
+other macro clocks                      0.15      dropped: their gates already follow their
+                                                  enables
+sizing                                  unsized   a recovery step after routing
+======================================  ========  ==============================================
+
+The window gates, the table gate and the slot gate are one patch. Each gate is
+held open by ``scan_mode`` and sits behind the clock-gate wrapper. BIST opens
+both window gates through the wrapper's test mux, and reset opens every gate,
+so the tables and the FIFO pointers clear as before. The other macros' gates
+already follow their chip enables (0.376 edges a cycle on the segment buffers
+and trace stores), so they stay.
+
+Clock plan
+~~~~~~~~~~
+
+At FF the candidate input hold is the design's thinnest class: +5.2 ps at
+sign-off on 1.6, with 69 of the 131 candidate registers padded. No change may
+move the registers' mean or thin the ingress leaves so that the candidates fall
+behind it, and we aim the candidate class at or ahead of the mean at FF. The
+new gates add branches only below the parse, window and traceback gates, and the
+tree stage's macro balance places both gates of each window macro as it placed
+the one of 1.6.
+
+On 1.6 about 116 hold buffers sat on ``rec_data`` to ``slot_data``, because the
+reader's registers stood 28 to 32 ps ahead of the parse registers at FF. The
+reader branch (209 registers) is delayed by buffers in front of its gate, not
+the parse branch (2,304 registers) advanced, which would move the mean. The
+tree stage prints each named branch's gap to the mean at both corners, and the
+count of buffers is set from it.
+
+Scan order
+~~~~~~~~~~
+
+On 1.6, 81% of the scan links that crossed gate branches were padded at FF,
+against 1.3% of those within a branch. The chains are stitched at placement,
+before the tree exists, so the stitch groups the switched ``clk`` flops by the
+gate that drives them, takes each group whole in its own serpentine order, and
+orders the groups by their centres. Each chain stays within one domain and
+clock, its ends stay on their ports, and the listing stays where the scan check
+and CI read it. The 456 table flops form one group and so one run.
+
+Sizing
+~~~~~~
+
+After routing, a power recovery step sizes cells down on the extracted wires
+while setup keeps the repair margin of 60 ps at SS, with the spares in place.
+Resized cells are legalized with every other cell locked, and only their nets
+are routed again.
+
+Aims
+~~~~
+
+These are the design's own aims, not limits:
+
+* workload power at least 5% under 1.6 (53.53 mW or less) and standard-cell
+  power at least 8% under 1.6 (8.66 mW or less), each from the sign-off power
+  check at the same workload and annotation,
+* setup +60 ps or more at SS with the spares, and hold met at FF with the
+  candidate input class reported,
+* every port-register class in the functional mode within 30 ps of the mean
+  at SS, TT and FF,
+* static drop at most 2.0% on each rail,
+* idle standard-cell power within 15% of full load, read again since its
+  denominator falls,
+* fewer hold buffers than the 796 of 1.6.
+
+We expect about 4.5 mW from the window gates and about 0.8 mW from the table
+and slot gates, so about 51 mW in all and about 8.6 mW in the standard cells.

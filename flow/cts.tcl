@@ -43,6 +43,7 @@ set layout(always_on_buffers) 0
 set layout(macro_feed_per_um) 0.0
 set layout(macro_clock_offset) 0.0
 set layout(setup_margin) 10
+set layout(branch_delay) {}
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
     source $::env(LAYOUT_SETTINGS)
 }
@@ -239,6 +240,67 @@ if {$layout(always_on_buffers) > 0} {
     }
     puts [format "ALWAYS-ON CLOCK %.1f ps before the registers' mean with %d buffers in front" \
         [always_on_gap $always_on_pins] $layout(always_on_buffers)]
+}
+# BRANCH DELAYS
+# Where the settings name a clock gate, a set number of buffers go in front of its clock pin, so
+# that its registers are clocked later while the registers' mean stays where it is. The gap to
+# the mean is printed at both corners after each step.
+proc branch_registers {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[regexp {^(SDF|DFF)} $master]} {
+                    lappend pins [get_pins [$iterm getName]]
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    lappend next [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
+proc branch_gap {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no clk arrival at [get_full_name $pin]"
+        }
+        set total [expr {$total + ($early + $late) / 2.0}]
+    }
+    return [expr {$total / [llength $pins] - [mean_clock_arrival clk $corner]}]
+}
+
+foreach {gate_name count cell} $layout(branch_delay) {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        error "no clock gate $gate_name"
+    }
+    set pins [branch_registers $gate]
+    set box [$gate getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    for {set step 0} {$step <= $count} {incr step} {
+        puts [format "BRANCH DELAY %s, %d registers, %d buffers: %+.1f ps from the mean at SS, %+.1f ps at FF" \
+            $gate_name [llength $pins] $step [branch_gap $pins slow] [branch_gap $pins fast]]
+        if {$step == $count} {
+            break
+        }
+        $gate setDoNotTouch 0
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [[$gate findITerm CLK] getName]] -location $location \
+            -buffer_name branch_delay -net_name branch_delay_clock
+        $gate setDoNotTouch 1
+        place_new_cells "branch delay"
+        estimate_parasitics -placement
+    }
 }
 report_clock_skew -digits 1
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/hold_tree.rpt

@@ -59,6 +59,76 @@ proc annotate_corners {name} {
 annotate_corners routed
 report_stage "routed"
 
+# A release's own settings, where given. The defaults are those of the earlier releases.
+set layout(power_recovery) 0
+set layout(power_recovery_options) {}
+set layout(setup_margin) 10
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
+# POWER RECOVERY
+# Where the settings ask for it, cells off the critical paths are sized down on the extracted
+# wires while setup keeps the repair margin at SS. Every other cell is locked while the resized
+# ones are legalized, and only their nets are routed again.
+proc route_changed_cells {masters status stage} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[is_new $inst] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    place_new_cells $stage
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [dict get $status $name]
+        }
+    }
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "[string toupper $stage] [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+}
+
+if {$layout(power_recovery) > 0} {
+    set masters [dict create]
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set status [$inst getName] [$inst getPlacementStatus]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -recover_power $layout(power_recovery) -setup_margin $layout(setup_margin) \
+        {*}$layout(power_recovery_options)
+    route_changed_cells $masters $status "power recovery"
+    global_route -end_incremental -congestion_report_file $out/congestion_power.rpt
+    detailed_route -output_drc $out/drc_power.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    fill_rows
+    connect_supplies "power recovery"
+    check_always_on_drivers {CLK SE}
+    check_placement -verbose
+    annotate_corners power
+    report_stage "power recovery"
+}
+
 # HOLD ECO
 # The ends that miss the hold margin on extracted wires get delay cells. Every other cell is
 # locked while the new ones are legalized, and only the nets with new or moved pins are

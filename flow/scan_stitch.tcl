@@ -43,7 +43,66 @@ proc serpentine {entries} {
     return $order
 }
 
-set switched [serpentine $members(switched)]
+# A release's own settings, where given. The default order is that of the earlier releases.
+set layout(scan_order) location
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
+# ORDER BY CLOCK GATE
+# Where the settings ask for it, the switched clk flops are grouped by the clock gate that drives
+# them, through any buffers, and each group is taken whole in the serpentine order of its own
+# flops. The groups follow one another in the serpentine order of their centres.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return [$source getName]
+        }
+        set net [[$source findITerm A] getNet]
+    }
+}
+
+proc gate_serpentine {entries} {
+    set groups {}
+    foreach entry $entries {
+        set gate [clock_gate_of [lindex $entry 0]]
+        if {![dict exists $groups $gate]} {
+            dict set groups $gate {}
+        }
+        dict lappend groups $gate $entry
+    }
+    set centres {}
+    dict for {gate group} $groups {
+        set x 0.0
+        set y 0.0
+        foreach entry $group {
+            set x [expr {$x + [lindex $entry 1]}]
+            set y [expr {$y + [lindex $entry 2]}]
+        }
+        set count [llength $group]
+        lappend centres [list $gate [expr {round($x / $count)}] [expr {round($y / $count)}]]
+    }
+    set order {}
+    foreach gate [serpentine $centres] {
+        set group [dict get $groups $gate]
+        puts [format "SCAN GROUP %-48s %5d flops" $gate [llength $group]]
+        lappend order {*}[serpentine $group]
+    }
+    return $order
+}
+
+if {$layout(scan_order) eq "gate"} {
+    set switched [gate_serpentine $members(switched)]
+} else {
+    set switched [serpentine $members(switched)]
+}
 set count [llength $switched]
 for {set chain 0} {$chain < 8} {incr chain} {
     set first [expr {$chain * $count / 8}]
