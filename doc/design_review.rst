@@ -718,8 +718,8 @@ rest of the plan, and checked the layout and netlist against the base by script.
        V6 and M7 masks, four more than the plan's M1 to M5.
      - serious
      - Taken as the cost of the function: the clear of bit 5 needs that port.
-       The plan, the integration notes and the README state the masks that
-       change (M1 to M7, V1 to V6) and those reused (M8, M9, V7 up).
+       The plan, the integration notes and the release history state the
+       masks that change (M1 to M7, V1 to V6) and those reused (M8, M9, V7 up).
      - sign-off ``frozen``, ``tc-layers``
    * - R3
      - The port's buffer stood 85 um from its pin while a free one stood
@@ -793,7 +793,8 @@ and recomputed its figures by script.
        utilization by design: 61.2% at 18,934 um². Releases 1.0 to 1.4 keep
        52%. The floorplan check holds 1.5 to its own outline and utilization,
        and the README and the plan state that 1.5 does not keep 52% and why.
-     - ``make compact-check``, the README's utilization row
+     - ``make compact-check``, the utilization row of 1.5 in the release
+       history
    * - C2
      - A 158.7 x 113.4 um die holds three columns of whole pads, but the third
        row's pad would end at 115.3 um, off the die, so a whole-pad rule
@@ -907,7 +908,8 @@ and recomputed its figures by script.
    * - V8
      - The README did not mention release 1.5 or its starting utilization.
      - minor
-     - The README has a 1.5 column and states that 1.5 does not keep 52%.
+     - The release history has a section for 1.5 with its utilization, and
+       the README states that 1.5 does not keep 52%.
      - none (documents)
    * - V9
      - The plan took the M5 strap share of a channel for the macros too,
@@ -1055,3 +1057,88 @@ fault. K1 to K4 came from that reading, and all were taken.
      - minor
      - Corrected. The track counts stand.
      - none (documents)
+
+Review of the power recovery of release 1.7
+-------------------------------------------
+
+The plan of the power recovery was read with the requirements, the RTL, the
+constraints and the records of 1.6 by a reviewer with no part in it, who
+recomputed the figures from the sign-off power report of 1.0 and the final
+netlist of 1.6. It gave W1 to W6, all taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - ``bop_regfile_2p`` has one clock gate, enabled by a write, a read or
+       BIST, for both ``wclk`` and ``rclk``. The window is written at almost
+       every parsed position but read only for lengths of 11 or more, so
+       ``rclk`` toggles in many cycles without a read, on all five window
+       macros at 1.345 pJ a transition. The plan took the macro power as
+       fixed.
+     - serious
+     - The breakdown lists every macro clock pin with its duty (run 50):
+       ``rclk`` at 0.744 edges a cycle against ``ren_in`` at 0.41, 4.49 mW in
+       all. Each window macro gets a read gate and a write gate of its own,
+       and the aims are set on the workload power as well.
+     - run 50, the sign-off ``power`` check of 1.7 with the macro clock duty
+       in the comparison table
+   * - W2
+     - At FF the candidate input hold from ``cand_data`` is the thinnest
+       class of 1.6 (+5.2 ps). Advancing the parse branch (2,304 of 3,837
+       sinks) by 30 ps to balance ``rec_data`` to ``slot_data`` moves the
+       mean by about 18 ps and leaves the candidates about 12 ps short of
+       hold. Thinning the ingress leaves to 50 ps of slew raises the flops'
+       hold at FF from 0.7 to 5.0 ps.
+     - serious
+     - The reader branch (209 registers) is delayed by two buffers in front
+       of its gate, the parse branch is not moved, and the candidate class
+       is aimed at or ahead of the mean at FF. The clock-pin slew stays no
+       worse than 1.6's.
+     - the sign-off ``slack`` check with the candidate input class,
+       ``make low-power-port-registers``
+   * - W3
+     - The levers were ranked without figures. From 1.0's power report the
+       price tables draw about 6% of the standard-cell power with their leaf
+       buffers, the scan padding about 1%, and the FIFO slots outrank both.
+       Scan links between reader and parse flops were counted under two
+       levers.
+     - minor
+     - The levers are ranked and sized from the breakdown of 1.6 (run 50),
+       the FIFO slots are named, and reader-to-parse scan padding is counted
+       with the branch delay only.
+     - run 50, the plan's lever table
+   * - W4
+     - In 1.6, 81% of the scan links that cross gate branches are padded
+       against 1.3% of those within a branch. A gate of their own for the
+       table flops would bring about 175 hold buffers back with today's
+       stitch.
+     - minor
+     - The chains are ordered by gate branch, so the table flops form one
+       run.
+     - the hold-buffer count by cause on 1.7 (``make low-power-hold-trace``)
+   * - W5
+     - The plan ordered the chains by the tree's leaves, but the chains are
+       stitched at placement, before the tree exists, and the scan check
+       reads that listing.
+     - minor
+     - The stitch orders by the gate that drives each flop and then by
+       location, and writes the listing where the checks read it.
+     - the scan shift simulation of the final netlist, the hold-buffer count
+   * - W6
+     - The leakage was given as 7 uW (the TT tables give about 14 uW, 9 uW
+       of it SLVT). Side-by-side sign-off runs had no bound, although three
+       filled 48 GB in the 1.5 release run. The 30 ps port-register aim named
+       no mode, and 1.6's 33.0 ps comes from the shift mode. A table write in
+       the first cycle after reset cannot occur.
+     - minor
+     - Leakage corrected. At most two sign-off runs side by side. The aim
+       holds in the functional mode. The test offers a table beat from reset
+       into the first cycle that the core accepts.
+     - none (plan)
