@@ -1849,8 +1849,9 @@ written at 74% of the cycles, but ``ren_in`` is high in only 41%, so ``rclk``
 toggles in about 33% of the cycles without a read. The parse unit's gate is
 open in 80% of the cycles, and every register behind it is clocked then,
 although the 456 code price table flops load only on table beats (0.8% of the
-cycles). The traceback gate is open in 38% of the cycles, and its 520 FIFO
-slot flops load in about 9%.
+cycles). The traceback gate is open in 38% of the cycles, and each of its
+eight FIFO slots (65 flops) loads in about 9%, a quarter of the cycles in
+which the gate is open.
 
 Levers
 ~~~~~~
@@ -1865,8 +1866,10 @@ clock tree                              up to     fewer edges below the new gate
                                         2.08      rebuild is tried
 code price tables                       0.58      a gate of their own, enabled by a table write
                                                   and reset
-traceback FIFO slots                    0.21      a gate of their own, enabled by ``write_open``
-                                                  and reset
+traceback FIFO slots                    0.26      a gate for each slot, enabled by its load and
+                                                  reset; one gate on ``write_open`` for all eight
+                                                  would give 0.01, because ``write_open`` is high
+                                                  in 97% of the traceback's clocked cycles
 window write clocks                     0.11      a write gate of its own for each window macro
 hold buffers                            0.09      chains by gate branch, reader branch delayed
 other macro clocks                      0.15      dropped: their gates already follow their
@@ -1874,7 +1877,7 @@ other macro clocks                      0.15      dropped: their gates already f
 sizing                                  unsized   a recovery step after routing
 ======================================  ========  ==============================================
 
-The window gates, the table gate and the slot gate are one patch. Each gate is
+The window gates, the table gate and the slot gates are one patch. Each gate is
 held open by ``scan_mode`` and sits behind the clock-gate wrapper. BIST opens
 both window gates through the wrapper's test mux, and reset opens every gate,
 so the tables and the FIFO pointers clear as before. The other macros' gates
@@ -1936,4 +1939,5 @@ These are the design's own aims, not limits:
 * fewer hold buffers than the 796 of 1.6.
 
 We expect about 4.5 mW from the window gates and about 0.8 mW from the table
-and slot gates, so about 51 mW in all and about 8.6 mW in the standard cells.
+and slot gates and the hold buffers, so about 51 mW in all and about 8.6 mW in
+the standard cells.

@@ -9,23 +9,26 @@ diff -ruN a/rtl/bop_beat_fifo.sv b/rtl/bop_beat_fifo.sv
  
      // WRITE SIDE
      input  logic                  write_open,     // two slots are free and may be written
-@@ -60,8 +61,19 @@
+@@ -60,8 +61,22 @@
      // The two slots at the write pointer are loaded whenever the writer may
      // write, and write_count only moves the pointer. This keeps the late count
      // off the wide slot enables. The writer guarantees that both slots are free.
-+    // The slots load far less often than the traceback runs, so they have a
-+    // gate of their own.
-+    logic slot_clk;
-+
-+    bop_clock_gate u_slot_gate (
-+        .clk         (clk),
-+        .enable      (write_open | rst),
-+        .test_enable (scan_mode),
-+        .gated_clk   (slot_clk)
-+    );
-+
++    // A slot loads in about one of four cycles in which the traceback runs,
++    // so each slot has a clock gate of its own, opened by its load and by reset.
      for (genvar index = 0; index < DEPTH; index++) begin : g_slot
 -        always_ff @(posedge clk) begin
++        logic slot_load;
++        logic slot_clk;
++
++        assign slot_load = write_open && (write_ptr == index || second_ptr == index);
++
++        bop_clock_gate u_slot_gate (
++            .clk         (clk),
++            .enable      (slot_load | rst),
++            .test_enable (scan_mode),
++            .gated_clk   (slot_clk)
++        );
++
 +        always_ff @(posedge slot_clk) begin
              if (write_open && write_ptr == index) begin
                  slot[index] <= write_data[0];

@@ -44,6 +44,7 @@ set layout(macro_feed_per_um) 0.0
 set layout(macro_clock_offset) 0.0
 set layout(setup_margin) 10
 set layout(branch_delay) {}
+set layout(macro_drive_buffer) BUFx16f_ASAP7_75t_R
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
     source $::env(LAYOUT_SETTINGS)
 }
@@ -116,7 +117,7 @@ foreach gate $macro_gates {
             lappend pins [get_pins [$iterm getName]]
         }
     }
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $pins -buffer_name macro_clock_drive \
+    insert_buffer -buffer_cell $layout(macro_drive_buffer) -load_pins $pins -buffer_name macro_clock_drive \
         -net_name macro_clock
 }
 place_new_cells "clock tree"
@@ -242,9 +243,9 @@ if {$layout(always_on_buffers) > 0} {
         [always_on_gap $always_on_pins] $layout(always_on_buffers)]
 }
 # BRANCH DELAYS
-# Where the settings name a clock gate, a set number of buffers go in front of its clock pin, so
-# that its registers are clocked later while the registers' mean stays where it is. The gap to
-# the mean is printed at both corners after each step.
+# Where the settings name a clock gate, buffers go in front of its clock pin until its registers
+# stand a set gap after those of a reference gate at FF, so that its registers are clocked later
+# while the registers' mean stays where it is. Both gaps to the mean are printed at each step.
 proc branch_registers {gate} {
     set pins {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -258,7 +259,7 @@ proc branch_registers {gate} {
                 set master [[[$iterm getInst] getMaster] getName]
                 if {[regexp {^(SDF|DFF)} $master]} {
                     lappend pins [get_pins [$iterm getName]]
-                } elseif {[regexp {^(BUF|INV)} $master]} {
+                } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
                     lappend next [[[$iterm getInst] findITerm Y] getNet]
                 }
             }
@@ -280,19 +281,30 @@ proc branch_gap {pins corner} {
     return [expr {$total / [llength $pins] - [mean_clock_arrival clk $corner]}]
 }
 
-foreach {gate_name count cell} $layout(branch_delay) {
-    set gate [$block findInst $gate_name]
+proc find_gate {name} {
+    set gate [[ord::get_db_block] findInst $name]
     if {$gate eq "NULL"} {
-        error "no clock gate $gate_name"
+        error "no clock gate $name"
     }
+    return $gate
+}
+
+foreach {gate_name reference_name least_gap cell most} $layout(branch_delay) {
+    set gate [find_gate $gate_name]
     set pins [branch_registers $gate]
+    set reference_pins [branch_registers [find_gate $reference_name]]
     set box [$gate getBBox]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    for {set step 0} {$step <= $count} {incr step} {
-        puts [format "BRANCH DELAY %s, %d registers, %d buffers: %+.1f ps from the mean at SS, %+.1f ps at FF" \
-            $gate_name [llength $pins] $step [branch_gap $pins slow] [branch_gap $pins fast]]
-        if {$step == $count} {
+    for {set step 0} {1} {incr step} {
+        set fast [branch_gap $pins fast]
+        set reference_fast [branch_gap $reference_pins fast]
+        puts [format "BRANCH DELAY %s, %d registers, %d buffers: %+.1f ps from the mean at SS, %+.1f ps at FF, %+.1f ps after %s at FF" \
+            $gate_name [llength $pins] $step [branch_gap $pins slow] $fast [expr {$fast - $reference_fast}] $reference_name]
+        if {$fast - $reference_fast >= $least_gap} {
             break
+        }
+        if {$step == $most} {
+            error "$gate_name stands less than $least_gap ps after $reference_name at FF with $most buffers"
         }
         $gate setDoNotTouch 0
         insert_buffer -buffer_cell $cell -load_pins [get_pins [[$gate findITerm CLK] getName]] -location $location \

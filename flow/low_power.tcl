@@ -10,14 +10,12 @@ set layout(scan_order) gate
 
 # CLOCK TREE
 # With the chains ordered by gate branch, 248 of the 323 hold buffers of the first 1.7 layout sat
-# on rec_data to slot_data, because the reader's registers stand about 13 ps ahead of the parse
-# registers at FF. Two buffers in front of the reader's gate clock its 209 registers later, which
-# leaves the registers' mean in place, and put 74 hold buffers in the tree stage against 288.
+# on rec_data to slot_data, because the reader's registers stood about 12 ps ahead of the parse
+# registers at FF. Buffers in front of the reader's gate clock its 209 registers later, which
+# leaves the registers' mean in place. At 11 ps after the parse registers, 13 such buffers were
+# left. At 30 ps the reader's own inputs took about 45, so the aim is 10 ps.
 set layout(branch_delay) {
-    u_core.u_reader.u_gate.u_icg 2 BUFx2_ASAP7_75t_R
-    u_core.u_ingress.u_gate.u_icg 0 BUFx2_ASAP7_75t_R
-    u_core.u_parse.u_gate.u_icg 0 BUFx2_ASAP7_75t_R
-    u_core.u_traceback.u_gate.u_icg 0 BUFx2_ASAP7_75t_R
+    u_core.u_reader.u_gate.u_icg u_core.u_parse.u_gate.u_icg 10.0 BUFx2_ASAP7_75t_R 3
 }
 
 # POWER RECOVERY
