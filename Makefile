@@ -1630,6 +1630,43 @@ low-power-port-registers: $(LP_FINAL_GDS)
 	    --chains $(LP_LAYOUT_STAGES)/place/scan_chains.txt --pnr-command "$(PNR_RUN)" \
 	    --bound-ps $(C1G_PORT_BOUND_PS) --out $(LP)/port_registers
 
+# DIRECTED BENCH OF THE CLOCK GATES
+# Every run of tests/low_power/bop_gates_tb.sv on the sources of 1.6 and of 1.7, each of which
+# must pass and print the same digest of every output port in every cycle.
+LP_GATE_RUNS := test=table_reset test=table_record test=table_loads test=window_lengths test=window_edges \
+	test=bist test=rail test=resets test=fifo test=mixed,seed=1 test=mixed,seed=2
+LP_GATE_DIR := $(LP)/gates
+
+define gate_runs
+	@mkdir -p $(LP_GATE_DIR)/$(1)
+	{ echo $(2)/src/tb/bop_tb_pkg.sv; echo tests/low_power/bop_gates_tb.sv; \
+	  $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(2)/design.json"))["files"]))'; \
+	  echo $(2)/src/tb/models/kit_cells.sv; echo $(2)/src/tb/models/sram_models.sv; \
+	  echo $(2)/src/rtl/macros/fakeregfile_64x64.v; } > $(LP_GATE_DIR)/$(1)/files.f
+	for run in $(LP_GATE_RUNS); do \
+	    $(BENCH_SIM) -f $(LP_GATE_DIR)/$(1)/files.f --top bop_gates_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=1.0 \
+	        > $(LP_GATE_DIR)/$(1)/$$run.log 2>&1 || { tail -5 $(LP_GATE_DIR)/$(1)/$$run.log; exit 1; }; \
+	done
+endef
+
+.PHONY: low-power-tests low-power-tests-bad
+low-power-tests: $(LP_GATE_DIR)/pass
+
+$(LP_GATE_DIR)/pass: $(LP_DESIGN) $(C1G_DESIGN) tests/low_power/bop_gates_tb.sv scripts/compare_digests.py
+	@rm -f $@
+	$(call gate_runs,1.6,$(C1G))
+	$(call gate_runs,1.7,$(LP))
+	$(PYTHON) scripts/compare_digests.py $(LP_GATE_DIR)/1.6 $(LP_GATE_DIR)/1.7
+	touch $@
+
+# The comparison must fail on a copy of the 1.7 logs with one digest changed.
+low-power-tests-bad: $(LP_GATE_DIR)/pass
+	@rm -rf $(LP_GATE_DIR)/bad && cp -r $(LP_GATE_DIR)/1.7 $(LP_GATE_DIR)/bad
+	perl -pi -e 's/^(PORT DIGEST [0-9a-f]{15})([0-9a-f])/$$1 . ($$2 eq "0" ? "1" : "0")/e' $(LP_GATE_DIR)/bad/test=rail.log
+	@if $(PYTHON) scripts/compare_digests.py $(LP_GATE_DIR)/1.6 $(LP_GATE_DIR)/bad > $(LP_GATE_DIR)/bad.log 2>&1; then \
+	    echo "the comparison passed a changed digest"; exit 1; fi
+	grep '^FAIL' $(LP_GATE_DIR)/bad.log
+
 # WORKLOAD POWER BREAKDOWN
 # The sign-off power check's own activity and per-instance power, by group, unit and clock gate,
 # for 1.6 and 1.7 side by side. C1G_SIGNOFF and LP_SIGNOFF name the two runs.
@@ -1727,37 +1764,70 @@ low-power-picture: $(LP_FINAL_GDS) $(LP_CONGESTION)/congestion.png
 	    --out $(LP)/ir_maps/ir.txt
 	for rail in vdd_sw vdd_ao; do cp $(LP)/ir_maps/ir_$$rail.png doc/images/ir_low_power_$$rail.png; done
 
-# Release 1.0, the bad_index ECO on it, the 1 GHz grade, its spare-cell base, the metal-only
-# fix on that base, the compact outline and its 1 GHz grade, each with the sign-off command and
-# the final checks, and the grade's proof against the RTL of 1.1.
+# SIGN-OFF OF EVERY RELEASE
+# Release 1.0, the bad_index ECO on it, the 1 GHz grade, its spare-cell base, the metal-only fix
+# on that base, the compact outline, its 1 GHz grade and that grade's power recovery, each with
+# the sign-off command and the final checks, and the grade's proof against the RTL of 1.1. The
+# layouts and the files that the checks share are built first. The releases then run two at a
+# time, because one sign-off run takes up to 20 GB and three together have filled the machine.
+SIGNOFF_JOBS := 2
+SIGNOFF_RELEASES := signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7
+
+.PHONY: signoff $(SIGNOFF_RELEASES)
 signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(GRADE_FINAL_GDS) $(SPARES_FINAL_GDS) $(TC_FINAL_GDS) $(COMPACT_FINAL_GDS) \
-	    $(C1G_FINAL_GDS) $(LP_FINAL_GDS)
+	    $(C1G_FINAL_GDS) $(LP_FINAL_GDS) $(CHECK_DIR)/cells.v
+	@status=0; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) -k --output-sync=target $(SIGNOFF_RELEASES) || status=1; \
+	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF) $(TC_FINAL_DEF) $(COMPACT_FINAL_DEF) \
+	    $(C1G_FINAL_DEF) $(LP_FINAL_DEF); \
+	exit $$status
+
+signoff-1.0:
 	@status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+	exit $$status
+
+signoff-1.1:
+	@status=0; $(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-check-final || status=1; \
-	$(MAKE) --no-print-directory grade-pins || status=1; \
+	exit $$status
+
+signoff-1.2:
+	@status=0; $(MAKE) --no-print-directory grade-pins || status=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory grade-equiv-final grade-equiv-release || status=1; \
 	$(MAKE) --no-print-directory grade-check-final || status=1; \
-	$(SIGNOFF) run $(SPARES_CONFIG) || status=1; \
+	exit $$status
+
+signoff-1.3:
+	@status=0; $(SIGNOFF) run $(SPARES_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory spares-check spares-equiv-final || status=1; \
 	$(MAKE) --no-print-directory spares-check-final || status=1; \
-	$(SIGNOFF) run $(TC_CONFIG) || status=1; \
+	exit $$status
+
+signoff-1.4:
+	@status=0; $(SIGNOFF) run $(TC_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory tc-goal tc-layers tc-layers-bad tc-equiv || status=1; \
 	$(MAKE) --no-print-directory tc-check-final || status=1; \
-	$(SIGNOFF) run $(COMPACT_CONFIG) || status=1; \
+	exit $$status
+
+signoff-1.5:
+	@status=0; $(SIGNOFF) run $(COMPACT_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory compact-check compact-equiv-final || status=1; \
 	$(MAKE) --no-print-directory compact-check-final || status=1; \
-	$(SIGNOFF) run $(C1G_CONFIG) || status=1; \
+	exit $$status
+
+signoff-1.6:
+	@status=0; $(SIGNOFF) run $(C1G_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory compact-1ghz-check compact-1ghz-equiv-final compact-1ghz-port-registers || status=1; \
 	$(MAKE) --no-print-directory compact-1ghz-check-final || status=1; \
-	$(SIGNOFF) run $(LP_CONFIG) || status=1; \
+	exit $$status
+
+signoff-1.7:
+	@status=0; $(SIGNOFF) run $(LP_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory low-power-check low-power-equiv-final low-power-port-registers || status=1; \
-	$(MAKE) --no-print-directory low-power-check-final || status=1; \
-	sha256sum $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) $(SPARES_FINAL_DEF) $(TC_FINAL_DEF) $(COMPACT_FINAL_DEF) \
-	    $(C1G_FINAL_DEF) $(LP_FINAL_DEF); \
+	$(MAKE) --no-print-directory low-power-tests low-power-check-final || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -1767,7 +1837,8 @@ CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place 
 	spares-check-bad spares-equiv-place spares-early tc-bench tc-synth compact-src-bad compact-synth compact-place \
 	compact-equiv-place compact-early compact-check compact-check-bad compact-1ghz-synth compact-1ghz-place \
 	compact-1ghz-equiv-place compact-1ghz-early compact-1ghz-check compact-1ghz-check-bad low-power-bench \
-	low-power-synth low-power-place low-power-equiv-place low-power-early low-power-check low-power-check-bad
+	low-power-tests low-power-tests-bad low-power-synth low-power-place low-power-equiv-place low-power-early \
+	low-power-check low-power-check-bad
 
 ci:
 	@passed=0; failed=0; \

@@ -43,6 +43,17 @@ name = "fakeram7_256x32"
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# DIRECTED BENCH OF THE CLOCK GATES
+# The cases of the plan that the locked bench does not reach: table beats next to reset and to
+# records, table loads between and in segments, window reads at every length and place, BIST
+# through both window gates, rail off and restore in mid-segment, resets and the output FIFO.
+[[extra_bench]]
+top = "bop_gates_tb"
+files = ["$build/src/tb/bop_tb_pkg.sv", "tests/low_power/bop_gates_tb.sv"]
+plusargs = ["+test=table_reset", "+test=table_record", "+test=table_loads", "+test=window_lengths",
+    "+test=window_edges", "+test=bist", "+test=rail", "+test=resets", "+test=fifo", "+test=mixed +seed=1",
+    "+test=mixed +seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
