@@ -1735,6 +1735,35 @@ $(LP_EQUIV_DIR)/final/pass: $(LP_FINAL_GDS) $(LAYOUT_CELL_LIBS)
 low-power-equiv-place: $(LP_EQUIV_DIR)/place/pass
 low-power-equiv-final: $(LP_EQUIV_DIR)/final/pass
 
+# The synthesized netlists of 1.6 and 1.7 against each other, with the RTL of 1.6 as the
+# reference. They must differ at the clock pins of the window macros alone, and only the clock
+# gates of both patches may stand without a partner. The tool stops at the first differences, so
+# the other points rest on the proofs of each netlist against its own RTL and on the gate bench.
+LP_DIFF_DIR := $(LP)/equiv_1_6
+LP_DIFF_ARGS = --expect-point 'u_core\.u_parse\.u_window\.u_macro\[[0-9]\]\.g_64x64\.u_ram\.[rw]clk' \
+	--expect-gate 'u_core\.u_parse\.u_window\.u_macro\[[0-9]\]\.u_(gate|read_gate|write_gate)\.u_icg' \
+	--expect-gate 'u_core\.u_parse\.u_table_gate\.u_icg' --expect-gate 'u_core\.u_traceback\.u_fifo\.g_slot\[[0-9]\]\.u_slot_gate\.u_icg'
+
+$(LP_DIFF_DIR)/report.json: $(LP_SYNTH_NETLIST) $(C1G_SYNTH_NETLIST) $(LAYOUT_CELL_LIBS)
+	$(EQUIV_PREPARE) --top $(TOP) --libs $(LAYOUT_CELL_LIBS) --macro-libs $(MACRO_LIBS) --stages $(LP_SYNTH_DIR)/stages \
+	    --threads $(THREADS) --rtl $(C1G_RTL_FILES) --golden-netlist $(C1G_SYNTH_NETLIST) --netlist $(LP_SYNTH_NETLIST) \
+	    --dir $(LP_DIFF_DIR)
+	cd $$(realpath $(LP_DIFF_DIR)) && { code=0; $(EQUIV_RUN) job.yaml > run.log 2>&1 || code=$$?; \
+	    if [ $$code -gt 1 ]; then tail -30 run.log; exit 1; fi; }
+
+.PHONY: low-power-equiv-1-6 low-power-equiv-1-6-bad
+low-power-equiv-1-6: $(LP_DIFF_DIR)/report.json
+	$(PYTHON) tools/equiv_differences.py --report $< $(LP_DIFF_ARGS) | tee $(LP_DIFF_DIR)/differences.txt
+	grep -q '^PASS' $(LP_DIFF_DIR)/differences.txt
+
+# The same reading must fail on a copy whose first differing point is a register of the parse unit.
+low-power-equiv-1-6-bad: $(LP_DIFF_DIR)/report.json
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["diagnosis"]["failing"][0]["golden"] = "u_core.u_parse.remain[3]"; json.dump(r, open(sys.argv[2], "w"))' \
+	    $< $(LP_DIFF_DIR)/bad.json
+	@if $(PYTHON) tools/equiv_differences.py --report $(LP_DIFF_DIR)/bad.json $(LP_DIFF_ARGS) > $(LP_DIFF_DIR)/bad.log; then \
+	    echo "the reading passed a changed register"; exit 1; fi
+	grep '^FAIL' $(LP_DIFF_DIR)/bad.log
+
 # The final-netlist checks of 1.0 on the 1.7 layout at the grade's clock.
 low-power-check-final: $(LP_FINAL_GDS) $(CHECK_DIR)/cells.v
 	$(MAKE) --no-print-directory check-final CHECK_NETLIST=$(LP_FINAL_DIR)/$(TOP).v CHECK_DEF=$(LP_FINAL_DEF) \
@@ -1826,7 +1855,7 @@ signoff-1.6:
 
 signoff-1.7:
 	@status=0; $(SIGNOFF) run $(LP_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory low-power-check low-power-equiv-final low-power-port-registers || status=1; \
+	$(MAKE) --no-print-directory low-power-check low-power-equiv-final low-power-equiv-1-6 low-power-port-registers || status=1; \
 	$(MAKE) --no-print-directory low-power-tests low-power-check-final || status=1; \
 	exit $$status
 
