@@ -46,7 +46,7 @@ def read_report(path, corner):
     lines = path.read_text().splitlines()
     if not lines or lines[0] != f"corner {corner} mode func" or lines[-1] != "done":
         raise Unreadable(f"{path}: not a whole report of corner {corner}")
-    found = {"mean": None, "classes": {}, "members": {}, "other_clock": []}
+    found = {"mean": None, "classes": {}, "members": {}, "other_clock": [], "input_hold": None}
     for line in lines[1:-1]:
         words = line.split()
         if len(words) < 3 or words[1] != corner:
@@ -60,12 +60,16 @@ def read_report(path, corner):
                                           "worst": float(words[6]), "register": words[7]}
         elif words[0] == "member" and len(words) == 5:
             found["members"][words[3]] = (words[2], float(words[4]))
+        elif words[0] == "input_hold" and len(words) == 4:
+            found["input_hold"] = (float(words[2]), words[3])
         elif words[0] == "other_clock" and len(words) == 3:
             found["other_clock"].append(words[2])
         else:
             raise Unreadable(f"{path}: unread line: {line}")
     if found["mean"] is None:
         raise Unreadable(f"{path}: no mean arrival")
+    if found["input_hold"] is None:
+        raise Unreadable(f"{path}: no input hold of the candidate stream")
     missing = [name for name in CLASSES + ("all",) if name not in found["classes"]]
     if missing:
         raise Unreadable(f"{path}: no row for {', '.join(missing)}")
@@ -154,6 +158,9 @@ def main():
                                 f"over the {args.bound_ps:g} ps bound")
             elif row["worst"] > args.aim_ps and name != "all":
                 above_aim.append(f"{name} at {corner} {row['worst']:.1f} ps")
+        slack, endpoint = found["input_hold"]
+        if slack < 0:
+            failures.append(f"candidate input hold at {corner}: {slack:+.1f} ps at {endpoint}")
         for chain, registers in sorted(chains.items(), key=lambda item: int(item[0])):
             for register in registers:
                 if register not in found["members"]:
@@ -192,6 +199,10 @@ def main():
                 lines.append(f"{name:14s} {count:9d}  {cells}{worst:8.1f}  {corner:4s} {register}")
             else:
                 lines.append(f"{name:14s} {count:9d}  {cells}{'-':>8s}")
+        lines.append("")
+        lines.append("candidate input hold, least slack: " + ", ".join(
+            f"{corner} {results[corner]['input_hold'][0]:+.1f} ps" for corner in corners)
+            + f" ({results[corners[-1]]['input_hold'][1]} at {corners[-1]})")
         lines.append("")
     if above_aim:
         lines.append("above the aim: " + ", ".join(above_aim))

@@ -109,9 +109,21 @@ foreach {class names} $claims {
 }
 dict set members all [concat {*}[dict values $members]]
 
+# INPUT HOLD
+# The least hold slack of the paths from the candidate stream's inputs, the design's thinnest
+# hold class at FF.
+set input_paths [find_timing_paths -from [get_ports {cand_data* cand_table cand_last cand_valid}] -path_delay min \
+    -group_path_count 1]
+if {![llength $input_paths]} {
+    error "no hold path from the candidate inputs"
+}
+set input_hold [get_property [lindex $input_paths 0] slack]
+set input_end [get_full_name [get_property [lindex $input_paths 0] endpoint]]
+
 # REPORT
 set report [open $::env(PORT_REPORT) w]
 puts $report "corner $corner mode func"
+puts $report [format "input_hold %s %.3f %s" $corner $input_hold $input_end]
 puts $report [format "mean %s %.3f %d" $corner $mean [dict size $arrivals]]
 dict for {class names} $members {
     if {![llength $names]} {
