@@ -1682,10 +1682,11 @@ low-power-breakdown: $(C1G_FINAL_GDS) $(LP_FINAL_GDS)
 	    --compare $(LP_SIGNOFF) --netlist2 $(LP_FINAL_DIR)/$(TOP).v --label2 1.7 --out $(LP)/breakdown/breakdown.txt
 
 # The floorplan check of 1.6, with the die, core rows, strip, pins and bump feed points held
-# equal to those of the 1.6 placement.
+# equal to those of the 1.6 placement. The clock gates and their enables take the floorplan from
+# 61.2% to 62.0% of the same core.
 LP_CHECK_ARGS = --floorplan $(LP_STAGES)/floorplan/$(TOP).def --scan-plan $(LP_STAGES)/floorplan/scan_plan.txt \
 	--chains $(LP_LAYOUT_STAGES)/place/scan_chains.txt --bump-sources $(LP_STAGES)/floorplan/bump_sources.txt \
-	--config $(LP_CONFIG) --spares --utilization 61 --max-placed-utilization 68 --channel-um 12.9 \
+	--config $(LP_CONFIG) --spares --utilization 62 --max-placed-utilization 68 --channel-um 12.9 \
 	--max-die-um2 19000 --pin-order $(COMPACT_START_PINS) --same-as $(C1G_SPARES_DEF)
 
 .PHONY: low-power-check low-power-check-bad
@@ -1860,10 +1861,12 @@ signoff-1.7:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Each step runs even after one fails, and the last line counts them.
-CI_STEPS := model bench eco-bench synth equiv-synth floorplan place equiv-place early check \
-	grade-bench grade-synth grade-place grade-equiv-place grade-early grade-check spares-place spares-check \
-	spares-check-bad spares-equiv-place spares-early tc-bench tc-synth compact-src-bad compact-synth compact-place \
+# Each step runs even after one fails, and the last line counts them. The benches of 1.1, 1.2
+# and 1.4 (eco-bench, grade-bench, tc-bench) left CI with release 1.7, because their sources
+# have not changed since those releases and every sign-off run of make signoff runs them.
+CI_STEPS := model bench synth equiv-synth floorplan place equiv-place early check \
+	grade-synth grade-place grade-equiv-place grade-early grade-check spares-place spares-check \
+	spares-check-bad spares-equiv-place spares-early tc-synth compact-src-bad compact-synth compact-place \
 	compact-equiv-place compact-early compact-check compact-check-bad compact-1ghz-synth compact-1ghz-place \
 	compact-1ghz-equiv-place compact-1ghz-early compact-1ghz-check compact-1ghz-check-bad low-power-bench \
 	low-power-tests low-power-tests-bad low-power-synth low-power-place low-power-equiv-place low-power-early \

@@ -120,7 +120,18 @@ diff -ruN a/rtl/bop_regfile_2p.sv b/rtl/bop_regfile_2p.sv
 diff -ruN a/rtl/bop_traceback.sv b/rtl/bop_traceback.sv
 --- a/rtl/bop_traceback.sv
 +++ b/rtl/bop_traceback.sv
-@@ -290,6 +290,7 @@
+@@ -235,7 +235,9 @@
+                 count_next               = 3'd0;
+                 bytes_next               = '0;
+             end
+-            beat_data[beat_count[0] - 1'b1][64] = frame_last;
++            // The index is cast to one bit, because synthesis and the RTL check's
++            // reader took the width of this difference differently.
++            beat_data[1'(beat_count[0] - 1'b1)][64] = frame_last;
+         end
+ 
+         // The last beat of a path that ends early waits for the last word.
+@@ -290,6 +292,7 @@
      ) u_fifo (
          .clk         (gated_clk),
          .rst         (rst),

@@ -43,16 +43,6 @@ name = "fakeram7_256x32"
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
-# REGISTERS THAT THE RTL CHECK CAN'T PAIR
-# With a gate for each output slot, synthesis gives the last-beat flag of every slot and of the
-# held final beat a next-state function that differs from the RTL's in some states. The
-# equivalence tool, which does not pair registers one to one, proves the placed and final
-# netlists equal to the RTL at every output, and the gate bench and the netlist runs move these
-# flags in every segment.
-[[retimed]]
-registers = ["u_core.u_traceback.u_fifo.slot*64?", "u_core.u_traceback.final_beat?64?"]
-reason = "the last-beat flag of the output slots and of the held final beat, whose next states synthesis changes only where the equivalence tool finds no difference at any output"
-
 # DIRECTED BENCH OF THE CLOCK GATES
 # The cases of the plan that the locked bench does not reach: table beats next to reset and to
 # records, table loads between and in segments, window reads at every length and place, BIST
