@@ -125,3 +125,21 @@ bop_engine_compact_1ghz,setup_slack_ns,0.122847
 bop_engine_compact_1ghz,synth_cells,19908
 bop_engine_compact_1ghz,timed_endpoints,22852
 bop_engine_compact_1ghz,wire_length_um,227695
+bop_engine_compact_1ghz_low_power,bench_segment_cycles,516
+bop_engine_compact_1ghz_low_power,bench_table_load_cycles,818
+bop_engine_compact_1ghz_low_power,bench_workload_end_ns,8577
+bop_engine_compact_1ghz_low_power,bench_workload_start_ns,596
+bop_engine_compact_1ghz_low_power,cell_area_um2,3278.47
+bop_engine_compact_1ghz_low_power,core_area_um2,18335.2
+bop_engine_compact_1ghz_low_power,die_area_um2,18933.6
+bop_engine_compact_1ghz_low_power,excepted_endpoints,790
+bop_engine_compact_1ghz_low_power,exceptions,14
+bop_engine_compact_1ghz_low_power,hold_slack_ns,0.006474
+bop_engine_compact_1ghz_low_power,max_delays_ns,6
+bop_engine_compact_1ghz_low_power,multicycles,7
+bop_engine_compact_1ghz_low_power,period_ns,1
+bop_engine_compact_1ghz_low_power,power_mw,51.1266
+bop_engine_compact_1ghz_low_power,setup_slack_ns,0.074446
+bop_engine_compact_1ghz_low_power,synth_cells,20200
+bop_engine_compact_1ghz_low_power,timed_endpoints,22881
+bop_engine_compact_1ghz_low_power,wire_length_um,225973
