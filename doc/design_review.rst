@@ -1097,10 +1097,11 @@ netlist of 1.6. It gave W1 to W6, all taken.
        hold. Thinning the ingress leaves to 50 ps of slew raises the flops'
        hold at FF from 0.7 to 5.0 ps.
      - serious
-     - The reader branch (209 registers) is delayed by two buffers in front
-       of its gate, the parse branch is not moved, and the candidate class
-       is aimed at or ahead of the mean at FF. The clock-pin slew stays no
-       worse than 1.6's.
+     - The reader branch (209 registers) is delayed by buffers in front of
+       its gate until it stands 10 ps after the parse registers at FF (one
+       ``BUFx2`` on the layout of run 55), the parse branch is not moved, and
+       the candidate class is aimed at or ahead of the mean at FF. The
+       clock-pin slew stays no worse than 1.6's.
      - the sign-off ``slack`` check with the candidate input class,
        ``make low-power-port-registers``
    * - W3
@@ -1142,3 +1143,65 @@ netlist of 1.6. It gave W1 to W6, all taken.
        holds in the functional mode. The test offers a table beat from reset
        into the first cycle that the core accepts.
      - none (plan)
+
+After the first routed layouts, a reviewer with no part in the layout read
+the plan's section, the breakdowns of 1.6 and 1.7, the worst setup and hold
+paths of sign-off, the port-register and hold-buffer reports, the drop and
+the pictures of run 55 against the requirements and the plan, and recomputed
+the figures by script. Every aim of the plan is met. X1 to X4 came from that
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The mean ``clk`` arrival of 1.7 is 68.5 ps later than 1.6's at SS,
+       48.5 ps at TT and 36.8 ps at FF. Port delays count from that mean, so
+       a chip tree balanced for 1.6 would capture ``cand_data`` about 37 ps
+       late at FF, against +6.5 ps of input hold. The first integration notes
+       gave only a flow estimate against a trial tree, and said that 1.7
+       drops in unchanged. The longer root also raises idle standard-cell
+       power from 0.454 to 0.552 mW.
+     - serious
+     - Taken. The integration notes give the mean arrival at every corner for
+       both releases, state that the chip tree must be balanced again from
+       the 1.7 views, and give the idle power.
+     - the integration notes, ``make low-power-check-views`` on the release
+       run
+   * - X2
+     - The plan bounds clock changes by position against the mean only. On
+       port paths no reconvergence credit applies, so variation acts on the
+       whole insertion: on candidate input hold at FF that pessimism grew
+       from 26.7 to 30.9 ps, and 40 of the 69 candidate hold buffers remain,
+       although the candidates stand 5.4 to 9.3 ps ahead of the mean. Port
+       setup at SS fell from +135.2 to +97.9 ps on the candidate inputs.
+     - minor
+     - Recorded as a weakness of 1.7 with its figures. A later tree should
+       let the slot-gate branches stand early, since the slots are no port
+       class, rather than lengthen every other branch. Not tried in 1.7.
+     - the open items, run 55's record
+   * - X3
+     - The run records ended at run 54, with no record of the recorded
+       sign-off and no table of 1.6 against 1.7, and the remaining hold
+       buffers were not explained.
+     - minor
+     - Run 55's record and the comparison tables of the plan and the README
+       give the figures and the 122 hold buffers by cause.
+     - none (documents)
+   * - X4
+     - One ``BUFx2`` is the smallest step of the branch delay. It puts the
+       reader 15.7 ps after the parse registers at FF (17.9 ps in the flow's
+       estimate) and 41.2 ps after the mean at SS, so the reader's own inputs
+       take 28 hold buffers (10 on 1.6) and the segment-buffer gate enables
+       from ``u_reader.active`` keep +103.3 ps at SS (at least +167.8 ps on
+       1.6). Row W2 said two buffers.
+     - minor
+     - Row W2 and the records give the measured gaps and costs.
+     - the tree stage's ``BRANCH DELAY`` lines, the sign-off slack check
+

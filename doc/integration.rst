@@ -330,6 +330,57 @@ What the chip team sees differently from 1.5:
   chain 8 of 108 on ``reg_clk`` and chain 9 of 13 on the always-on ``clk``
   branch), re-stitched by place.
 
+Release 1.7, the power recovery of the compact 1 GHz grade
+----------------------------------------------------------
+
+Release 1.7 is release 1.6 with its workload power recovered. The function,
+the register map, ``ID`` (0x02 in bits 7:0), the clocks, modes, port budgets
+and corners are those of 1.6, and so are the die, the pins with their sides,
+layers, shapes, order and places, the strip, the bump map and the grid with
+the mend straps of 1.6. A chip floorplan made for 1.6 (or 1.5) takes 1.7
+without a physical change, but the chip's clock tree must be balanced again
+for it (below). The sign-off configuration is
+``signoff/bop_engine_compact_1ghz_low_power.toml``. Its views are built by
+``make low-power-views`` into ``build/low_power/views``, with the same files
+and names as those of 1.0, and ``make low-power-check-views`` holds the
+abstract's outline and pins equal to the 1.6 abstract. The layout is its own
+and carries 26 spare groups (390 cells, 52 flops), listed with their places in
+the final folder's ``spares.txt``.
+
+==========================================  ===============================  ===============================
+item                                        release 1.6 (run 48)             release 1.7 (run 55)
+==========================================  ===============================  ===============================
+die, core, strip, pins, bumps, grid         equal to 1.5                     equal to 1.6
+core clock, port budgets                    1.0 ns, 400 ps in, 448 ps out    the same
+mean ``clk`` arrival at SS, TT, FF          323.7, 231.2, 178.5 ps           392.2, 279.7, 215.3 ps
+workload power at TT                        56.35 mW                         51.13 mW
+standard-cell power at TT                   9.41 mW                          8.56 mW
+idle standard-cell power                    0.454 mW (4.8%)                  0.552 mW (6.5%)
+setup at SS, hold at FF                     +122.8 ps, +5.2 ps               +74.4 ps, +6.5 ps
+port registers from the mean, worst class   27.2 ps (scan chain ends, FF)    27.7 ps (scan chain ends, SS)
+spare groups                                25, all free                     26, all free
+==========================================  ===============================  ===============================
+
+What the chip team sees differently from 1.6:
+
+* 5.2 mW less on ``VDD_SW`` at the workload, 9.3% of the engine's power,
+  most of it from the window macros' read clocks, which now stop in cycles
+  without a read, and 0.1 mW more when both streams idle, from the longer
+  clock root;
+* a clock insertion 68.5 ps longer at SS, 48.5 ps at TT and 36.8 ps at FF,
+  because the gates of the FIFO slots add a gate level below the traceback's
+  gate and the tree balances every other branch to it. The port delays count
+  from the block's mean arrival, so a chip tree balanced for 1.6 would
+  capture ``cand_data`` about 37 ps late at FF, far past the +6.5 ps of input
+  hold, and the outputs would lose about 68 ps of setup at SS. The chip tree
+  must balance each engine's ``clk`` pin again from the 1.7 timing views, which
+  carry the longer tree;
+* less setup margin inside the block (+74.4 ps at SS against +122.8 ps),
+  since the slack was given back for power;
+* a layout of its own, so none of the masks of 1.6 can be reused, with ten
+  scan chains of the same lengths, re-ordered by clock-gate branch and then by
+  place, so the chain listing differs from that of 1.6.
+
 Outline and placement
 ---------------------
 

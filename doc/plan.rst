@@ -1835,7 +1835,7 @@ macro clock pins                  28.21     1.345 pJ a transition; 20.02 mW in t
                                             window macros, two pins each at 0.744 edges a
                                             cycle
 clock tree buffers and inverters  2.08      235 cells, the macro clock drivers included
-register clock pins               3.02      3,995 flops
+register clock pins               3.02      3,955 flops
 register data                     1.25
 combinational logic               2.51
 other buffers                     0.40
@@ -1941,3 +1941,67 @@ These are the design's own aims, not limits:
 We expect about 4.5 mW from the window gates and about 0.8 mW from the table
 and slot gates and the hold buffers, so about 51 mW in all and about 8.6 mW in
 the standard cells.
+
+Comparison of 1.6 and 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of run 48 and run 55 at the same workload and annotation, the
+breakdowns of ``make low-power-breakdown``, the port-register classes (worst
+over SS, TT and FF in the functional mode) of ``make
+low-power-port-registers``, and the hold buffers by cause from the final
+netlists. Power is at TT, in mW.
+
+==========================================  ======================  ======================
+item                                        1.6 (run 48)            1.7 (run 55)
+==========================================  ======================  ======================
+workload power                              56.35                   51.13
+standard-cell power                         9.41                    8.56
+macro clock pins                            28.21                   23.83
+clock tree buffers and inverters            2.08 (235 cells)        1.96 (368 cells)
+clock gates                                 0.029 (19)              0.043 (33)
+register clock pins                         3.02                    2.48
+register data                               1.25                    1.20
+combinational logic and other buffers       2.91                    2.86
+hold buffers                                0.124                   0.017
+unit: parse, with the price tables          1.31                    0.68
+unit: traceback FIFO                        0.41                    0.18
+unit: clock root                            0.21                    0.31
+unit: every other unit                      7.48                    7.39
+window ``rclk``, ``wclk`` edges a cycle     0.744, 0.744            0.414 to 0.422, 0.744
+setup at SS                                 +122.8 ps               +74.4 ps
+hold at FF, candidate input class           +5.2 ps, +5.1 ps        +6.5 ps, +6.2 ps
+port registers by class, ps (note 1)        17.3, 24.9, 4.1,        12.2, 11.4, 13.9,
+                                            2.8, 27.2               10.2, 27.7
+mean ``clk`` arrival at SS, TT, FF          323.7, 231.2, 178.5 ps  392.2, 279.7, 215.3 ps
+clock-pin slew at TT                        26.5 ps                 26.3 ps
+hold buffers by cause (note 2)              69, 67, 112, 10,        40, 32, 1, 0,
+                                            539                     50
+routed wire                                 227,695 um              225,973 um
+drop ``VDD_SW``, ``VDD_AO``                 1.74%, 0.15%            1.52%, 0.19%
+idle standard-cell share                    4.8%                    6.5%
+SLVT share                                  2.56%                   2.07%
+cells placed                                23,052                  22,847
+spares                                      375 in 25 groups        390 in 26 groups
+==========================================  ======================  ======================
+
+Note 1: clamp enable, ready and valid, candidates, sequences and scan chain
+ends. Note 2: candidate inputs, other register data, ``rec_data`` to
+``slot_data``, macro inputs and scan links.
+
+Both power aims are met: the workload power falls 9.3% and the standard
+cells 9.0%. The window read gates gave 4.38 mW of the 4.49 mW sized, the
+table gate 0.57 mW and the slot gates 0.23 mW; the write gates gave nothing,
+because the window is written in every cycle in which the parse gate is
+open. Setup keeps +74.4 ps at SS with the spares, hold is met at FF, every
+port-register class stays within 30 ps of the mean, the drop stays under 2%,
+and the hold buffers fall from 796 to 122.
+
+Two costs came with the slot gates. The tree balances every branch to the
+gate level that they add below the traceback's gate, so its mean arrival is
+36.8 ps later at FF and 68.5 ps later at SS, and the chip's tree must be
+balanced again (see the integration notes). The longer root adds 0.1 mW when
+both streams idle, so the idle share rises to 6.5%. On port paths the
+variation acts on the whole insertion, so the candidates' earlier position
+at FF gained only 1.3 ps of input hold, and 40 of their 69 hold buffers
+remain. A tree that lets the slot-gate branches stand early was not tried.
+

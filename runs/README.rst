@@ -26,6 +26,10 @@ and run 49 is its release run.
 Run 45 times the routed 1.5 layout at 1.0 ns and reads its drop with the grade's power, and
 run 46 reads only the power and drop of two trial grids. The design areas of runs 44 and 47 are
 not recorded (n/r), because the next run in the same build folder overwrote their logs.
+Runs 50 to 55 are the power recovery of release 1.7. Run 50 reads the sign-off power of run 48,
+and runs 51 and 52 give only the flow's own timing and the power check, in their record. Row 54
+gives the trial that was taken, whose layout run 55 signed off again; the overflow of runs 51 to
+53 was overwritten by later runs in the same folder (n/r).
 
 ===  ===========================  ========  ==========  =====  =========  ===  ===================
 run  stage reached                WNS       TNS         hold   overflow   DRC  area (core, design)
@@ -79,6 +83,12 @@ run  stage reached                WNS       TNS         hold   overflow   DRC  a
 47   mend, always-on buffer       +48.7     0           +4.8   0.098 / 0  0    18,335 core, n/r
 48   compact 1 GHz, recorded      +122.8    0           +5.2   0.098 / 0  0    18,335 core, 11,957
 49   release 1.6 (all seven)      +122.8    0           +5.2   0.098 / 0  0    18,335 core, 11,957
+50   1.6 power breakdown          n/a       n/a         n/a    n/a        n/a  n/a
+51   1.7 first, power only        n/a       n/a         n/a    n/r        0    18,335 core, n/r
+52   reader branch, sizing trial  n/a       n/a         n/a    n/r        0    18,335 core, n/r
+53   1.7 one slot gate, recorded  +84.0     0           +8.3   n/r        0    18,335 core, n/r
+54   slot gate trials             +74.4     0           +6.5   0.100 / 0  0    18,335 core, 11,917
+55   1.7, recorded                +74.4     0           +6.5   0.100 / 0  0    18,335 core, 11,917
 ===  ===========================  ========  ==========  =====  =========  ===  ===================
 
 Records:
@@ -118,6 +128,9 @@ Records:
 * ``grade_1ghz.rst``: runs 27 to 31, the 1 GHz grade: the 1.1 layout at 1.0 ns, the
   synthesis that aimed past the clock, the grade's layout with the 1.1 RTL, the repair of
   the ``scan_mode`` net, and the RTL changes that were tried and not taken.
+* ``low_power.rst``: runs 50 to 55, the power recovery of release 1.7: the breakdown of 1.6,
+  the first layout, the reader branch and the sizing trials, the first recorded layout, the
+  FIFO slot gates and the recorded sign-off.
 * ``compact_1ghz.rst``: runs 44 to 48, the compact 1 GHz grade of release 1.6: the first
   layout on the compact plan, the sizing runs on the 1.5 layout, the mend straps, the
   always-on branch, the cause of the hold buffers, the repair margin and the recorded sign-off.
