@@ -1,7 +1,7 @@
 Release history of bop_engine
 =============================
 
-``bop_engine`` has seven signed-off releases, all built from the RTL that is frozen from
+``bop_engine`` has eight releases, all built from the RTL that is frozen from
 commit ``fe983d5``. The 1.1 change is the patch ``eco/bad_index.patch``, the 1.4 change is
 ``eco/table_cut.patch``, and the grade's patch ``grade/bop_engine_1ghz.patch`` changes only the
 design description (the clock period and the constraints). ``make`` applies them to copies of
@@ -541,6 +541,70 @@ cells placed                       23,315              23,870              23,49
 spares                             none                510 in 34 groups    390 in 26 groups    375 in 25 groups
 DRC windows with no judged marker  134 of 234          136 of 234          82 of 204           80 of 204
 =================================  ==================  ==================  ==================  ==================
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with its workload power recovered: the same function, clock, port
+budgets, die, core rows, strip, pins and their order, bumps and grid (the mend straps of 1.6
+included), drawing less power at the same workload, with spare groups of its own. Make applies
+the three patches of 1.6 and then ``eco/low_power.patch`` to a copy of the frozen RTL with no
+fuzz. The patch gives each window macro a read gate and a write gate, the code price tables a
+gate of their own enabled by a table write and reset, and each traceback FIFO slot a gate
+enabled by its load and reset, every gate held open by ``scan_mode``. It also casts one index of
+the traceback to its one-bit width, which the sign-off RTL check read wider than synthesis did.
+Every difference from 1.6 in a shared script is read from ``flow/low_power.tcl``: the scan
+chains are ordered by clock-gate branch, the reader branch is delayed until it stands 10 ps
+after the parse registers at FF, and a sizing step runs after routing. The plan's section Power
+recovery of release 1.7 gives the breakdown of 1.6 and the levers with their sizes, the review
+table gives W1 to W6 and X1 to X4, and `Power recovery of release 1.7
+<../runs/low_power.rst>`__ gives the runs.
+
+.. image:: images/bop_engine_low_power_units.png
+   :alt: Placed cells of release 1.7, coloured by unit
+
+Its spare groups are drawn in `bop_engine_low_power_spares.png
+<images/bop_engine_low_power_spares.png>`__, the global router's use of each gcell on its
+placement in `bop_engine_low_power_congestion.png <images/bop_engine_low_power_congestion.png>`__,
+and the static drop of both rails in `ir_low_power_vdd_sw.png <images/ir_low_power_vdd_sw.png>`__
+and `ir_low_power_vdd_ao.png <images/ir_low_power_vdd_ao.png>`__.
+
+Release 1.7 is commit ``414737a``. Its release run (run 56) had not ended at this commit.
+
+============================================  ========================================================================
+figure                                        release 1.7 (run 55, ``414737a``)
+============================================  ========================================================================
+core clock, setup at SS                       +74.4 ps, TNS 0
+hold at SS, TT and FF                         +6.5 ps (FF); candidate input class +6.2 ps at FF
+register clock and shift mode                 met in both modes at SS, TT and FF
+port budgets                                  met in both modes
+throughput                                    516
+table load stall                              818 cycles
+port registers from the mean clock arrival    45.8 ps (shift mode); by class over SS, TT and FF in ``func``: clamp
+                                              enable 12.2, ready and valid 11.4, candidates 13.9, sequences 10.2,
+                                              scan chain ends 27.7 ps
+clock-pin slew at TT                          26.3 ps
+workload power at TT                          51.13 mW (1.6: 56.35 mW), standard cells 8.56 mW (1.6: 9.41 mW)
+cells                                         20,200 synthesized, 22,847 placed (390 spares)
+outline                                       the die, core, strip, pins, pin order, bumps and grid of 1.6
+die area                                      18,934 um² (goal 19,000)
+starting utilization                          **62.0% by design, not 52%** at the floorplan, 65.0% routed
+always-on strip                               11.1% of the core rows
+signal layers                                 M2 to M7, no router marker
+SLVT share                                    2.07% (473 of 22,859)
+static drop at the workload's power           1.52% ``VDD_SW``, 0.19% ``VDD_AO``
+idle standard-cell power                      6.5% (0.552 of 8.561 mW)
+DRC                                           0 judged markers, 81 of 204 windows in 2 draws and run 55's own
+LVS                                           passes
+coverage                                      98.6% and 97.2% by the locked bench alone
+mutants caught                                93.3% and 90.0%
+equivalence                                   passes, placed and final netlists equal to the patched RTL; the
+                                              synthesized netlists of 1.6 and 1.7 differ at the ten window clock
+                                              pins alone
+scan, reset, rail off, restore, clamps, BIST  all pass, at a 1.0 ns clock, BIST on each of the 12 macros by name
+gate bench                                    11 runs pass on the sources of 1.6 and 1.7 with equal port digests
+spare cells                                   26 groups (21 switched, 5 strip), 390 cells with 52 flops, all free
+============================================  ========================================================================
 
 Closed items
 ------------

@@ -9,43 +9,68 @@ chosen literals and matches as 64-bit sequence beats.
 It is built in ASAP7 with a 200 MHz register clock, 12 SRAM macros at the chosen
 size (`LANES` = 5) and its core on an externally switched rail behind always-on
 clamps. The core clock is 800 MHz in releases 1.0, 1.1 and 1.5 and 1 GHz in
-1.2 to 1.4 and 1.6. Release 1.6 is the 1 GHz grade on the compact outline of
-1.5. All seven releases are signed off, and nothing is on the pending list. The
+1.2 to 1.4, 1.6 and 1.7. Release 1.6 is the 1 GHz grade on the compact outline
+of 1.5, and release 1.7 is 1.6 with its workload power recovered by clock gates
+on the cost-window ports, the code price tables and the output FIFO slots, on
+the die, pins, bumps and grid of 1.6. Nothing is on the pending list. The
 history of each release is in [doc/releases.rst](doc/releases.rst).
 
-![Placed cells of release 1.6, coloured by unit](doc/images/bop_engine_compact_1ghz_units.png)
+![Placed cells of release 1.7, coloured by unit](doc/images/bop_engine_low_power_units.png)
 
-Release 1.6, 163.08 x 116.10 um. Records enter into the segment buffers (blue,
+Release 1.7, 163.08 x 116.10 um. Records enter into the segment buffers (blue,
 west). Lanes are orange, the cost windows green around the recurrence (red),
 the trace stores purple and the traceback pink. The always-on strip is
 outlined along the south edge.
 
 ## Targets and results
 
-Limits are the specification's. Run 49 reproduced the figures of run 48.
+Limits are the specification's. Figures of 1.7 are those of run 55, and of 1.6
+those of run 48, which its release run reproduced.
 
-| target | limit | release 1.6 (run 48) | release 1.0 (run 22) |
+| target | limit | release 1.7 (run 55) | release 1.6 (run 48) |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), 5% OCV | 1.25 ns (1.0 ns for the 1 GHz grades) | +122.8 ps at 1.0 ns, TNS 0 | +83.8 ps at 1.25 ns, TNS 0 |
-| hold at SS, TT and FF | no violation | +5.2 ps (FF) | +8.6 ps (FF) |
+| core clock, setup at SS (0.63 V, 100 C), 5% OCV | 1.25 ns (1.0 ns for the 1 GHz grades) | +74.4 ps at 1.0 ns, TNS 0 | +122.8 ps at 1.0 ns, TNS 0 |
+| hold at SS, TT and FF | no violation | +6.5 ps (FF) | +5.2 ps (FF) |
 | register clock, scan shift | 5 ns, 10 ns | met at SS, TT and FF | met |
 | uncertainty | 38 ps core, 150 ps register, 10 ps hold | in every slack above | the same |
 | port budgets | 500 ps in, 560 ps out (400, 448 ps at 1 GHz), 2.5 ns register port | met in both modes | met |
-| port registers from the mean clock arrival | 5% of the period (62.5 ps, 50 ps at 1 GHz) | 33.0 ps (shift mode), each class within 27.2 ps in `func` | 34.7 ps |
-| SLVT share | at most 25% of instances | 2.56% (591 of 23,064) | 1.94% (436 of 22,513) |
+| port registers from the mean clock arrival | 5% of the period (50 ps at 1 GHz) | each class within 27.7 ps in `func` | within 27.2 ps in `func` |
+| SLVT share | at most 25% of instances | 2.07% (473 of 22,859) | 2.56% (591 of 23,064) |
 | signal layers | M1 to M7 | M2 to M7, no router marker | the same |
-| static drop at the workload's power | 2.4% per rail (3% at 1.25 times) | 1.74% `VDD_SW`, 0.15% `VDD_AO` | 1.20%, 0.28% |
-| idle standard-cell power | at most 15% of full load | 4.8% (0.454 of 9.411 mW) | 5.1% (0.383 of 7.457 mW) |
-| outline, always-on strip | 1.4:1 wider east-west, strip at most 12% | core 160.92 x 113.94 um (1.412), strip 11.1% | core 173.18 x 124.74 um (1.388), strip 10.2% |
-| starting utilization | 52% | **61.2% by design, not 52%**, 65.2% routed | 52.5%, 55.1% routed |
+| static drop at the workload's power | 2.4% per rail (3% at 1.25 times) | 1.52% `VDD_SW`, 0.19% `VDD_AO` | 1.74%, 0.15% |
+| idle standard-cell power | at most 15% of full load | 6.5% (0.552 of 8.561 mW) | 4.8% (0.454 of 9.411 mW) |
+| outline, always-on strip | 1.4:1 wider east-west, strip at most 12% | core 160.92 x 113.94 um (1.412), strip 11.1% | the same |
+| starting utilization | 52% | **62.0% by design, not 52%**, 65% routed | **61.2%**, 65.2% routed |
 | scan | full scan, each chain in one domain | 10 chains, every chain shifts | the same |
 | throughput | 540 cycles per segment | 516 | 516 |
-| cells | at most 40,000 | 19,908 synthesized, 23,052 placed | 19,515, 22,501 |
+| cells | at most 40,000 | 20,200 synthesized, 22,847 placed | 19,908, 23,052 |
 | acceptance on the final netlist | rail off, restore, clamps, BIST, reset | 9 of 9 checks pass | 9 of 9 |
-| DRC and LVS | no error beyond a stock block's | LVS passes, no judged DRC marker in 80 of 204 windows (run 48 and two draws) | the same, about 83 of 234 windows (run 22 and two draws) |
+| DRC and LVS | no error beyond a stock block's | LVS passes, no judged DRC marker in 81 of 204 windows (run 55 and two draws) | the same, 80 of 204 windows |
 
 Macro paths, power and drop rest on typical-only macro views with a 10% derate
 and on stated macro power, so they are estimates.
+
+## Power of 1.7 against 1.6
+
+The sign-off power check at the same workload and annotation (TT), broken down
+by `make low-power-breakdown`. The plan's section on the power recovery has the
+whole table.
+
+| item | 1.6 (run 48) | 1.7 (run 55) |
+|---|---|---|
+| workload power | 56.35 mW | 51.13 mW (-9.3%, aim -5%) |
+| standard-cell power | 9.41 mW | 8.56 mW (-9.0%, aim -8%) |
+| macro clock pins; window `rclk` edges a cycle | 28.21 mW; 0.744 | 23.83 mW; 0.414 to 0.422 |
+| clock tree, gates, register clock pins | 2.08, 0.03, 3.02 mW | 1.96, 0.04, 2.48 mW |
+| register data, logic and other buffers | 1.25, 2.91 mW | 1.20, 2.86 mW |
+| units: parse with the price tables, FIFO, clock root | 1.31, 0.41, 0.21 mW | 0.68, 0.18, 0.31 mW |
+| hold buffers (candidates, other data, `rec_data`, macros, scan) | 796 (69, 67, 112, 10, 539) | 122 (40, 32, 1, 0, 50) |
+| setup at SS; hold at FF, candidate input class | +122.8 ps; +5.2, +5.1 ps | +74.4 ps; +6.5, +6.2 ps |
+| port registers by class (clamp, ready/valid, candidates, sequences, scan ends) | 17.3, 24.9, 4.1, 2.8, 27.2 ps | 12.2, 11.4, 13.9, 10.2, 27.7 ps |
+| mean `clk` arrival at SS, TT, FF | 323.7, 231.2, 178.5 ps | 392.2, 279.7, 215.3 ps |
+| clock-pin slew at TT; routed wire | 26.5 ps; 227,695 um | 26.3 ps; 225,973 um |
+| drop `VDD_SW`, `VDD_AO`; idle share; SLVT | 1.74%, 0.15%; 4.8%; 2.56% | 1.52%, 0.19%; 6.5%; 2.07% |
+| cells placed; spares | 23,052; 375 in 25 groups | 22,847; 390 in 26 groups |
 
 ## Releases
 
@@ -61,33 +86,52 @@ patches in `eco/` and `grade/`, which make applies to copies of the sources.
 | 1.4 | metal-only `table_cut` fix on 1.3 | `9fe4ed9` | 38 / 39 | SIGNOFF PASS |
 | 1.5 | 1.4 at 800 MHz on a compact outline (18,934 um²) | `49320c5` | 42 / 43 | SIGNOFF PASS |
 | 1.6 | 1 GHz grade of the compact part | `f28299d` | 48 / 49 | SIGNOFF PASS |
-| 1.7 | power recovery of the compact 1 GHz grade | open | open | open |
+| 1.7 | 1.6 with its workload power recovered | `414737a` | 55 / 56 | SIGNOFF PASS (run 55); release run open |
 
 ## Open items
 
-- Run 49 built the views with four threads beside `make signoff` with eight,
-  so they rebuilt every layout stage under the checks. The final DEFs did not
-  change, but no release run with one thread count was made.
-- Releases 1.5 and 1.6 start at 61.2%, not 52%, since the twelve macros alone
-  take 8,544 um² of their 18,934 um². Their floorplan checks hold them to it.
-- The 33.0 ps port-register skew of 1.6 comes from the shift mode, where every
-  scan flop is a port register. In `func` every class is within the 30 ps aim,
-  the nearest the scan chain ends at 27.2 ps at FF (`u_bist.fail_mask[5]`).
+- The release run of 1.7 (run 56), on all eight releases from a clean
+  checkout with one thread count, had not ended at this commit.
+- The clock tree of 1.7 is 68.5 ps longer than that of 1.6 at SS and 36.8 ps
+  at FF, because the FIFO slot gates add a gate level that the tree balances
+  every branch to. The chip tree must balance each engine's `clk` pin again
+  from the 1.7 views, and the longer root adds 0.1 mW when both streams idle.
+  On port paths the variation on that insertion takes most of what the
+  candidates' earlier place gained: 40 of their 69 hold buffers remain and
+  their input hold at FF is +6.2 ps. A tree with the slot branches early was
+  not tried.
+- The window write gates of 1.7 save nothing measurable, since the window is
+  written in every cycle in which the parse gate is open. The read gates save
+  4.38 mW.
+- The reader branch of 1.7 stands 15.7 ps after the parse registers at FF,
+  one buffer being the smallest step, so the reader's own inputs take 28 hold
+  buffers and the segment-buffer gate enables keep +103.3 ps at SS.
+- The sign-off RTL check read the width of `beat_count[0] - 1'b1` in the
+  traceback's frame-flag index wider than synthesis did and failed nine
+  registers of 1.7. The 1.7 patch casts the index to one bit, which changes
+  no netlist. The sources of 1.0 to 1.6 keep the uncast index.
+- Releases 1.5 and 1.6 start at 61.2% and 1.7 at 62.0%, not 52%, since the
+  twelve macros alone take 8,544 um² of their 18,934 um². Their floorplan
+  checks hold them to it.
+- The port-register skew of sign-off, 33.0 ps on 1.6 and 45.8 ps on 1.7, comes
+  from the shift mode, where every scan flop is a port register (1.7: the
+  reader's `read_select[0]`). In `func` every class is within the 30 ps aim,
+  the nearest the scan chain ends at 27.2 ps (1.6, FF) and 27.7 ps (1.7, SS).
 - The always-on branch buffer of 1.6 was set from the routed layout (the tree
   stage estimated 4.5 ps early, sign-off 29 ps). A change of the tree or the
   strip needs it read again.
 - The macros of 1.6 are aimed 25 ps ahead of the registers' mean, but both
   trace stores can hang only on the tree's first net and stand 75 to 80 ps
   ahead. Setup into trace store 0 keeps +145.3 ps at SS.
-- About 550 of the 796 hold buffers of 1.6 pad scan shift and 250 register
-  data. About 116, in every release, sit on `rec_data` to `slot_data`, whose
-  readers are clocked 28 to 32 ps early at FF. Balancing was not tried.
+- About 550 of the 796 hold buffers of 1.6 pad scan shift and about 116 sit
+  on `rec_data` to `slot_data`. Release 1.7 mends both (122 in all); 1.0 to
+  1.6 are left as signed off.
 - The `VSS` drop of 1.6 (1.34%, at window macro 2) is left as on 1.5.
 - The congestion pictures of 1.6 read full over macros, because the router
   gives no blockage per gcell.
-- The `rtl` check of 1.5 and 1.6 is not a full proof: 7 of 13,434 compare
-  points (`u_core.u_ctrl.stat_data[25]` and up, always 0) rest on 20,000
-  random cycles, as 9 did on 1.0.
+- The `rtl` check of 1.5, 1.6 and 1.7 is not a full proof: 7 of about 13,400
+  compare points (`u_core.u_ctrl.stat_data[25]` and up, always 0) rest on
+  20,000 random cycles, as 9 did on 1.0.
 - 16 of the 29 switched spare groups of 1.3 and 13 of the 21 of 1.5 stand in
   macro channels, four of 1.5's at the pin face of the west window column.
 - With one macro's chip enable tied low in a copy of the 1.0 netlist, BIST
@@ -130,9 +174,13 @@ The test command, which CI runs through `.ci/run`, is
 
 `make final`, `make views`, `make check-views` and `make check-final` build and
 check release 1.0, and the prefixes `eco-`, `grade-`, `spares-`, `tc-`,
-`compact-` and `compact-1ghz-` do the same for 1.1 to 1.6. `make signoff`
-rebuilds all seven and runs the sign-off command and the project's own checks
-on each. `make formal` runs outside CI. Results land under `build/`, best a link
+`compact-`, `compact-1ghz-` and `low-power-` do the same for 1.1 to 1.7.
+`make signoff` rebuilds all eight layouts and then runs the sign-off command
+and the project's own checks on two releases at a time. `make formal` runs
+outside CI. With release 1.7 the benches of 1.1, 1.2 and 1.4 (`eco-bench`,
+`grade-bench`, `tc-bench`) left CI, whose run had grown to 26 minutes, since
+their sources have not changed since those releases and each sign-off run of
+`make signoff` runs them. Results land under `build/`, best a link
 to a cache folder. The release runs used `THREADS=8`, and a build should
 keep one thread count, since it is part of every stage's stamp.
 
