@@ -183,3 +183,21 @@ reconvergence credit offsets on a port path, takes most of what the earlier posi
 Not checked: the window write gates on their own (they were kept with the read gates, one
 patch), and a tree in which the slot-gate branches stand early instead of lengthening the rest.
 
+The gate bench
+--------------
+
+``tests/low_power/bop_gates_tb.sv`` was written from the interface specification by someone
+other than the patch's author, before the patch was read. ``make low-power-tests`` runs its eleven
+runs on the sources of 1.6 and 1.7 and compares a digest of every output port in every cycle:
+all pass with equal digests, in about 25 s, and ``make low-power-tests-bad`` shows the
+comparison failing on one changed digest. Its first version drew the window cases at random,
+and under the project's simulator, which evaluates a call's arguments in another order than
+Verilator, lane 1 never read a length of 70 at one place; the window cases are now built in
+planned segments. Faults planted one at a time in copies of the 1.7 sources (each gate's enable
+a cycle late, reads or writes of one word dropped, BIST not clocked, one slot of a pair never
+loaded) were each caught by 1 to 11 runs. Taking the reset term out of the table gate is caught
+by ``+test=table_reset`` alone. Taking it out of a read gate or a slot gate shows at no port, since
+neither the window macros nor the slots are reset. The same digests came out of the synthesized
+1.7 netlist in the project's simulator on nine of the runs. Sign-off drew no mutant inside the new
+gates (93.3% caught over the design, 90.0% in control logic; the survivors are those of 1.6).
+
