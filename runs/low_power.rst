@@ -199,5 +199,10 @@ loaded) were each caught by 1 to 11 runs. Taking the reset term out of the table
 by ``+test=table_reset`` alone. Taking it out of a read gate or a slot gate shows at no port, since
 neither the window macros nor the slots are reset. The same digests came out of the synthesized
 1.7 netlist in the project's simulator on nine of the runs. Sign-off drew no mutant inside the new
-gates (93.3% caught over the design, 90.0% in control logic; the survivors are those of 1.6).
+gates and caught 93.3% over the design and 90.0% in control logic. Three of its four survivors
+(14, 15 and 95) survived on 1.6 too. The fourth, draw 91 (``commit_now`` held at 1 in the load of
+``u_ingress.tbl_price``), was set aside on 1.6 by the command's own analysis, since the price is
+written only with ``tbl_we``, which follows the same commit. On 1.7 that analysis did not run,
+because the command can't model the FIFO slots, now a memory written on eight clocks, so the
+draw stands as a survivor. No test can catch it, as the written price is the same.
 
