@@ -1,7 +1,7 @@
 Release history of bop_engine
 =============================
 
-``bop_engine`` has eight releases, all built from the RTL that is frozen from
+``bop_engine`` has eight signed-off releases, all built from the RTL that is frozen from
 commit ``fe983d5``. The 1.1 change is the patch ``eco/bad_index.patch``, the 1.4 change is
 ``eco/table_cut.patch``, and the grade's patch ``grade/bop_engine_1ghz.patch`` changes only the
 design description (the clock period and the constraints). ``make`` applies them to copies of
@@ -569,7 +569,13 @@ placement in `bop_engine_low_power_congestion.png <images/bop_engine_low_power_c
 and the static drop of both rails in `ir_low_power_vdd_sw.png <images/ir_low_power_vdd_sw.png>`__
 and `ir_low_power_vdd_ao.png <images/ir_low_power_vdd_ao.png>`__.
 
-Release 1.7 is commit ``414737a``. Its release run (run 56) had not ended at this commit.
+Release 1.7 is commit ``414737a`` (run 56). From a clean checkout beside the lock folder with an
+empty build folder and eight threads for every step, ``make signoff`` rebuilt 1.0 to 1.6 byte
+for byte and the 1.7 layout as in run 55, and gave ``SIGNOFF PASS`` on all eight sign-off
+configurations with their own checks and 9 of 9 final-netlist checks on each layout. The
+command's release runs on all eight passed, and so did the views of 1.5 to 1.7 and the view
+checks of 1.6 and 1.7. The views of 1.0 to 1.4 were not built again in that run. The commits
+after ``414737a`` change only documents, run records and pictures.
 
 ============================================  ========================================================================
 figure                                        release 1.7 (run 55, ``414737a``)

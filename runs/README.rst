@@ -26,7 +26,7 @@ and run 49 is its release run.
 Run 45 times the routed 1.5 layout at 1.0 ns and reads its drop with the grade's power, and
 run 46 reads only the power and drop of two trial grids. The design areas of runs 44 and 47 are
 not recorded (n/r), because the next run in the same build folder overwrote their logs.
-Runs 50 to 55 are the power recovery of release 1.7. Run 50 reads the sign-off power of run 48,
+Runs 50 to 55 are the power recovery of release 1.7, and run 56 is its release run. Run 50 reads the sign-off power of run 48,
 and runs 51 and 52 give only the flow's own timing and the power check, in their record. Row 54
 gives the trial that was taken, whose layout run 55 signed off again; the overflow of runs 51 to
 53 was overwritten by later runs in the same folder (n/r).
@@ -89,6 +89,7 @@ run  stage reached                WNS       TNS         hold   overflow   DRC  a
 53   1.7 one slot gate, recorded  +84.0     0           +8.3   n/r        0    18,335 core, n/r
 54   slot gate trials             +74.4     0           +6.5   0.100 / 0  0    18,335 core, 11,917
 55   1.7, recorded                +74.4     0           +6.5   0.100 / 0  0    18,335 core, 11,917
+56   release 1.7 (all eight)      +74.4     0           +6.5   0.100 / 0  0    18,335 core, 11,917
 ===  ===========================  ========  ==========  =====  =========  ===  ===================
 
 Records:

@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 of ``bop_engine`` is commit ``414737a``: the power recovery of the compact 1 GHz
+grade (``runs/low_power.rst``). The release run (run 56) started from a clean clone of that
+commit beside the lock folder, with an empty build folder, and ran every step with
+``THREADS=8``::
+
+    make signoff THREADS=8
+    signoff run signoff/NAME.toml --release --out build/release/NAME    (all eight levels)
+    make compact-views compact-1ghz-views compact-1ghz-check-views THREADS=8
+    make low-power-views THREADS=8
+    make low-power-check-views THREADS=8
+
+``make signoff`` built the eight layouts in its first 11 minutes and then ran the sign-off command
+and the checks of two releases at a time. It ended with exit 0 after 2 hours 14 minutes. Once it
+had ended, the ``--release`` runs ran in two streams of four levels, one at a time in each
+stream, and each stream then built views, so that no more than two runs of the sign-off command
+ran at once (a view build holds one, for its drop maps). Nothing else used the machine's build
+folders during the run, and every step used the same thread count, so no stage was built twice.
+
+All seven earlier releases rebuilt byte for byte, and 1.7's layout equals that of run 55:
+
+=============================================  ====================  ==========================
+final DEF                                      sha256, first digits  as in
+=============================================  ====================  ==========================
+``build/final``                                ``9cfbf1da8fa4``      runs 22 to 49
+``build/bad_index/final``                      ``0bb0e5e6d144``      runs 25 to 49
+``build/1ghz/pnr/build/final``                 ``50999c01c15c``      runs 30 to 49
+``build/1ghz_spares/pnr/build/final``          ``5b667e927502``      runs 35 to 49
+``build/1ghz_table_cut/final``                 ``9cbb3ccccb33``      runs 38 to 49
+``build/compact/layout/build/final``           ``8ddfb28204ba``      runs 42, 43 and 49
+``build/compact_1ghz/layout/build/final``      ``8bc97a9c127c``      runs 48 and 49
+``build/low_power/layout/build/final``         ``05e81f2893c7``      runs 54 and 55
+=============================================  ====================  ==========================
+
+``make signoff`` gave ``SIGNOFF PASS`` on all eight configurations, nine equivalence proofs with
+a verdict of equivalence (1.1, the grade's final netlist and its proof against the RTL of 1.1,
+the spare base, the fix's two proofs, and the final netlists of 1.5, 1.6 and 1.7), the
+grade's pins written again and found equal, the floorplan checks of the spare base and the three
+compact releases with no failure, the fix's listing at 75 changed nets against a goal of 75 with
+its layer checks, the port-register classes of 1.6 and 1.7 (those of runs 48 and 55, to the
+tenth of a ps), the comparison of the synthesized netlists of 1.6 and 1.7 (ten window clock
+pins and 24 clock gates, all expected), the gate bench on the sources of 1.6 and 1.7 (11 runs,
+equal digests), and 9 of 9 final-netlist checks on each of the eight layouts::
+
+    SIGNOFF PASS bop_engine_compact_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_compact_1ghz_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS 10 differing points and 24 unpaired clock gates, all expected
+    PASS 11 runs, every digest equal and every run passed
+
+The eight ``--release`` runs each gave ``SIGNOFF PASS`` with the lock compared, and every record
+check found its 20 figures within 2% (1.7's row from run 55)::
+
+    SIGNOFF PASS bop_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_bad_index: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_1ghz_table_cut: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_compact_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bop_engine_compact_1ghz_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The views of 1.5, 1.6 and 1.7 and the view checks of 1.6 and 1.7 passed. The abstract of 1.6
+has the outline and the 303 signal pins of 1.5, and that of 1.7 those of 1.6::
+
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -3.5 ps (cand_table shift SS), tolerance 5 ps, 0 failures
+    PASS views: 1818 port lines over func shift SS TT FF, largest difference -1.3 ps (seq_data[54] shift SS), tolerance 5 ps, 0 failures
+    PASS  outline 163.08 x 116.1 um and 303 signal pins equal to build/compact_1ghz/views/bop_engine.lef
+
+The release run took 3 hours 25 minutes, and the final DEFs read again at its end were those of
+the table above.
+
+Not run in this release run: the views and view checks of 1.0 to 1.4, whose layouts rebuilt byte
+for byte and whose views and checks passed in run 49, to keep the run inside one session. The
+views of 1.5, 1.6 and 1.7 were built, because the checks of 1.6 and 1.7 compare with them.
+
 Release 1.6
 -----------
 

@@ -25,7 +25,7 @@ outlined along the south edge.
 ## Targets and results
 
 Limits are the specification's. Figures of 1.7 are those of run 55, and of 1.6
-those of run 48, which its release run reproduced.
+those of run 48, which the release run of 1.7 (run 56) reproduced.
 
 | target | limit | release 1.7 (run 55) | release 1.6 (run 48) |
 |---|---|---|---|
@@ -86,12 +86,17 @@ patches in `eco/` and `grade/`, which make applies to copies of the sources.
 | 1.4 | metal-only `table_cut` fix on 1.3 | `9fe4ed9` | 38 / 39 | SIGNOFF PASS |
 | 1.5 | 1.4 at 800 MHz on a compact outline (18,934 um²) | `49320c5` | 42 / 43 | SIGNOFF PASS |
 | 1.6 | 1 GHz grade of the compact part | `f28299d` | 48 / 49 | SIGNOFF PASS |
-| 1.7 | 1.6 with its workload power recovered | `414737a` | 55 / 56 | SIGNOFF PASS (run 55); release run open |
+| 1.7 | 1.6 with its workload power recovered | `414737a` | 55 / 56 | SIGNOFF PASS |
 
 ## Open items
 
-- The release run of 1.7 (run 56), on all eight releases from a clean
-  checkout with one thread count, had not ended at this commit.
+- The release run of 1.7 (run 56) built the views of 1.5 to 1.7 only. Those of
+  1.0 to 1.4, whose layouts rebuilt byte for byte, passed their checks in run
+  49 and were not built again, to keep the run inside one session.
+- Mutant draw 91 (`commit_now` held at 1 in the load of `u_ingress.tbl_price`)
+  survives on 1.7. No test can catch it, and the sign-off command set it aside
+  on 1.6 but could not model the FIFO slots of 1.7 (a memory written on eight
+  clocks) to do so again.
 - The clock tree of 1.7 is 68.5 ps longer than that of 1.6 at SS and 36.8 ps
   at FF, because the FIFO slot gates add a gate level that the tree balances
   every branch to. The chip tree must balance each engine's `clk` pin again
