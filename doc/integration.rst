@@ -659,9 +659,10 @@ Power-up, from ``pwr_ack`` low:
 
 Power-down, from ``pwr_ack`` high:
 
-1. Lower ``pwr_req``. ``cand_ready`` falls, and the engine closes its open
-   segment and sends every beat that it holds, so the sequence sink must keep
-   taking beats.
+1. Stop the source first: it must offer no beat from the fall of ``pwr_req``
+   until ``pwr_ack`` has risen again. Then lower ``pwr_req``. ``cand_ready``
+   falls, and the engine closes its open segment and sends every beat that it
+   holds, so the sequence sink must keep taking beats.
 2. Wait for ``pwr_ack`` low. The clamps are then on and the core is in reset.
 3. Switch ``VDD_SW`` off.
 

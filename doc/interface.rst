@@ -48,8 +48,10 @@ port                dir    width   clock     meaning
 ==================  =====  ======  ========  ==========================================
 
 Every output idles at 0, except ``pwr_idle``, which is 1 while the engine holds
-no work. Every output of the switched domain passes a clamp on the always-on
-rail, and the clamped value equals the idle value.
+no work. ``seq_data`` and ``seq_last`` are 0 while ``seq_valid`` is low, and
+``reg_rdata`` is 0 except with the ``reg_ack`` of a read. Every output of the
+switched domain passes a clamp on the always-on rail, and the clamped value
+equals the idle value.
 
 Streams
 -------
@@ -62,8 +64,8 @@ must hold it and the beat unchanged until the transfer. ``cand_ready`` and
 ``cand_ready`` is high in a cycle only if ``cand_valid`` was high in the cycle
 before and the engine can take a beat. A source that starts after an idle gap
 therefore waits one cycle for ready. While ``cand_valid`` stays high the engine
-takes one beat per cycle until its segment buffer is full or a table beat is
-held.
+takes one beat per cycle until both segment buffers hold closed segments or a
+table beat is held.
 
 Candidate record
 ~~~~~~~~~~~~~~~~
@@ -106,12 +108,13 @@ From release 1.1 such an entry also sets ``ERROR.bad_index``. All other bits
 are ignored.
 
 The tables are unloaded after a core reset and when memory BIST starts. They
-become loaded when a table beat with done set has been written. A load must
-write every entry that the following records use. After a core reset the code
-prices read 0 until written, and the literal prices are undefined. A record that
-arrives while the tables are unloaded is taken and discarded, and sets
-``ERROR.no_tables``. Nothing is emitted for it, and a ``cand_last`` on it is
-lost with it.
+become loaded when a table beat with done set has been written. An entry keeps
+its value until it is written again, except that a core reset sets the code
+prices to 0, and a core reset or BIST leaves the literal prices undefined: the
+first load after either must write every literal price that the following
+records use. A record that arrives while the tables are unloaded is taken and
+discarded, and sets ``ERROR.no_tables``. Nothing is emitted for it, and a
+``cand_last`` on it is lost with it.
 
 Segments
 ~~~~~~~~
@@ -225,11 +228,13 @@ Register port
 An access starts at a rising edge of ``reg_clk`` where ``reg_req`` is high and
 ``reg_ack`` is low. The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata``
 from the cycle in which it raises ``reg_req`` until it sees ``reg_ack``.
-``reg_ack`` is high for exactly one cycle, at least one cycle after the
-access starts, with ``reg_rdata`` valid for a read and 0 for a write. The
-engine ignores ``reg_req`` in the cycle in which ``reg_ack`` is high, so the
-host may keep ``reg_req`` high for a following access, presenting it in the
-cycle after ``reg_ack``. Accesses are done in order, one at a time.
+``reg_ack`` is high for exactly one cycle, the cycle that follows the start
+edge (for a ``CONFIG`` write that has to wait, see Registers), with
+``reg_rdata`` valid for a read and 0 for a write. A read returns the register
+as it was at the start edge. The engine ignores ``reg_req`` in the cycle in
+which ``reg_ack`` is high, so the host may keep ``reg_req`` high for a
+following access, presenting it in the cycle after ``reg_ack``. Accesses are
+done in order, one at a time.
 
 A read of an unlisted address returns 0. A write to an unlisted or read-only
 address is acknowledged and has no effect. While ``reg_rst_n`` acts, no access
@@ -260,22 +265,22 @@ are, apart from the status that the core reports.
 
 ``STATUS.core_on`` is high while ``pwr_ack`` is high and the core is out of
 reset. ``idle``, ``tables_loaded`` and ``bist_running`` are copies of the
-core's state, a few ``reg_clk`` cycles old. While ``core_on`` is low, ``idle``
-reads 1 and the other two read 0.
+core's state, which follow it within 16 ``reg_clk`` cycles. While ``core_on``
+is low, ``idle`` reads 1 and the other two read 0.
 
 ``CONFIG`` is quasi-static. A write sets ``config_pending`` until the new value
 has reached the core, within 12 ``reg_clk`` cycles. Every segment whose parse
 starts after ``config_pending`` has fallen uses the new value, and a segment
 whose parse starts before the write uses the old one. A segment whose parse
-starts in between may use either. A second ``CONFIG`` write while
-``config_pending`` is high is acknowledged after the first update is done.
+starts in between may use either. A ``CONFIG`` write that starts while
+``config_pending`` is high waits: it is taken at the first edge at which
+``config_pending`` is low, and acknowledged in the cycle after that edge.
 
 ``ERROR`` bits are sticky. Writing 1 to a bit clears it; where a new event and
 the clearing write meet in one cycle, the bit stays set. Seen at the port, a
 clearing write clears every event more than 16 ``reg_clk`` cycles before its
 ``reg_ack``. An event after that point may be cleared or may leave the bit set,
-and an event after ``reg_ack`` sets the bit again. A read returns ``ERROR`` as it
-was at the edge that starts the access.
+and an event after ``reg_ack`` sets the bit again.
 
 ``frame_cut`` is set when a power-off request closes a segment that holds
 records without ``cand_last``. ``bad_index`` (from release 1.1) is set when the
@@ -283,8 +288,7 @@ engine takes a table beat whose index is out of range (see Table beat). It is
 raised at the beat's transfer, not when the entry would be written, which can
 wait for earlier segments. ``no_tables``, ``frame_cut`` and ``bad_index`` reach
 ``ERROR`` within 16 ``reg_clk`` cycles of the event (for ``no_tables`` and
-``bad_index``, the transfer of the beat), and the status copies in ``STATUS``
-follow the core within the same time.
+``bad_index``, the transfer of the beat).
 
 ``table_cut`` (from release 1.4) is set when a table beat closes a segment that
 holds records (see Segments). Its event is the close, one ``clk`` cycle after the
@@ -309,9 +313,11 @@ From release 1.1 a power-down loses no event. When ``pwr_ack`` falls,
 and ``frame_cut`` if the drain closed a segment without ``cand_last``. From
 release 1.4 it also holds ``table_cut`` for every segment closed by a table beat
 before it. A
-``BIST_CTRL.start`` written during a power-down ends either as code 0xC with
-``bist_refused``, or, where the core was already in reset when the start
-reached it, as 0x3 with ``bist_aborted``.
+``BIST_CTRL.start`` written during a power-down ends as code 0xC with
+``bist_refused``; or, where the core was already in reset when the start
+reached it, as 0x3 with ``bist_aborted``; or, where ``STATUS.core_on`` is
+already low (``rst_n`` holds the core in reset), it is refused at once with the
+code unchanged and ``bist_refused`` set.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -331,11 +337,14 @@ code    meaning of ``BIST_RESULT.code``
 
 The register shell refuses a start at once while ``STATUS.core_on`` is low or
 the code is 0x1. Otherwise it sets the code to 0x1, clears the fail mask, and
-passes the start to the core. The core decides in its own clock domain: it
-lowers ``cand_ready``, and accepts the start only if it holds no record,
-segment, table beat or sequence beat and no transfer is taking place. A start
-that the core refuses sets the code to 0xC. A start that the shell refuses at
-once leaves the code as it was. Both refusals set ``ERROR.bist_refused``.
+passes the start to the core. The core decides in its own clock domain, at a
+``clk`` edge 4 to 6 cycles after the start edge of the write: ``cand_ready`` is
+low from the edge before, and the core accepts the start only if it then holds
+no record, segment, table beat or sequence beat, a beat taken at the edge
+before included. A start that the core refuses sets the code to 0xC. A start
+that the shell refuses at once leaves the code as it was. Both refusals set
+``ERROR.bist_refused``. ``BIST_RESULT`` follows the core within 16 ``reg_clk``
+cycles, as the ``STATUS`` copies do.
 
 An accepted start clears the tables' loaded state, so the tables must be loaded
 again before records. ``cand_ready`` stays low until BIST ends. The march runs
@@ -368,8 +377,12 @@ Power-up, from ``pwr_ack`` low:
 
 Power-down, from ``pwr_ack`` high:
 
-1. The controller lowers ``pwr_req``.
-2. ``cand_ready`` falls and stays low. A segment that holds records is closed
+1. The source is stopped first: it must offer no beat from the fall of
+   ``pwr_req`` until ``pwr_ack`` has risen again. The controller then lowers
+   ``pwr_req``.
+2. ``cand_ready`` falls within 3 ``reg_clk`` cycles of the fall of ``pwr_req``
+   and stays low. Beats taken before then are handled as usual, and the
+   power-off closes the segment that they leave open, if it holds records
    (setting ``ERROR.frame_cut`` if it has no ``cand_last``). Every closed
    segment is parsed and its beats are sent. Memory BIST is aborted.
 3. Once the core holds no record, segment, table beat or sequence beat, and
@@ -382,13 +395,16 @@ power-down does not stop it: the power-up starts once ``pwr_ack`` has fallen.
 A fall of ``pwr_req`` during a power-up before ``pwr_ack`` has risen ends the
 power-up with the clamps and the core reset kept on. An ``rst_n`` pulse during
 a power-up restarts the 32-cycle reset count, and during a power-down the
-drain completes after ``rst_n`` has ended.
+drain completes after ``rst_n`` has ended. An ``rst_n`` that falls within 3
+``reg_clk`` cycles before ``pwr_ack`` changes may let that change happen while
+it is low. After a power-up the core then counts a new reset, and the clamps
+lift 43 ``clk`` cycles after ``rst_n`` rises.
 While ``pwr_req`` is low with ``pwr_ack`` low, the clamps and the core reset
 stay on whatever the resets do.
 
 ``pwr_idle`` is high while the core holds no record, segment, table beat or
-sequence beat and no BIST runs, and while the core is off. It is a few
-``reg_clk`` cycles old.
+sequence beat and no BIST runs, and while the core is off. It follows the core
+within 16 ``reg_clk`` cycles, as the ``STATUS`` copies do.
 
 ``clk`` must run through every power-up and power-down, and through every
 reset. It may start later than ``reg_clk``, and the handshake then waits.
@@ -397,6 +413,9 @@ Resets
 ------
 
 Both resets are synchronized inside the engine, and both act at the clock edge.
+``rst_n`` acts within 4 ``clk`` cycles and ``reg_rst_n`` within 3 ``reg_clk``
+cycles of the pin's fall, and each ends within as many cycles of its rise. A
+beat or access taken in between may be dropped.
 
 ``reg_rst_n`` low resets the whole engine: registers, power state (clamps on,
 core in reset, ``pwr_ack`` low), and the core. It must stay low for at least 8
