@@ -74,19 +74,19 @@ reason = "BIST start request, one level change per start, into the core clock"
 scheme = "synchroniser"
 from = ["u_core.u_ctrl.stat_req*", "u_regs.stat_ack*"]
 gated_by = ["u_power.u_power_clk.iso*"]
-reason = "four-phase request and acknowledge that carries the status snapshot between the core and the shell; the clamp on stat_req switches only while it is low"
+reason = "four-phase request and acknowledge that carries the status snapshot between the core and the shell; the clamp on stat_req lifts at a power-up while stat_req is steady high, waiting for an acknowledge that the clamp withholds, and is set at the end of a power-down, after the handshake has ended, or by reg_rst_n; a capture that a request rising at that edge or a reg_rst_n could start is never applied, since core_on falls, or the shell is reset, first"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ctrl.stat_data*", "u_power.u_power_clk.iso*"]
 to = ["u_regs.held*"]
-reason = "status snapshot, held still from before stat_req rises until the synchronized acknowledge; the clamp enable on its way changes only while stat_req is low"
+reason = "status snapshot, held still from before stat_req rises until the synchronized acknowledge, and captured only on the synchronized stat_req; the clamp enable lifts at a power-up while stat_req is high and the snapshot steady, and a capture that its setting at the end of a power-down or by reg_rst_n could start is never applied, since core_on falls, or the shell is reset, first"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_power.u_power_clk.core_up*", "u_power.u_power_clk.active*", "u_core.core_idle*"]
 gated_by = ["u_power.u_power_clk.iso*"]
-reason = "core-clock part of the power handshake and the core's idle level, reported into the register clock; the clamp on core_idle switches only while the core is idle, where the clamp value equals the level"
+reason = "core-clock part of the power handshake and the core's idle level, reported into the register clock; core_idle is 1 at every edge where a power-up or a power-down changes the clamp enable, so its clamp passes a steady 1, and a change that reg_rst_n makes reaches pwr_idle only while the shell's own reset holds it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,7 +98,7 @@ scheme = "synchroniser"
 from = ["u_power.u_power_clk.iso*"]
 to = ["u_regs.u_stat_req_sync.stage1*", "u_power.u_report_sync.stage1*"]
 gated_by = ["u_core.u_ctrl.stat_req*", "u_core.core_idle*"]
-reason = "the clamp enable reaches the stat_req and core_idle synchronizers through their clamps, and switches only while stat_req is low and core_idle is high, where each clamp passes its idle value"
+reason = "the clamp enable reaches the stat_req and core_idle synchronizers through their clamps; it falls at a power-up while stat_req is steady high and core_idle is 1, and rises at the end of a power-down with core_idle 1 and stat_req low or rising at that edge, or by reg_rst_n at any edge; a capture that these could start is never applied, since core_on falls, or the shell is reset, first, and pwr_idle is held in reset under reg_rst_n"
 
 # POWER
 # Each bump feeds the grid at up to three points along every M9 strap of its net whose

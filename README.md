@@ -139,6 +139,11 @@ patches in `eco/` and `grade/`, which make applies to copies of the sources.
   20,000 random cycles, as 9 did on 1.0.
 - 16 of the 29 switched spare groups of 1.3 and 13 of the 21 of 1.5 stand in
   macro channels, four of 1.5's at the pin face of the west window column.
+- On 1.0 the drain does not wait for a status transfer to end, so the clamps
+  can be set during one. A capture by the shell at the very `reg_clk` edge
+  where the clamp lands can then be applied with a snapshot cut by the clamp,
+  where the synchronizer of `core_on` resolves late. From 1.1 the drain waits
+  for the transfer. This was found by reading the RTL; no run shows it.
 - With one macro's chip enable tied low in a copy of the 1.0 netlist, BIST
   ended with code 0 and an empty fail mask, which the check fails but which
   does not name the macro.
