@@ -396,9 +396,9 @@ A fall of ``pwr_req`` during a power-up before ``pwr_ack`` has risen ends the
 power-up with the clamps and the core reset kept on. An ``rst_n`` pulse during
 a power-up restarts the 32-cycle reset count, and during a power-down the
 drain completes after ``rst_n`` has ended. An ``rst_n`` that falls within 3
-``reg_clk`` cycles before ``pwr_ack`` changes may let that change happen while
-it is low. After such a power-up the core counts a new reset, and the clamps
-lift 43 ``clk`` cycles after ``rst_n`` rises.
+``reg_clk`` cycles before ``pwr_ack`` rises, or within 4 before it falls, may
+let that change happen while it is low. After such a power-up the core counts
+a new reset, and the clamps lift 43 ``clk`` cycles after ``rst_n`` rises.
 While ``pwr_req`` is low with ``pwr_ack`` low, the clamps and the core reset
 stay on whatever the resets do.
 
