@@ -1634,7 +1634,7 @@ low-power-port-registers: $(LP_FINAL_GDS)
 # Every run of tests/low_power/bop_gates_tb.sv on the sources of 1.6 and of 1.7, each of which
 # must pass and print the same digest of every output port in every cycle.
 LP_GATE_RUNS := test=table_reset test=table_record test=table_loads test=window_lengths test=window_edges \
-	test=bist test=rail test=resets test=fifo test=mixed,seed=1 test=mixed,seed=2
+	test=bist test=bist_decision test=rail test=resets test=fifo test=mixed,seed=1 test=mixed,seed=2
 LP_GATE_DIR := $(LP)/gates
 
 define gate_runs
@@ -1666,6 +1666,25 @@ low-power-tests-bad: $(LP_GATE_DIR)/pass
 	@if $(PYTHON) scripts/compare_digests.py $(LP_GATE_DIR)/1.6 $(LP_GATE_DIR)/bad > $(LP_GATE_DIR)/bad.log 2>&1; then \
 	    echo "the comparison passed a changed digest"; exit 1; fi
 	grep '^FAIL' $(LP_GATE_DIR)/bad.log
+
+# The BIST decision run must fail on a copy of the 1.7 sources in which the core's decided flag
+# never sets, so that each start is decided a second time two cycles after the first.
+LP_FAULT_DIR := $(LP_GATE_DIR)/fault_bist_decided
+
+.PHONY: low-power-tests-fault
+low-power-tests-fault: $(LP_GATE_DIR)/pass
+	@rm -rf $(LP_FAULT_DIR) && mkdir -p $(LP_FAULT_DIR) && cp -r $(LP_SRC) $(LP_FAULT_DIR)/src
+	perl -pi -e 's/^(\s*)\Qbist_decided <= bist_request & (bist_decided | bist_seen);\E$$/$$1;/' \
+	    $(LP_FAULT_DIR)/src/rtl/bop_core.sv
+	diff $(LP_SRC)/rtl/bop_core.sv $(LP_FAULT_DIR)/src/rtl/bop_core.sv > $(LP_FAULT_DIR)/fault.diff || true
+	@cat $(LP_FAULT_DIR)/fault.diff
+	@test "$$(grep -c '^[<>] ' $(LP_FAULT_DIR)/fault.diff)" = 2 || { echo "the fault did not change exactly one line"; exit 1; }
+	sed 's|^$(LP_SRC)/|$(LP_FAULT_DIR)/src/|' $(LP_GATE_DIR)/1.7/files.f > $(LP_FAULT_DIR)/files.f
+	$(BENCH_SIM) -f $(LP_FAULT_DIR)/files.f --top bop_gates_tb +test=bist_decision +period_ns=1.0 \
+	    > $(LP_FAULT_DIR)/run.log 2>&1 || true
+	@if grep -q '^BENCH PASS' $(LP_FAULT_DIR)/run.log || ! grep -q '^BENCH FAIL at' $(LP_FAULT_DIR)/run.log; then \
+	    tail -5 $(LP_FAULT_DIR)/run.log; echo "the BIST decision run did not fail on the fault"; exit 1; fi
+	grep -m 2 '^BENCH FAIL at' $(LP_FAULT_DIR)/run.log
 
 # WORKLOAD POWER BREAKDOWN
 # The sign-off power check's own activity and per-instance power, by group, unit and clock gate,
@@ -1869,8 +1888,8 @@ CI_STEPS := model bench synth equiv-synth floorplan place equiv-place early chec
 	spares-check-bad spares-equiv-place spares-early tc-synth compact-src-bad compact-synth compact-place \
 	compact-equiv-place compact-early compact-check compact-check-bad compact-1ghz-synth compact-1ghz-place \
 	compact-1ghz-equiv-place compact-1ghz-early compact-1ghz-check compact-1ghz-check-bad low-power-bench \
-	low-power-tests low-power-tests-bad low-power-synth low-power-place low-power-equiv-place low-power-early \
-	low-power-check low-power-check-bad
+	low-power-tests low-power-tests-bad low-power-tests-fault low-power-synth low-power-place \
+	low-power-equiv-place low-power-early low-power-check low-power-check-bad
 
 ci:
 	@passed=0; failed=0; \

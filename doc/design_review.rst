@@ -101,7 +101,9 @@ First review
      - Start only while on, out of reset and idle, else an error bit.
        ``cand_ready`` low during BIST. Reset or power-off aborts. No pass code
        is all zeros, and a capture across a reset or isolation is discarded.
-     - ``+test=bist``, and BIST on all macros on the final netlist
+     - ``+test=bist``, the gate bench's ``+test=bist_decision`` (a start
+       decided as the last sequence beat leaves), and BIST on all macros on
+       the final netlist
    * - R10
      - After a restore the literal macro holds unknown data, and records may
        arrive before a table load.

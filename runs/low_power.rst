@@ -205,4 +205,6 @@ gates and caught 93.3% over the design and 90.0% in control logic. Three of its 
 written only with ``tbl_we``, which follows the same commit. On 1.7 that analysis did not run,
 because the command can't model the FIFO slots, now a memory written on eight clocks, so the
 draw stands as a survivor. No test can catch it, as the written price is the same.
+A twelfth run, ``+test=bist_decision``, came after release 1.7 (Bench, gate simulation and
+mutants, section A start decided twice).
 

@@ -209,3 +209,49 @@ catches it, because the power-down of 1.1 waits until no event is pending. Draws
 and 19 survive as in 1.0. Draw 95 again holds ``index_in_range`` at 1 in the table write
 enable and survives for the reason above. The same range test held at 1 where
 ``bad_index`` reads it fails four bench runs.
+
+A start decided twice
+---------------------
+
+With the update of ``bist_decided`` in ``bop_core`` replaced by an empty statement, the flag
+never sets. ``bist_request`` falls one cycle after the decision, so a start is then seen and
+decided a second time two cycles after the first. A refused start is accepted at the second
+decision when the core's last held work ends between the two, and the test then runs although
+``BIST_RESULT`` reads refused. An accepted start can't be held again, since ``cand_ready`` is
+low, unless a power-down raises the drain in those two cycles. With the fault in copies of the
+sources of commit ``4f96513``, the eleven runs of the locked bench (1.0 sources) and the eleven
+earlier runs of the gate bench (1.7 sources) all pass, run by hand at seed 1, since none ends
+the engine's work within those two cycles. The fault does reach a port in the gate bench's
+``+test=bist``: after the start refused during traffic, ``cand_ready`` returns one cycle
+later, because the second sight of the start holds it low for a cycle more. The interface
+specification bounds when ``cand_ready`` falls for a decision but not when it returns, so no
+run checks that cycle, and the digest comparison sees the same fault in 1.6 and 1.7.
+
+The gate bench now has a twelfth run, ``+test=bist_decision``. The one sequence beat of a
+one-record frame waits on ``seq_ready`` while ``BIST_CTRL`` is written, and ``seq_ready``
+returns 0 to 39 ``clk`` cycles after ``reg_req`` rose. Both clocks keep their phase at every
+``reg_clk`` edge at a period of 1.0 or 1.25 ns, so each delay moves the beat one cycle later
+against the decision. Each start must end as a pass or a refusal. After a refusal ``STATUS``
+must show the tables loaded and no test running, ``BIST_RESULT`` must still read refused 16
+``reg_clk`` cycles later, and a frame of 20 to 60 records is then parsed against the model
+with the same prices. The run fails unless it sees both outcomes, and fails if a start is
+accepted at a delay after one was refused. ``make low-power-tests-fault``, a CI step, plants
+the fault in a copy of the 1.7 sources and requires the run to fail there.
+
+=============================  ====================================================================
+run (simulator, seed 1)        result
+=============================  ====================================================================
+1.6 and 1.7 sources, 1.0 ns    pass with equal port digests, accepted at delays 0 to 4, refused from 5
+1.7 sources, 1.25 ns           pass, accepted at delays 0 to 4, refused from 5
+fault on 1.7, 1.0 ns           fails at delay 5: ``STATUS`` reads 0x9 (test running, tables not
+                               loaded), 0x7 expected, and ``pwr_idle`` is low
+fault on 1.7, 1.25 ns          fails at delay 5 in the same way
+=============================  ====================================================================
+
+The runs at 1.25 ns were made by hand. CI runs the bench at 1.0 ns only.
+
+Not checked: a power-down that raises the drain between the two decisions of an accepted
+start, which the fault would turn into a refusal of a test already running. The run uses the
+bench package of 1.6 and 1.7 and was not run on the sources of 1.0 to 1.5, which take the same
+``bop_core`` but an older package. The locked bench is unchanged, and the sign-off mutant check
+was not run again, since no source changed.

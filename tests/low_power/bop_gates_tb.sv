@@ -1833,6 +1833,94 @@ module bop_gates_tb;
       end
     endtask
 
+    // TEST: BIST START AS WORK ENDS
+
+    // The one sequence beat of a one-record frame waits on seq_ready while BIST_CTRL is written,
+    // and seq_ready returns `delay` clk cycles after reg_req rose, for each delay from 0 to 39.
+    // The frame is the same length every time and both clocks keep their phase at every reg_clk
+    // edge, so the beat leaves at the same point of each start's decision, one cycle later each
+    // time. The core decides each start once. A refusal leaves BIST_RESULT at refused, the tables
+    // loaded and no test running, and the next frame is parsed with the same prices. An acceptance
+    // runs a passing test. The sweep must see both outcomes.
+    task test_bist_decision();
+      bit [31:0] result;
+      bit [31:0] unused;
+      int        request;
+      int        waited;
+      int        accepted;
+      int        refused;
+      int        last_accepted;
+      int        first_refused;
+      string     outcomes;
+      accepted      = 0;
+      refused       = 0;
+      last_accepted = -1;
+      first_refused = -1;
+      outcomes      = "";
+      start_engine(1'b1);
+      for (int delay = 0; delay < 40; delay++) begin
+        string what;
+        what = $sformatf("BIST start with seq_ready back %0d cycles after reg_req", delay);
+        if (!model.tables_loaded) begin
+          new_prices(delay);
+          load_tables();
+        end
+        sink_hold_low = 1'b1;
+        queue_frame(1, KIND_LITERAL);
+        wait_source();
+        waited = 0;
+        while (!seq_valid) begin
+          cycles(1);
+          waited++;
+          if (waited > 4000) begin
+            fail({what, ": no sequence beat offered"});
+            finish_run();
+          end
+        end
+        cycles(16);
+        request = host_queue(1'b1, ADDR_BIST_CTRL, 32'h1, 1'b0);
+        wait (reg_req);
+        @(negedge clk);
+        cycles(delay);
+        sink_hold_low = 1'b0;
+        reg_wait(request, unused);
+        bist_result(result);
+        case (result[3:0])
+          BIST_PASS: begin
+            check_bist_pass(result, what);
+            model.bist_started();
+            accepted++;
+            last_accepted = delay;
+            outcomes = {outcomes, "A"};
+          end
+          BIST_REFUSED: begin
+            if (result != {28'h0, BIST_REFUSED}) fail($sformatf("%s: BIST_RESULT %08h on a refusal", what, result));
+            model.error_bist_refused = 1'b1;
+            refused++;
+            if (first_refused < 0) first_refused = delay;
+            outcomes = {outcomes, "R"};
+          end
+          default: fail($sformatf("%s: BIST_RESULT %08h, expected a pass or a refusal", what, result));
+        endcase
+        wait_drain();
+        expect_quiet(what);
+        expect_reg(ADDR_BIST_RESULT, result, {what, ", BIST_RESULT after settling"});
+        clear_errors();
+        if (model.tables_loaded) begin
+          queue_frame(rng.range(20, 60), KIND_MIXED);
+          drain();
+          expect_quiet({what, ", frame after the refusal"});
+        end
+      end
+      note($sformatf("BIST starts by delay 0 to 39: %s (A accepted, R refused)", outcomes));
+      if (accepted == 0 || refused == 0) begin
+        fail($sformatf("the sweep saw %0d accepted and %0d refused starts, not both", accepted, refused));
+      end
+      if (last_accepted > first_refused) begin
+        fail($sformatf("a start was accepted at delay %0d after one was refused at delay %0d", last_accepted, first_refused));
+      end
+    endtask
+
     // TEST: RAIL OFF AND RESTORE
 
     // The rail stays on in simulation, so off means pwr_ack low with the clamps set.
@@ -2329,6 +2417,10 @@ module bop_gates_tb;
       "bist": begin
         watchdog_ns = 200_000.0;
         tests.test_bist();
+      end
+      "bist_decision": begin
+        watchdog_ns = 400_000.0;
+        tests.test_bist_decision();
       end
       "rail": begin
         watchdog_ns = 200_000.0;
