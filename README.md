@@ -191,7 +191,9 @@ outside CI. With release 1.7 the benches of 1.1, 1.2 and 1.4 (`eco-bench`,
 `grade-bench`, `tc-bench`) left CI, whose run had grown to 26 minutes, since
 their sources have not changed since those releases and each sign-off run of
 `make signoff` runs them. CI then ran 42 steps in 15 minutes 18 seconds on an
-idle machine (commit `a584ca2`). Results land under `build/`, best a link
+idle machine (commit `a584ca2`). With the check that the gate bench's BIST
+decision run fails on a planted fault it runs 43 steps, in 13 minutes 38
+seconds on commit `b547377`. Results land under `build/`, best a link
 to a cache folder. The release runs used `THREADS=8`, and a build should
 keep one thread count, since it is part of every stage's stamp.
 
